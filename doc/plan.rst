@@ -865,6 +865,33 @@ first through its ``core_clk`` flops and then through its ``lite_clk``
 flops, so that a chain needs one lockup latch at most. The scan pins are
 then moved to the free slots over the middle of their stripes.
 
+Peak power
+----------
+
+Peak power is drawn when symbols arrive at full rate, one beat every 8
+cycles so that the trellis advances every cycle, and every frame keeps a
+codeword that retry cannot rescue, so that each frame's retry runs to its
+deadline. In that steady state, during the period in which frame f
+enters, the ACS array and the tracers work on frame f, the packer and the
+logger fill its frame buffer and alternative store, the Reed-Solomon
+decoder makes the first decodes and the retry checks of frame f - 1,
+reading its alternative store and rewriting its frame buffer, and egress
+drains frame f - 2. Every unit and all ten macros are therefore in use in
+each frame period.
+
+The peak window of the workload run (``test=workload``) starts with the
+first beat of output frame 0 and ends with the first beat of output frame
+3. That is three frame periods (24,576 cycles) in which frames 1, 2 and 3
+are retried to their deadlines. It leaves out the fill before the first
+frame is complete, the flush, the retry of the last frame, which has no
+deadline, and the idle cycles at the end of the run. The run prints the
+window as ``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``, and sign-off
+measures power and static drop over it. Within the window the testbench
+checks that every input beat is taken 8 cycles after the one before, that
+output frames 1, 2 and 3 start 8,192 cycles after the frame before, and
+that RETRY_DEADLINE rises by three between the first beats of output
+frames 0 and 3.
+
 Power grid
 ----------
 
