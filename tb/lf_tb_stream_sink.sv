@@ -24,6 +24,7 @@ module lf_tb_stream_sink #(
   int          frames_started = 0;
   int          frames_done = 0;
   longint      frame_start [0:FRAMES-1];
+  realtime     frame_start_time [0:FRAMES-1];
   longint      frame_end [0:FRAMES-1];
   longint      last_take = 0;
   realtime     last_frame_time = 0;
@@ -119,8 +120,10 @@ module lf_tb_stream_sink #(
         fail($sformatf("beat %0h_%016h beyond the %0d expected", got[67:64], tdata, length));
       end else begin
         if (index == frame_first) begin
-          if (frames_started < FRAMES)
-            frame_start[frames_started] = cycle;
+          if (frames_started < FRAMES) begin
+            frame_start[frames_started]      = cycle;
+            frame_start_time[frames_started] = $realtime;
+          end
           frames_started++;
         end
         if (got !== beats[index])

@@ -28,6 +28,7 @@ module lf_tb_stream_source #(
   longint      first_take = 0;
   realtime     first_take_time = 0;
   longint      last_take = 0;
+  longint      take_cycle [0:BEATS-1];
   bit [31:0]   random_state = 32'h1234_5678;
   int          errors = 0;
 
@@ -91,6 +92,8 @@ module lf_tb_stream_source #(
         first_take      = cycle;
         first_take_time = $realtime;
       end
+      if (taken < BEATS)
+        take_cycle[taken] = cycle;
       taken++;
       if (tlast)
         frames_taken++;

@@ -24,10 +24,17 @@ module limpkin_fec_tb;
   localparam int FRAMES_IN        = 0;
   localparam int FRAMES_OUT       = 1;
   localparam int RETRY_CHECKS     = 8;
+  localparam int RETRY_DEADLINE   = 9;
   localparam int FRAMES_ABANDONED = 11;
 
   localparam int FRAME_BEATS  = 1024;
+  localparam int FRAME_CYCLES = 8192;
+  localparam int BEAT_CYCLES  = 8;
   localparam int BIST_LENGTH  = 2560;
+
+  // Peak power window, between the first beats of these output frames
+  localparam int PEAK_FIRST_FRAME = 0;
+  localparam int PEAK_LAST_FRAME  = 3;
 
   // Clocks, cycle counts and resets
   realtime period_ns = 0.941;
@@ -459,6 +466,12 @@ module limpkin_fec_tb;
     end
   endtask
 
+  // Returns once the first beat of an output frame has been taken
+  task automatic wait_output_frame(input int frame);
+    while (sink.frames_started <= frame)
+      @(posedge core_clk);
+  endtask
+
   // Retry after the flush is bounded only by the alternative store
   localparam longint OUTPUT_IDLE_LIMIT = 400000;
 
@@ -499,16 +512,23 @@ module limpkin_fec_tb;
   // Full rate: frames leave every 8,192 cycles while each keeps an uncorrectable codeword
   task automatic run_workload();
     logic [31:0] checks_snapshot;
+    logic [31:0] deadline_first;
+    logic [31:0] deadline_last;
     int          deadline_frames;
     int          steady_frames;
+    int          spacing;
     longint      span;
 
     load_case("workload");
     watchdog_cycles = 120000 + longint'(case_frames) * 8192 * 2 + OUTPUT_IDLE_LIMIT;
-    if (case_frames < 4) begin
-      fail($sformatf("the workload has %0d frames, at least 4 are needed", case_frames));
+    if (case_frames < PEAK_LAST_FRAME + 3) begin
+      fail($sformatf("the workload has %0d frames, at least %0d are needed", case_frames, PEAK_LAST_FRAME + 3));
       return;
     end
+
+    // A slower input is only for showing that the peak window's checks refuse it
+    if ($value$plusargs("workload_spacing=%d", spacing) == 0)
+      spacing = BEAT_CYCLES;
 
     // The last frame has no deadline, and the one before it waits for the flush to complete the
     // last frame, so frame_cycles uses the frames before those two. Retry checks are counted
@@ -516,11 +536,16 @@ module limpkin_fec_tb;
     deadline_frames = case_frames - 1;
     steady_frames   = case_frames - 2;
     checks_snapshot = '0;
+    deadline_first  = '0;
+    deadline_last   = '0;
     fork
-      play_case(8, 0);
+      play_case(spacing, 0);
       begin
-        while (sink.frames_started < deadline_frames)
-          @(posedge core_clk);
+        wait_output_frame(PEAK_FIRST_FRAME);
+        register_read(counter_address(RETRY_DEADLINE), deadline_first);
+        wait_output_frame(PEAK_LAST_FRAME);
+        register_read(counter_address(RETRY_DEADLINE), deadline_last);
+        wait_output_frame(deadline_frames - 1);
         register_read(counter_address(RETRY_CHECKS), checks_snapshot);
       end
     join
@@ -533,7 +558,75 @@ module limpkin_fec_tb;
       $display("output frame %0d left %0d cycles after the one before",
                frame, sink.frame_end[frame] - sink.frame_end[frame - 1]);
     $display("RETRY_CHECKS %0d when output frame %0d started, %0d at the end",
-             checks_snapshot, deadline_frames, counter_values[RETRY_CHECKS]);
+             checks_snapshot, deadline_frames - 1, counter_values[RETRY_CHECKS]);
+    check_peak_window(deadline_first, deadline_last);
+  endtask
+
+  // Power is measured from the first beat of output frame 0 to that of output frame 3. In that
+  // window the input must run at full rate and frames 1 to 3 must each be retried to its deadline.
+  task automatic check_peak_window(input logic [31:0] deadline_first, input logic [31:0] deadline_last);
+    longint window_from;
+    longint window_to;
+    longint gap;
+    longint last_in_window;
+    int     window_beats;
+    int     misses;
+    int     first_miss;
+
+    if (sink.frames_started <= PEAK_LAST_FRAME) begin
+      fail($sformatf("peak window: output frame %0d never started", PEAK_LAST_FRAME));
+      return;
+    end
+    window_from = sink.frame_start[PEAK_FIRST_FRAME];
+    window_to   = sink.frame_start[PEAK_LAST_FRAME];
+    $display("FIGURE peak_from_ns %0.3f", sink.frame_start_time[PEAK_FIRST_FRAME]);
+    $display("FIGURE peak_to_ns %0.3f", sink.frame_start_time[PEAK_LAST_FRAME]);
+    $display("peak window: %0d cycles from output frame %0d to output frame %0d",
+             window_to - window_from, PEAK_FIRST_FRAME, PEAK_LAST_FRAME);
+
+    // Output frames one frame period apart
+    for (int frame = PEAK_FIRST_FRAME + 1; frame <= PEAK_LAST_FRAME; frame++) begin
+      gap = sink.frame_start[frame] - sink.frame_start[frame - 1];
+      if (gap != FRAME_CYCLES)
+        fail($sformatf("peak window: output frame %0d started %0d cycles after the one before, expected %0d",
+                       frame, gap, FRAME_CYCLES));
+    end
+
+    // Every input beat in the window taken one beat period after the one before
+    window_beats = 0;
+    misses       = 0;
+    first_miss   = -1;
+    last_in_window  = window_from;
+    for (int beat = 0; beat < source.taken; beat++) begin
+      if (source.take_cycle[beat] < window_from || source.take_cycle[beat] > window_to)
+        continue;
+      window_beats++;
+      last_in_window = source.take_cycle[beat];
+      if (beat == 0 || source.take_cycle[beat] - source.take_cycle[beat - 1] != BEAT_CYCLES) begin
+        if (misses == 0)
+          first_miss = beat;
+        misses++;
+      end
+    end
+    if (window_beats == 0) begin
+      fail("peak window: no input beat was taken in it");
+    end else begin
+      if (misses > 0)
+        fail($sformatf("peak window: %0d of %0d input beats not taken %0d cycles after the one before, first beat %0d after %0d cycles",
+                       misses, window_beats, BEAT_CYCLES, first_miss,
+                       first_miss == 0 ? 0 : source.take_cycle[first_miss] - source.take_cycle[first_miss - 1]));
+      if (window_to - last_in_window >= BEAT_CYCLES)
+        fail($sformatf("peak window: input stopped %0d cycles before its end", window_to - last_in_window));
+    end
+    $display("peak window: %0d input beats, %0d off the %0d-cycle spacing", window_beats, misses, BEAT_CYCLES);
+
+    // One deadline a frame
+    $display("RETRY_DEADLINE %0d after the first beat of output frame %0d, %0d after that of output frame %0d",
+             deadline_first, PEAK_FIRST_FRAME, deadline_last, PEAK_LAST_FRAME);
+    if (deadline_last - deadline_first !== 32'(PEAK_LAST_FRAME - PEAK_FIRST_FRAME))
+      fail($sformatf("peak window: RETRY_DEADLINE rose by %0d from output frame %0d to output frame %0d, expected %0d",
+                     deadline_last - deadline_first, PEAK_FIRST_FRAME, PEAK_LAST_FRAME,
+                     PEAK_LAST_FRAME - PEAK_FIRST_FRAME));
   endtask
 
   // Add a second case after the loaded one; counters add up where both are known
