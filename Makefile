@@ -52,7 +52,7 @@ VIEW_CORNERS := SS TT FF
 .SECONDARY:
 # A stage that fails leaves no database behind that a later make would take
 .DELETE_ON_ERROR:
-.PHONY: all front synth floorplan place cts route layout layout-bad handoff eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
+.PHONY: all front bench-workload bench-workload-bad synth floorplan place cts route layout layout-bad handoff eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
 all: place
 
 # Content stamps
@@ -169,9 +169,23 @@ image-routed: $(BUILD)/9_final.def
 front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS)
 
+# The bench's workload run in the simulator, and the same run with a slower
+# input, which the peak window's checks must refuse: a beat every 9 cycles
+# breaks the beat and frame spacing, and one every 32 cycles lets retry end
+# before its deadlines.
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+WORKLOAD_OPTIONS ?=
+bench-workload:
+	$(call simulate,limpkin_fec_tb,$(RTL_FILES) $(BENCH_FILES),+test=workload $(WORKLOAD_OPTIONS),$(CHECKS_DIR)/bench/workload.log,BENCH PASS)
+
+bench-workload-bad:
+	$(call expect_failure,bench-workload WORKLOAD_OPTIONS=+workload_spacing=9 CHECKS_DIR=$(CHECKS_DIR)/bad/workload_9,workload_beat_spacing,peak window: [0-9]+ of [0-9]+ input beats not taken 8 cycles after)
+	$(call expect_failure,bench-workload WORKLOAD_OPTIONS=+workload_spacing=9 CHECKS_DIR=$(CHECKS_DIR)/bad/workload_9,workload_frame_spacing,peak window: output frame 1 started 9216 cycles after)
+	$(call expect_failure,bench-workload WORKLOAD_OPTIONS=+workload_spacing=32 CHECKS_DIR=$(CHECKS_DIR)/bad/workload_32,workload_deadline,peak window: RETRY_DEADLINE rose by 0)
+
 # A step that fails but stands in signoff/pending under its own name is a
 # listed miss: it is run and reported, and does not fail the test.
-TEST_STEPS := front synth place eq early check-floorplan check-floorplan-bad
+TEST_STEPS := front bench-workload-bad synth place eq early check-floorplan check-floorplan-bad
 test:
 	@passed=0; failed=0; listed=""; \
 	for step in $(TEST_STEPS); do \
