@@ -172,7 +172,7 @@ front:
 # The bench's workload run in the simulator, and the same run with a slower
 # input, which the peak window's checks must refuse: a beat every 9 cycles
 # breaks the beat and frame spacing, and one every 32 cycles lets retry end
-# before its deadlines.
+# before its deadlines and the input end before the window does.
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 WORKLOAD_OPTIONS ?=
 bench-workload:
@@ -182,6 +182,7 @@ bench-workload-bad:
 	$(call expect_failure,bench-workload WORKLOAD_OPTIONS=+workload_spacing=9 CHECKS_DIR=$(CHECKS_DIR)/bad/workload_9,workload_beat_spacing,peak window: [0-9]+ of [0-9]+ input beats not taken 8 cycles after)
 	$(call expect_failure,bench-workload WORKLOAD_OPTIONS=+workload_spacing=9 CHECKS_DIR=$(CHECKS_DIR)/bad/workload_9,workload_frame_spacing,peak window: output frame 1 started 9216 cycles after)
 	$(call expect_failure,bench-workload WORKLOAD_OPTIONS=+workload_spacing=32 CHECKS_DIR=$(CHECKS_DIR)/bad/workload_32,workload_deadline,peak window: RETRY_DEADLINE rose by 0)
+	$(call expect_failure,bench-workload WORKLOAD_OPTIONS=+workload_spacing=32 CHECKS_DIR=$(CHECKS_DIR)/bad/workload_32,workload_input_end,peak window: input stopped [0-9]+ cycles before its end)
 
 # A step that fails but stands in signoff/pending under its own name is a
 # listed miss: it is run and reported, and does not fail the test.
