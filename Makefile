@@ -214,7 +214,19 @@ MACRO_MODELS := tb/sram/lf_sram_fault_pkg.sv tb/sram/lf_sram_model.sv tb/sram/fa
 SCAN_BENCH := tb/netlist/lf_scan_shift_tb.sv
 RESET_BENCH := tb/lf_tb_lite_master.sv tb/lf_tb_tap_driver.sv tb/netlist/lf_reset_tb.sv
 BIST_BENCH := tb/lf_tb_tap_driver.sv tb/netlist/lf_bist_tb.sv
-BIST_FAULT := +fault_macro=u_survivor_bank3 +fault_address=45 +fault_bit=200 +fault_value=0
+
+# Planted faults, one for each macro kind: the netlist's instance, the stuck
+# bit, and the index that BIST_STATUS must give for that macro. The first
+# failing address must be the planted one. Between them the three runs set
+# every bit of the index and address fields both ways.
+BIST_FAULT_RUNS := survivor alternative frame
+BIST_FAULT.survivor := +fault_macro=u_trellis.u_survivor.u_survivor_bank3.u_macro \
+    +fault_address=45 +fault_bit=200 +fault_value=0 +expect_index=3
+BIST_FAULT.alternative := +fault_macro=u_rs.u_frame_store.u_alt_store1.u_macro \
+    +fault_address=210 +fault_bit=63 +fault_value=1 +expect_index=6
+BIST_FAULT.frame := +fault_macro=u_rs.u_frame_store.u_frame_buffer2.u_macro \
+    +fault_address=255 +fault_bit=0 +fault_value=1 +expect_index=9
+BIST_FAULT := $(BIST_FAULT.survivor)
 
 define need_files
 	@for file in $(1); do test -f $$file || { echo "FAIL no input $$file"; exit 1; }; done
@@ -257,12 +269,22 @@ check-reset-netlist:
 check-reset-rtl:
 	$(call simulate,lf_reset_tb,$(MACRO_MODELS) $(RTL_FILES) $(RESET_BENCH),,$(CHECKS_DIR)/reset/rtl.log,RESET PASS)
 
+# $(call bist_run,NAME,PLUSARGS) runs the bench on the copied netlist
+define bist_run
+$(call simulate,lf_bist_tb,$(MACRO_MODELS) $(CHECKS_DIR)/bist/netlist.v $(BIST_BENCH),$(2) $(BIST_OPTIONS),$(CHECKS_DIR)/bist/$(1).log,BIST PASS)
+
+endef
+
+# One clean run, then one run for each planted fault
 check-bist:
 	$(call need_files,$(NETLIST))
 	@mkdir -p $(CHECKS_DIR)/bist
+	@rm -f $(CHECKS_DIR)/bist/*.log
 	$(call rvt_copy,$(NETLIST),$(CHECKS_DIR)/bist/netlist.v)
-	$(call simulate,lf_bist_tb,$(MACRO_MODELS) $(CHECKS_DIR)/bist/netlist.v $(BIST_BENCH),$(BIST_OPTIONS),$(CHECKS_DIR)/bist/clean.log,BIST PASS)
-	$(call simulate,lf_bist_tb,$(MACRO_MODELS) $(CHECKS_DIR)/bist/netlist.v $(BIST_BENCH),$(BIST_FAULT) $(BIST_OPTIONS),$(CHECKS_DIR)/bist/fault.log,BIST PASS)
+	$(call bist_run,clean,)
+	$(foreach run,$(BIST_FAULT_RUNS),$(call bist_run,$(run),$(BIST_FAULT.$(run))))
+	@echo "check-bist runs:"
+	@grep -h "^BIST RUN" $(addprefix $(CHECKS_DIR)/bist/,$(addsuffix .log,clean $(BIST_FAULT_RUNS)))
 
 check-vt:
 	$(call need_files,$(DEF))
@@ -309,6 +331,8 @@ check-bist-bad:
 	$(call expect_failure,check-bist BIST_OPTIONS="$(BIST_FAULT) +expect_pass" CHECKS_DIR=$(CHECKS_DIR)/bad/bist_fault,bist_fault,BIST FAIL BIST_STATUS 0x[0-9a-f]+. expected 0x00000001)
 	$(call expect_failure,check-bist BIST_OPTIONS=+cycle_limit=1000 CHECKS_DIR=$(CHECKS_DIR)/bad/bist_limit,bist_limit,BIST FAIL not done within 1000 core cycles)
 	$(call expect_failure,check-bist CHECK_TIMEOUT_S=0.2 CHECKS_DIR=$(CHECKS_DIR)/bad/bist_timeout,bist_timeout,FAIL lf_bist_tb: no result within)
+	$(call expect_failure,check-bist BIST_FAULT_RUNS=survivor BIST_FAULT.survivor="$(patsubst +expect_index=%,+expect_index=4,$(BIST_FAULT.survivor))" \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/bist_index,bist_index,BIST FAIL first failing macro 3 read. 4 expected)
 
 check-vt-bad:
 	$(call need_files,$(DEF))

@@ -13,11 +13,8 @@ module lf_bist_tb;
   localparam int FIRST_INDEX = 13;
   localparam int FIRST_ADDRESS = 17;
 
-  // Macros in BIST_STATUS order, by the instance names that the fault matches
+  // Macros in BIST_STATUS order
   localparam int MACROS = 10;
-  string macro_names [MACROS] = '{
-    "u_survivor_bank0", "u_survivor_bank1", "u_survivor_bank2", "u_survivor_bank3", "u_survivor_bank4",
-    "u_alt_store0", "u_alt_store1", "u_frame_buffer0", "u_frame_buffer1", "u_frame_buffer2"};
 
   // Clocks: lite_clk is core_clk divided by two, rising edges aligned
   logic   core_clk = 1'b0;
@@ -112,6 +109,12 @@ module lf_bist_tb;
     tap.step(1'b1);
   endtask
 
+  // Compares one field of BIST_STATUS with its expected value
+  task automatic check_field(input string name, input int value, input int expected_value);
+    if (value != expected_value)
+      fail($sformatf("%s %0d read, %0d expected", name, value, expected_value));
+  endtask
+
   // Run settings
   string fault_macro = "";
   int    fault_index = -1;
@@ -119,6 +122,7 @@ module lf_bist_tb;
   int    fault_bit = 0;
   int    fault_value = 0;
   int    cycle_limit = 20000;
+  bit    expect_pass = 0;
 
   initial begin
     logic [31:0] status;
@@ -130,15 +134,17 @@ module lf_bist_tb;
     longint      last_busy_cycle;
 
     // Stuck bit
+    // The macro's index in BIST_STATUS comes from the run's +expect_index,
+    // not from the instance name, so that a wrong index shows as a failure.
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    expect_pass = $test$plusargs("expect_pass");
     if ($value$plusargs("fault_macro=%s", fault_macro)) begin
-      foreach (macro_names[index]) begin
-        if (macro_names[index] == fault_macro)
-          fault_index = index;
-      end
-      if (fault_index < 0 || !$value$plusargs("fault_address=%d", fault_address)
-          || !$value$plusargs("fault_bit=%d", fault_bit) || !$value$plusargs("fault_value=%d", fault_value))
-        $fatal(1, "BIST FAIL a fault needs +fault_macro=NAME of a macro, +fault_address, +fault_bit and +fault_value");
+      if (!$value$plusargs("fault_address=%d", fault_address) || !$value$plusargs("fault_bit=%d", fault_bit)
+          || !$value$plusargs("fault_value=%d", fault_value))
+        $fatal(1, "BIST FAIL a fault needs +fault_macro=INSTANCE, +fault_address, +fault_bit and +fault_value");
+      if (!expect_pass && (!$value$plusargs("expect_index=%d", fault_index) || fault_index < 0
+                           || fault_index >= MACROS))
+        $fatal(1, "BIST FAIL a fault run needs +expect_index=0..%0d, the macro's place in BIST_STATUS", MACROS - 1);
       lf_sram_fault_pkg::fault_path    = fault_macro;
       lf_sram_fault_pkg::fault_address = fault_address;
       lf_sram_fault_pkg::fault_bit     = fault_bit;
@@ -148,7 +154,7 @@ module lf_bist_tb;
 
     // An expected pass can be forced, to see the check refuse a faulty macro
     expected = 32'h1;
-    if (fault_index >= 0 && !$test$plusargs("expect_pass")) begin
+    if (fault_index >= 0 && !expect_pass) begin
       expected[FAIL] = 1'b1;
       expected[FLAGS + fault_index] = 1'b1;
       expected[FIRST_INDEX +: 4] = 4'(fault_index);
@@ -206,8 +212,25 @@ module lf_bist_tb;
     // Result
     tap.read_register(tap.BIST_STATUS, 32, status);
     $display("BIST_STATUS 0x%08h: %s", status, fields(status));
-    if (status !== expected)
+    if ($isunknown(status)) begin
+      fail($sformatf("BIST_STATUS %b has unknown bits", status));
+    end else if (status !== expected) begin
       fail($sformatf("BIST_STATUS 0x%08h, expected 0x%08h: %s", status, expected, fields(expected)));
+      check_field("DONE", status[DONE], expected[DONE]);
+      check_field("FAIL", status[FAIL], expected[FAIL]);
+      check_field("RUNNING", status[RUNNING], expected[RUNNING]);
+      check_field("fail flags", status[FLAGS +: 10], expected[FLAGS +: 10]);
+      check_field("first failing macro", status[FIRST_INDEX +: 4], expected[FIRST_INDEX +: 4]);
+      check_field("first failing address", status[FIRST_ADDRESS +: 8], expected[FIRST_ADDRESS +: 8]);
+      check_field("bits 31:25", status[31:25], expected[31:25]);
+    end
+
+    // One line a run, for the summary of the check
+    $display("BIST RUN %s: done within %0d core cycles, BIST_STATUS 0x%08h, FAIL %b, macro %0d, address %0d",
+             fault_macro == "" ? "clean" : $sformatf("%s address %0d bit %0d stuck at %0d", fault_macro,
+                                                      fault_address, fault_bit, fault_value),
+             capture_cycle - start_cycle, status, status[FAIL], status[FIRST_INDEX +: 4],
+             status[FIRST_ADDRESS +: 8]);
 
     errors += tap.errors;
     if (errors == 0)
