@@ -106,9 +106,10 @@ $(BUILD)/eq/pass: $(BUILD)/6_detail_place.v $(BUILD)/synth.v
 	@touch $@
 
 # Netlist checks: simulation and layout queries
-# Benches run in four states from X. Netlists run on the kit's cell models
-# without their specify blocks; the RTL needs the same models for the clock
-# gate cell that it instantiates. Every run has a time limit.
+# Benches run in four states from X. Netlists run on the kit's cell models,
+# without their specify blocks unless an SDF is given; the RTL needs the same
+# models for the clock gate cell that it instantiates. Every run has a time
+# limit.
 POPPY ?= poppy
 SIM_THREADS ?= 4
 CHECK_TIMEOUT_S ?= 300
@@ -116,15 +117,30 @@ CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,\
     $(CELL_MODEL_DIR)/asap7sc7p5t_$(group).v) $(CELL_MODEL_DIR)/empty.v
 
-# $(call simulate,TOP,FILES,PLUSARGS,LOG,PASS_LINE) fails unless the bench
-# ends cleanly and prints its pass line
+# Delays
+# Without an SDF the cells' specify blocks are off. With one, its SDF_VALUES
+# (min or max) are annotated below the bench's dut, a violated timing check
+# turns the flop's output to X, and every violation is listed in a .tchk file
+# beside the log.
+delay_options = $(if $(3),-sdf $(SDF_VALUES):$(1).dut=$(3) -sdf_port_wires -tchk_xgen -tchk_report $(basename $(2)).tchk,-nospecify)
+
+# The annotation must reach every cell and net with nothing left unread, and
+# no timing check may fail. This is judged before the bench's own verdict, so
+# that a timing failure is named as such. The wires to s_axil_bresp and
+# s_axil_rresp, which a tie cell drives through four buffers, are the only
+# ones that the simulator leaves unannotated.
+SDF_CONSTANT_WIRES ?= 4
+
+# $(call simulate,TOP,FILES,PLUSARGS,LOG,PASS_LINE[,SDF]) fails unless the
+# bench ends cleanly and prints its pass line
 define simulate
 	@mkdir -p $(dir $(4))
 	@echo "simulate $(1) > $(4)"
-	@timeout $(CHECK_TIMEOUT_S) $(POPPY) sim --threads $(SIM_THREADS) --seed 1 -nospecify \
+	@timeout $(CHECK_TIMEOUT_S) $(POPPY) sim --threads $(SIM_THREADS) --seed 1 $(call delay_options,$(1),$(4),$(6)) \
 	    $(addprefix -v ,$(CELL_MODELS)) $(2) --top $(1) $(3) > $(4) 2>&1; status=$$?; \
 	grep -v -e ': warning: ' -e '^poppy: warning' -e '^ *Time: ' $(4); \
 	if [ $$status -eq 124 ]; then echo "FAIL $(1): no result within $(CHECK_TIMEOUT_S) s"; exit 1; fi; \
+	$(if $(6),tclsh tools/check_delays.tcl $(1) $(4) $(basename $(4)).tchk $(SDF_CONSTANT_WIRES) || exit 1;) \
 	if [ $$status -ne 0 ]; then echo "FAIL $(1): exit $$status"; exit 1; fi; \
 	grep -q '^$(5)' $(4) || { echo "FAIL $(1): ended without '$(5)'"; exit 1; }
 endef
@@ -140,3 +156,8 @@ define layout_query
 	if [ $$status -ne 0 ]; then echo "FAIL $(1): exit $$status"; exit 1; fi; \
 	grep -q '^$(4)' $(3) || { echo "FAIL $(1): ended without '$(4)'"; exit 1; }
 endef
+
+# SDF of the routed layout at SS and FF, from its own extraction
+$(SDF_DIR)/$(DESIGN)_SS.sdf $(SDF_DIR)/$(DESIGN)_FF.sdf &: $(SDF_DIR)/sdf.stamp
+	@mkdir -p $(SDF_DIR)
+	$(call logged,$(SDF_DIR)/write_sdf.log,env LAYOUT_DEF=$(SDF_DEF) SDF_DIR=$(SDF_DIR) $(LAYPNR) -exit scripts/write_sdf.tcl)
