@@ -3,6 +3,7 @@
 module lf_reset_tb;
 
   localparam realtime CORE_PERIOD = 0.941;
+  localparam realtime SETTLE_TIME = 5.0;
   localparam int      RESET_CYCLES = 16;
   localparam int      IDLE_CYCLES = 200;
   localparam logic [31:0] ID_VALUE = 32'h4C46_4543;
@@ -14,7 +15,10 @@ module lf_reset_tb;
   longint core_cycle = 0;
   longint lite_cycle = 0;
 
+  // The first edge waits until scan_en and test_mode have settled through
+  // their buffer trees (about 0.85 ns at SS), so that no flop takes it on X.
   initial begin
+    #(SETTLE_TIME);
     forever begin
       #(CORE_PERIOD / 2);
       core_clk = 1'b1;
