@@ -47,6 +47,9 @@ export SIGNOFF_MODE := $(FLOW_MODE)
 HANDOFF := $(BUILD)/handoff
 export HANDOFF_DIR := $(HANDOFF)
 BAD_LAYOUT := $(BUILD)/bad_layout
+SDF_DEF ?= $(BUILD)/9_final.def
+SDF_NETLIST ?= $(BUILD)/9_final.v
+SDF_DIR ?= $(BUILD)/sdf
 VIEW_CORNERS := SS TT FF
 
 .SECONDARY:
@@ -201,6 +204,14 @@ clean:
 # RTL, memory BIST through the TAP, and the threshold mix and utilization.
 # They read the placed netlist, chain file and DEF unless NETLIST, CHAIN_FILE
 # and DEF name others, and build nothing, so a missing input fails them.
+#
+# The simulations run without delays unless DELAYS is set. make checks-delays
+# runs the scan shift at 10 ns, the four BIST runs and the reset check on the
+# routed netlist with the SS delays and again with the FF delays, annotated
+# from SDF onto the kit's cell models, with every timing check active. These
+# runs time only the paths that the benches toggle. Every path in the func,
+# shift, capture and bist modes is timed by the sign-off's static timing at SS
+# and FF on extracted parasitics.
 NETLIST ?= $(BUILD)/6_detail_place.v
 CHAIN_FILE ?= $(BUILD)/scan_chains.tsv
 DEF ?= $(BUILD)/6_detail_place.def
@@ -208,7 +219,7 @@ CHECKS_DIR ?= build/checks
 CHECK_CASES := tests/cases/netlist_checks
 CHECK_TARGETS := check-scan check-reset check-bist check-vt
 BAD_CHECK_TARGETS := check-scan-bad check-reset-bad check-bist-bad check-vt-bad
-.PHONY: checks checks-bad check-reset-netlist check-reset-rtl $(CHECK_TARGETS) $(BAD_CHECK_TARGETS)
+.PHONY: sdf checks checks-bad checks-delays checks-delays-bad check-reset-netlist check-reset-rtl $(CHECK_TARGETS) $(BAD_CHECK_TARGETS)
 
 MACRO_MODELS := tb/sram/lf_sram_fault_pkg.sv tb/sram/lf_sram_model.sv tb/sram/fakeram7_64x256.sv tb/sram/fakeram_256x64.sv tb/sram/fakeram7_256x32.sv
 SCAN_BENCH := tb/netlist/lf_scan_shift_tb.sv
@@ -232,13 +243,14 @@ define need_files
 	@for file in $(1); do test -f $$file || { echo "FAIL no input $$file"; exit 1; }; done
 endef
 
-# Runs every target, and fails at the end if any failed
+# Runs every target, with the variables given, and fails at the end if any
+# failed
 define run_each
 	@failed=""; \
 	for target in $(1); do \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    $(MAKE) --no-print-directory $$target $(2) || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed $(2)"; exit 1; fi
 endef
 
 # The kit's cell models come in RVT alone. The flavors share their function,
@@ -250,37 +262,65 @@ endef
 checks:
 	$(call run_each,$(CHECK_TARGETS))
 
+# Delays
+# With DELAYS=SS or FF the scan, BIST and reset runs of the routed netlist
+# take the SDF of that corner, the late values at SS and the early ones at FF,
+# and fail on any timing check that the cells or macros report. The SDF is
+# written from the routed DEF with its own extraction (make sdf). Its stamp
+# reads the DEF alone, so the layout is never rebuilt for it.
+DELAYS ?=
+ifneq ($(filter-out SS FF,$(DELAYS)),)
+$(error DELAYS is SS, FF or empty, not $(DELAYS))
+endif
+SDF_VALUES := $(if $(filter FF,$(DELAYS)),min,max)
+CORNER_SDF := $(if $(DELAYS),$(SDF_DIR)/$(DESIGN)_$(DELAYS).sdf)
+delays_in = $(if $(DELAYS),$(CHECKS_DIR)/$(1)/delays.sdf)
+copy_delays = $(if $(DELAYS),$(call rvt_copy,$(CORNER_SDF),$(CHECKS_DIR)/$(1)/delays.sdf))
+
+$(SDF_DIR)/sdf.stamp: FORCE
+	$(call stamp,$(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS),$(SDF_DEF) scripts/write_sdf.tcl flow/corners.tcl $(SDC_FILE))
+sdf: $(SDF_DIR)/$(DESIGN)_SS.sdf $(SDF_DIR)/$(DESIGN)_FF.sdf
+
+DELAY_CHECKS := check-scan check-bist check-reset-netlist
+checks-delays: sdf
+	$(call run_each,checks-at-SS checks-at-FF)
+checks-at-%:
+	$(call run_each,$(DELAY_CHECKS),DELAYS=$* NETLIST=$(SDF_NETLIST) CHECKS_DIR=$(CHECKS_DIR)/delays_$*)
+
 check-scan:
-	$(call need_files,$(NETLIST) $(CHAIN_FILE))
+	$(call need_files,$(NETLIST) $(CHAIN_FILE) $(CORNER_SDF))
 	@mkdir -p $(CHECKS_DIR)/scan
 	tclsh scripts/scan_chains.tcl $(CHAIN_FILE) $(CHECKS_DIR)/scan/chains.txt
 	$(call rvt_copy,$(NETLIST),$(CHECKS_DIR)/scan/netlist.v)
-	$(call simulate,lf_scan_shift_tb,$(MACRO_MODELS) $(CHECKS_DIR)/scan/netlist.v $(SCAN_BENCH),+chains=$(CHECKS_DIR)/scan/chains.txt $(SCAN_OPTIONS),$(CHECKS_DIR)/scan/scan.log,SCAN PASS)
+	$(call copy_delays,scan)
+	$(call simulate,lf_scan_shift_tb,$(MACRO_MODELS) $(CHECKS_DIR)/scan/netlist.v $(SCAN_BENCH),+chains=$(CHECKS_DIR)/scan/chains.txt $(SCAN_OPTIONS),$(CHECKS_DIR)/scan/scan.log,SCAN PASS,$(call delays_in,scan))
 
 check-reset:
 	$(call run_each,check-reset-netlist check-reset-rtl)
 
 check-reset-netlist:
-	$(call need_files,$(NETLIST))
+	$(call need_files,$(NETLIST) $(CORNER_SDF))
 	@mkdir -p $(CHECKS_DIR)/reset
 	$(call rvt_copy,$(NETLIST),$(CHECKS_DIR)/reset/netlist.v)
-	$(call simulate,lf_reset_tb,$(MACRO_MODELS) $(CHECKS_DIR)/reset/netlist.v $(RESET_BENCH),,$(CHECKS_DIR)/reset/netlist.log,RESET PASS)
+	$(call copy_delays,reset)
+	$(call simulate,lf_reset_tb,$(MACRO_MODELS) $(CHECKS_DIR)/reset/netlist.v $(RESET_BENCH),,$(CHECKS_DIR)/reset/netlist.log,RESET PASS,$(call delays_in,reset))
 
 check-reset-rtl:
 	$(call simulate,lf_reset_tb,$(MACRO_MODELS) $(RTL_FILES) $(RESET_BENCH),,$(CHECKS_DIR)/reset/rtl.log,RESET PASS)
 
 # $(call bist_run,NAME,PLUSARGS) runs the bench on the copied netlist
 define bist_run
-$(call simulate,lf_bist_tb,$(MACRO_MODELS) $(CHECKS_DIR)/bist/netlist.v $(BIST_BENCH),$(2) $(BIST_OPTIONS),$(CHECKS_DIR)/bist/$(1).log,BIST PASS)
+$(call simulate,lf_bist_tb,$(MACRO_MODELS) $(CHECKS_DIR)/bist/netlist.v $(BIST_BENCH),$(2) $(BIST_OPTIONS),$(CHECKS_DIR)/bist/$(1).log,BIST PASS,$(call delays_in,bist))
 
 endef
 
 # One clean run, then one run for each planted fault
 check-bist:
-	$(call need_files,$(NETLIST))
+	$(call need_files,$(NETLIST) $(CORNER_SDF))
 	@mkdir -p $(CHECKS_DIR)/bist
-	@rm -f $(CHECKS_DIR)/bist/*.log
+	@rm -f $(CHECKS_DIR)/bist/*.log $(CHECKS_DIR)/bist/*.tchk
 	$(call rvt_copy,$(NETLIST),$(CHECKS_DIR)/bist/netlist.v)
+	$(call copy_delays,bist)
 	$(call bist_run,clean,)
 	$(foreach run,$(BIST_FAULT_RUNS),$(call bist_run,$(run),$(BIST_FAULT.$(run))))
 	@echo "check-bist runs:"
@@ -333,6 +373,20 @@ check-bist-bad:
 	$(call expect_failure,check-bist CHECK_TIMEOUT_S=0.2 CHECKS_DIR=$(CHECKS_DIR)/bad/bist_timeout,bist_timeout,FAIL lf_bist_tb: no result within)
 	$(call expect_failure,check-bist BIST_FAULT_RUNS=survivor BIST_FAULT.survivor="$(patsubst +expect_index=%,+expect_index=4,$(BIST_FAULT.survivor))" \
 	    CHECKS_DIR=$(CHECKS_DIR)/bad/bist_index,bist_index,BIST FAIL first failing macro 3 read. 4 expected)
+
+# An SDF with an impossible setup limit on a BIST address flop, an SDF with
+# that flop renamed, and no SDF, each on the clean BIST run at SS
+SLOW_FLOP := u_bist.address[0]$$_DFFE_PP_
+checks-delays-bad: sdf
+	@mkdir -p $(CHECKS_DIR)/bad
+	tclsh $(CHECK_CASES)/bad_sdf.tcl setup $(SDF_DIR)/$(DESIGN)_SS.sdf '$(SLOW_FLOP)' $(CHECKS_DIR)/bad/setup.sdf
+	$(call expect_failure,check-bist DELAYS=SS NETLIST=$(SDF_NETLIST) CORNER_SDF=$(CHECKS_DIR)/bad/setup.sdf BIST_FAULT_RUNS= \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/delays_setup,delays_setup,FAIL lf_bist_tb: [0-9]+ timing checks failed)
+	tclsh $(CHECK_CASES)/bad_sdf.tcl renamed $(SDF_DIR)/$(DESIGN)_SS.sdf '$(SLOW_FLOP)' $(CHECKS_DIR)/bad/renamed.sdf
+	$(call expect_failure,check-bist DELAYS=SS NETLIST=$(SDF_NETLIST) CORNER_SDF=$(CHECKS_DIR)/bad/renamed.sdf BIST_FAULT_RUNS= \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/delays_renamed,delays_renamed,FAIL lf_bist_tb: .* 1 not found)
+	$(call expect_failure,check-bist DELAYS=SS NETLIST=$(SDF_NETLIST) CORNER_SDF=$(CHECKS_DIR)/bad/none.sdf \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/delays_none,delays_no_sdf,FAIL no input)
 
 check-vt-bad:
 	$(call need_files,$(DEF))
