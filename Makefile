@@ -197,8 +197,9 @@ clean:
 	rm -rf $(BUILD)
 
 # Netlist checks
-# Scan shift through every chain, four-state reset on the netlist and the
-# RTL, memory BIST through the TAP, and the threshold mix and utilization.
+# Scan shift through every chain, scan capture against the placed netlist,
+# four-state reset on the netlist and the RTL, memory BIST through the TAP,
+# and the threshold mix and utilization.
 # They read the placed netlist, chain file and DEF unless NETLIST, CHAIN_FILE
 # and DEF name others, and build nothing, so a missing input fails them.
 NETLIST ?= $(BUILD)/6_detail_place.v
@@ -206,12 +207,13 @@ CHAIN_FILE ?= $(BUILD)/scan_chains.tsv
 DEF ?= $(BUILD)/6_detail_place.def
 CHECKS_DIR ?= build/checks
 CHECK_CASES := tests/cases/netlist_checks
-CHECK_TARGETS := check-scan check-reset check-bist check-vt
+CHECK_TARGETS := check-scan check-capture check-reset check-bist check-vt
 BAD_CHECK_TARGETS := check-scan-bad check-reset-bad check-bist-bad check-vt-bad
 .PHONY: checks checks-bad check-reset-netlist check-reset-rtl $(CHECK_TARGETS) $(BAD_CHECK_TARGETS)
 
 MACRO_MODELS := tb/sram/lf_sram_fault_pkg.sv tb/sram/lf_sram_model.sv tb/sram/fakeram7_64x256.sv tb/sram/fakeram_256x64.sv tb/sram/fakeram7_256x32.sv
 SCAN_BENCH := tb/netlist/lf_scan_shift_tb.sv
+CAPTURE_BENCH := tb/netlist/lf_scan_capture_tb.sv
 RESET_BENCH := tb/lf_tb_lite_master.sv tb/lf_tb_tap_driver.sv tb/netlist/lf_reset_tb.sv
 BIST_BENCH := tb/lf_tb_tap_driver.sv tb/netlist/lf_bist_tb.sv
 BIST_FAULT := +fault_macro=u_survivor_bank3 +fault_address=45 +fault_bit=200 +fault_value=0
@@ -244,6 +246,24 @@ check-scan:
 	tclsh scripts/scan_chains.tcl $(CHAIN_FILE) $(CHECKS_DIR)/scan/chains.txt
 	$(call rvt_copy,$(NETLIST),$(CHECKS_DIR)/scan/netlist.v)
 	$(call simulate,lf_scan_shift_tb,$(MACRO_MODELS) $(CHECKS_DIR)/scan/netlist.v $(SCAN_BENCH),+chains=$(CHECKS_DIR)/scan/chains.txt $(SCAN_OPTIONS),$(CHECKS_DIR)/scan/scan.log,SCAN PASS)
+
+# Scan capture
+# The expected response comes from the placed netlist, which make eq proves
+# equal to the RTL with scan_en at 0. Its top is renamed in the copy so that
+# it loads beside the netlist under test.
+REFERENCE_NETLIST ?= $(BUILD)/6_detail_place.v
+CAPTURE_PATTERNS ?= 256
+CAPTURE_SEED ?= 1
+check-capture:
+	$(call need_files,$(NETLIST) $(REFERENCE_NETLIST) $(CHAIN_FILE))
+	@mkdir -p $(CHECKS_DIR)/capture
+	@if [ "$(realpath $(NETLIST))" = "$(realpath $(REFERENCE_NETLIST))" ]; then \
+	    echo "note: $(NETLIST) is the reference netlist itself, so its capture is compared with its own"; \
+	fi
+	$(call rvt_copy,$(NETLIST),$(CHECKS_DIR)/capture/netlist.v)
+	$(call rvt_copy,$(REFERENCE_NETLIST),$(CHECKS_DIR)/capture/reference.v)
+	sed -i 's/^module $(DESIGN) (/module $(DESIGN)_reference (/' $(CHECKS_DIR)/capture/reference.v
+	$(call simulate,lf_scan_capture_tb,$(MACRO_MODELS) $(CHECKS_DIR)/capture/netlist.v $(CHECKS_DIR)/capture/reference.v $(CAPTURE_BENCH),+chain_file=$(CHAIN_FILE) +patterns=$(CAPTURE_PATTERNS) +seed=$(CAPTURE_SEED) $(CAPTURE_OPTIONS),$(CHECKS_DIR)/capture/capture.log,CAPTURE PASS)
 
 check-reset:
 	$(call run_each,check-reset-netlist check-reset-rtl)
@@ -318,4 +338,4 @@ check-vt-bad:
 	$(call expect_failure,check-vt DEF=$(CHECKS_DIR)/bad/none.def CHECKS_DIR=$(CHECKS_DIR)/bad/vt_none,vt_no_layout,FAIL no input)
 
 # The test runs the checks after the placed layout's steps
-TEST_STEPS += check-scan check-reset check-bist check-vt checks-bad
+TEST_STEPS += check-scan check-capture check-reset check-bist check-vt checks-bad
