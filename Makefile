@@ -208,7 +208,7 @@ DEF ?= $(BUILD)/6_detail_place.def
 CHECKS_DIR ?= build/checks
 CHECK_CASES := tests/cases/netlist_checks
 CHECK_TARGETS := check-scan check-capture check-reset check-bist check-vt
-BAD_CHECK_TARGETS := check-scan-bad check-reset-bad check-bist-bad check-vt-bad
+BAD_CHECK_TARGETS := check-scan-bad check-capture-bad check-reset-bad check-bist-bad check-vt-bad
 .PHONY: checks checks-bad check-reset-netlist check-reset-rtl $(CHECK_TARGETS) $(BAD_CHECK_TARGETS)
 
 MACRO_MODELS := tb/sram/lf_sram_fault_pkg.sv tb/sram/lf_sram_model.sv tb/sram/fakeram7_64x256.sv tb/sram/fakeram_256x64.sv tb/sram/fakeram7_256x32.sv
@@ -317,6 +317,23 @@ check-scan-bad:
 	$(call expect_failure,check-scan NETLIST=$(CHECKS_DIR)/bad/scan_cut.v CHECKS_DIR=$(CHECKS_DIR)/bad/scan_cut,scan_cut,SCAN FAIL chain 7: pattern never came out)
 	$(call expect_failure,check-scan SCAN_OPTIONS=+lite_divided CHECKS_DIR=$(CHECKS_DIR)/bad/scan_lite_divided,scan_lite_divided,SCAN FAIL chain)
 	$(call expect_failure,check-scan NETLIST=$(CHECKS_DIR)/bad/none.v CHECKS_DIR=$(CHECKS_DIR)/bad/scan_none,scan_no_netlist,FAIL no input)
+
+# The tied flop is a syndrome accumulator bit, whose D input takes a Horner
+# step over the incoming byte whenever a byte is valid, so it changes with the
+# random state. The swapped pair keeps the chain's length and polarity, so the
+# shift check passes it and only the capture finds it.
+CAPTURE_TIED_FLOP := u_trellis.u_syndrome.accumulator[901]$$_DFFE_PP_
+SWAP_CHAIN := 7
+SWAP_POSITION := 200
+check-capture-bad:
+	$(call need_files,$(NETLIST) $(CHAIN_FILE))
+	@mkdir -p $(CHECKS_DIR)/bad
+	tclsh $(CHECK_CASES)/bad_capture_netlist.tcl tie $(NETLIST) $(CHAIN_FILE) '$(CAPTURE_TIED_FLOP)' $(CHECKS_DIR)/bad/capture_tied.v
+	$(call expect_failure,check-capture NETLIST=$(CHECKS_DIR)/bad/capture_tied.v CHECKS_DIR=$(CHECKS_DIR)/bad/capture_tied,capture_tied,CAPTURE FAIL chain [0-9]+ position [0-9]+ flop u_trellis.u_syndrome.accumulator.901.)
+	tclsh $(CHECK_CASES)/bad_capture_netlist.tcl swap $(NETLIST) $(CHAIN_FILE) $(SWAP_CHAIN) $(SWAP_POSITION) $(CHECKS_DIR)/bad/capture_swapped.v
+	$(call expect_failure,check-capture NETLIST=$(CHECKS_DIR)/bad/capture_swapped.v CHECKS_DIR=$(CHECKS_DIR)/bad/capture_swapped,capture_swapped,CAPTURE FAIL chain $(SWAP_CHAIN) position $(SWAP_POSITION) )
+	$(call expect_failure,check-capture CAPTURE_OPTIONS=+skip_capture CHECKS_DIR=$(CHECKS_DIR)/bad/capture_skipped,capture_skipped,CAPTURE FAIL the capture changed no flop)
+	$(call expect_failure,check-capture REFERENCE_NETLIST=$(CHECKS_DIR)/bad/none.v CHECKS_DIR=$(CHECKS_DIR)/bad/capture_none,capture_no_reference,FAIL no input)
 
 check-reset-bad:
 	$(call need_files,$(NETLIST))
