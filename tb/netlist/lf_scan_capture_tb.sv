@@ -68,6 +68,9 @@ module lf_scan_capture_tb;
   // rather than the RTL because its flops carry the chain file's names and
   // take the state through their own chains, where the RTL would need a
   // deposit into each of some 9,400 register bits under synthesized names.
+  // Note that the proof starts from reset, and a random state need not be
+  // reachable, so on such a state the reference gives what the placed logic
+  // does rather than what the RTL would.
   limpkin_fec_reference reference (
     .*,
     .s_axis_tready  (reference_stream_out[0]),
