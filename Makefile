@@ -210,6 +210,7 @@ signoff: $(BUILD)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory checks NETLIST=$(BUILD)/9_final.v DEF=$(BUILD)/9_final.def \
 	    CHECKS_DIR=build/checks_final
+	$(MAKE) --no-print-directory checks-delays CHECKS_DIR=build/checks_final
 
 clean:
 	rm -rf $(BUILD)
