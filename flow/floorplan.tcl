@@ -99,7 +99,8 @@ proc place_macro_at {inst x y orient} {
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus FIRM
     set halo [expr {round($::macro_halo * $::dbu)}]
-    odb::dbBox_create $inst $halo $halo $halo $halo
+    set halo_y [expr {round(($::macro_halo - $::grid_reach) * $::dbu)}]
+    odb::dbBox_create $inst $halo $halo_y $halo $halo_y
 }
 
 # South row from the west: banks 0 and 1, banks 2 and 3, bank 4 facing frame buffer 0

@@ -4,6 +4,10 @@
 set target_utilization 0.54
 set core_margin 2.16
 set macro_halo 2.0
+# The grid cuts its M5 straps at a macro's halo, and a strap that ends at the
+# rows' keep-out misses the rail of the first row beyond it. The halo's north
+# and south sides therefore stop this far short of the keep-out.
+set grid_reach 0.1
 # Two facing survivor banks put 521 pins at every M4 track of one channel,
 # which routes cleanly only at 14 um.
 set channel_width 14.0
@@ -18,7 +22,7 @@ set place_density 0.68
 set tap_distance 25
 
 # Power grid
-set strap_pitch 15.0
+set strap_pitch 7.5
 set bump_pitch 50.0
 
 # Clock tree
