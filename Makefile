@@ -55,7 +55,7 @@ VIEW_CORNERS := SS TT FF
 .SECONDARY:
 # A stage that fails leaves no database behind that a later make would take
 .DELETE_ON_ERROR:
-.PHONY: all front bench-workload bench-workload-bad synth floorplan place cts route layout layout-bad handoff eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
+.PHONY: drop-maps all front bench-workload bench-workload-bad synth floorplan place cts route layout layout-bad handoff eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
 all: place
 
 # Content stamps
@@ -159,6 +159,14 @@ check-floorplan-bad: $(BUILD)/6_detail_place.def $(BUILD)/synth.v
 	    grep "^FAIL .*$$fault" $(REPORTS)/check_floorplan_bad.log || { echo "check-floorplan missed: $$fault"; exit 1; }; \
 	done
 	@echo "check-floorplan refused the bad layout on every planted fault"
+
+# Static drop maps of both rails, from the IR tables of a sign-off run
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+drop-maps:
+	@for net in VDD VSS; do \
+	    python3 scripts/drop_map.py $(SIGNOFF_OUT)/ir/$$net.voltage.csv 0.7 2.4 doc/drop_$$net.png \
+	        $(BUILD)/9_final.def $(PLATFORM_DIR)/lef || exit 1; \
+	done
 
 # Pictures of the placed and the routed layout
 image: $(BUILD)/6_detail_place.def
