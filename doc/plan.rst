@@ -921,7 +921,7 @@ Power grid
    * - M7
      - vertical
      - 0.544
-     - 15
+     - 7.5 (3.75 between rails)
      - M6 to M8
    * - M8
      - horizontal
@@ -934,7 +934,7 @@ Power grid
      - 3 (6 per rail)
      - mesh and block supply pins
 
-VDD and VSS straps alternate, on M7 every 7.5 um and on M8 and M9 every
+VDD and VSS straps alternate, on M7 every 3.75 um and on M8 and M9 every
 3 um. M9 may not be wider than 2 um in the DRC deck, so the top mesh is
 made of many 2 um straps rather than a few wide ones. The package bumps
 are 50 um apart, VDD and VSS in a checkerboard, and a 16 um pad anywhere
@@ -952,11 +952,20 @@ workload itself the limit is 3% / 1.25 = 2.4%, which is 16.8 mV of the
 0.70 V typical supply at which sign-off measures power. The macro power is
 taken as 1.5 mW for each macro, accessed every cycle. With 1.6 um straps
 every 15 um on M8 and M9 the drop read 4.3% on VDD and 5.3% on VSS,
-since each bump's current crowded into one strap. With the mesh above it
-read 2.19% (15.3 mV) on VDD and 2.14% on VSS at 70.5 mW in run 13,
-within the 2.4%. The worst VDD point is in the first row above survivor
-bank 2, where the ACS array is densest, and the worst VSS point at frame
-buffer 2, 50 um from the nearest VSS bump.
+since each bump's current crowded into one strap.
+
+With M7 straps of each rail every 15 um (up to run 13), the drop read
+2.19% on VDD and 2.14% on VSS at 70.5 mW over the whole workload run. Two
+places held it. The first row above banks 1 and 2 had no via from its
+VDD rail to M5, because the grid cut its M5 straps at the macros' halo,
+0.02 um short of that rail, so the rail was fed from the channels 68 um
+apart. The macro halos' north and south sides therefore stop 0.1 um
+short of the rows' keep-out, and the straps now reach that rail. The
+column of cells between frame buffers 1 and 2 is 10 um wide and had no
+VSS strap on M7, so its current went sideways on M6 to the straps over
+the macros. The M7 straps of each rail are now 7.5 um apart, which puts
+one of each rail over every channel and doubles the vias from M6 to M8.
+They take 15% of the M7 tracks, which carry little signal wire.
 
 Coding loss
 ===========
