@@ -2,9 +2,12 @@
 Integration notes
 =================
 
-Limpkin-FEC is placed as one hard block per channel, with every signal
-pin on its north edge and the die edge and a neighbour closing the other
-three sides. This page lists what the SoC must provide and what it gets.
+Limpkin-FEC is placed as one hard block per channel. Every signal pin is
+on its north edge, and the die edge and a neighbouring block close the
+other three sides, so nothing may be routed to the block from the south,
+east or west. This page lists what the SoC must provide and what it gets.
+The ports and registers are specified in the interface document, and the
+hand-off views are built by ``make handoff`` (README, hand-off views).
 
 Clocks
 ======
@@ -16,60 +19,186 @@ Clocks
      - mission mode
      - scan shift
      - scan capture
+     - BIST
    * - ``core_clk``
-     - 1.0625 GHz
+     - 1.0625 GHz (0.941 ns)
      - 100 MHz shift clock
-     - 1.0625 GHz pair, at speed
+     - 1.0625 GHz, at speed
+     - 1.0625 GHz
    * - ``lite_clk``
-     - 531.25 MHz, divided from ``core_clk`` with rising edges aligned
+     - 531.25 MHz, ``core_clk`` divided by two, rising edges aligned
      - the same 100 MHz shift clock as ``core_clk``
-     - the aligned 2:1 pair
+     - ``core_clk`` divided by two, aligned
+     - as mission mode
    * - ``tck``
-     - up to 50 MHz, asynchronous
+     - up to 50 MHz, asynchronous to both
      - as mission mode
      - as mission mode
+     - 50 MHz, runs the BIST sequence
 
-The two functional clocks are timed together inside the block, so the
-SoC must deliver them with their rising edges aligned at the pins, within
-the skew that the block's timing views assume. In shift mode ``lite_clk``
-must be the same clock as ``core_clk``: a chain can pass from one domain
-to the other through a lockup latch, and a slower ``lite_clk`` would shift
-those flops half as often.
+The two functional clocks are timed together inside the block as one
+synchronous pair. The block's constraints take both with their rising
+edges aligned at the pins, and the only allowance for a difference between
+them is the clock uncertainty of the specification (28 ps for setup and 8
+ps for hold), which also covers jitter. The SoC must therefore deliver
+``lite_clk`` from a divider on the ``core_clk`` tree and balance the two
+to the pins. Inside the block the tree adds about 225 ps of insertion
+delay (sign-off of the final layout gives the figure per corner in the
+Liberty views). ``tck`` needs no relation to the other two.
+
+In shift mode ``lite_clk`` must be the same clock as ``core_clk``. A chain
+passes from one domain to the other through a lockup latch, and a
+``lite_clk`` divided from a 100 MHz shift clock would shift the register
+flops half as often as the rest of the chain.
 
 Resets
 ======
 
-Each domain has its own active-low reset. Assertion and release are
-synchronized inside the block for ``core_rst_n`` and ``lite_rst_n``, so
-both may be driven asynchronously, but the clock of the domain must run
-for three cycles for a reset to take effect. ``trst_n`` acts at once, with
-``tck`` stopped or running, and should be held low in mission mode unless
-the TAP is in use. With ``test_mode`` high the reset synchronizers are
-bypassed and the tester drives the resets directly.
+Each clock has its own active-low reset (``core_rst_n``, ``lite_rst_n``,
+``trst_n``). Assertion and release of ``core_rst_n`` and ``lite_rst_n``
+are synchronized inside the block, so both may be driven asynchronously,
+but the domain's clock must run for at least four cycles for a reset to
+take effect and for the ports to open again. The ready and valid outputs
+close on the third edge after assertion and open on the fourth after
+release, one cycle after the logic behind them. An AXI4-Lite master that
+is not reset together with ``lite_rst_n`` must not have a transfer in
+progress when that reset asserts, since the slave drops it.
 
-An AXI4-Lite master that is not reset with ``lite_rst_n`` must not have a
-transfer in progress when that reset asserts, since the slave drops it.
+``trst_n`` clears the TAP at once, with ``tck`` stopped or running, and
+should be held low in mission mode unless the TAP is in use. A BIST run
+already in progress continues. With ``test_mode`` high the reset
+synchronizers are bypassed and the tester drives the resets directly.
 
-Test
+A suitable power-on order is: clocks running, all three resets low for at
+least eight ``core_clk`` cycles, then ``core_rst_n`` and ``lite_rst_n``
+released in either order, and ``trst_n`` released when the TAP is needed.
+
+Scan
 ====
 
 ``test_mode`` and ``scan_en`` are static test controls from the SoC's test
-controller and are low in mission mode. The 16 scan chains run from
-``scan_in[i]`` to ``scan_out[i]``; the chain definition file delivered
-with the block gives their order and length. The TAP is a plain IEEE
-1149.1 controller with a 4-bit instruction register and no boundary
-register, so it is meant to be placed on the SoC's TAP chain behind the
-SoC's own boundary scan, or selected through a TAP linking module.
-The IDCODE manufacturer field is 0 and is to be set at integration.
+controller, both low in mission mode and in BIST. The block holds 16 scan
+chains, each from ``scan_in[i]`` to ``scan_out[i]``, of 586 or 587 flops.
+Every chain runs through its ``core_clk`` flops first and then through its
+``lite_clk`` flops, with one lockup latch at the crossing where the chain
+has both. The scan flops have only an inverted output, so the data
+arriving at ``scan_out[i]`` is inverted an odd or even number of times
+along the chain. The chain definitions of the hand-off give the ordered
+cells, the lockup latches, the clock of each segment and the inversion
+along the chain.
 
-Memory BIST is started by shifting 1 into BIST_START. The datapath goes
-offline for about 2,600 core cycles, frames in flight are lost and
-counted, and the result is read through BIST_STATUS.
+.. list-table:: Scan protocol
+   :header-rows: 1
+
+   * - phase
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - shift
+     - 1
+     - 1
+     - ``core_clk`` and ``lite_clk`` from one 100 MHz clock, 587 cycles
+       to load or unload every chain
+   * - capture
+     - 1
+     - 0
+     - one pulse of ``core_clk`` at 0.941 ns and one of ``lite_clk`` at
+       1.882 ns, rising edges together
+   * - unload
+     - 1
+     - 1
+     - as shift, overlapped with the next load
+
+``scan_en`` must settle before the first shift edge and after the last,
+with the margin given by the shift-mode timing views (the scan_en buffer
+tree takes under 1 ns at SS). During capture the resets are held high,
+the TAP is held in reset, and the inputs may take any value. The SRAM
+outputs are not defined after a cycle without an access, so the ten BIST
+fail flags can capture an unknown value; a pattern generator must mask
+them.
+
+Memory BIST
+===========
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register.
+The block has no boundary register, since none of its pins leaves the
+chip, so it is placed on the SoC's TAP chain behind the SoC's own boundary
+scan, or selected through a TAP linking module.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - implemented
+   * - 0b0001
+     - IDCODE (32 bits)
+     - yes
+   * - 0b1111
+     - BYPASS
+     - yes, and every unused code selects the bypass register
+   * - 0b1000
+     - BIST_START (1 bit)
+     - yes
+   * - 0b1001
+     - BIST_STATUS (32 bits)
+     - yes
+   * - EXTEST, SAMPLE, PRELOAD
+     - not implemented
+     - there is no boundary register to load or sample
+   * - INTEST, RUNBIST, CLAMP, HIGHZ
+     - not implemented
+     - the block drives no pad, and BIST is started by BIST_START
+
+The IDCODE reads 0x14C46001 (version 1, part 0x4C46). Its manufacturer
+field is 0 and must be set at integration, in the IDCODE constant of the
+TAP.
+
+The BIST sequence through the TAP is:
+
+1. Load instruction BIST_START (0b1000) and shift a 1 through Update-DR.
+   The datapath goes offline, frames in flight are abandoned and counted,
+   and March C- runs on all ten macros at once.
+2. Wait. The run takes 2,560 core cycles for the 256-word macros, plus
+   the request and acknowledge synchronizers, which is about 2.5 us at
+   1.0625 GHz. On the routed netlist DONE was set within 2,675 core
+   cycles of the start.
+3. Load instruction BIST_STATUS (0b1001) and shift out 32 bits. DONE (bit
+   0) set and FAIL (bit 1) clear means every macro passed. With FAIL set,
+   bits 12:3 give the failing macros, bits 16:13 the first failing macro
+   and bits 24:17 its first failing address.
+
+The datapath then restarts as after a core reset. The field layout is in
+the interface document.
 
 Power
 =====
 
-The block's M8 and M9 meshes are fed by package bumps on a 50 um pitch,
-VDD and VSS alternating. The static IR-drop limit of 3% per rail at 1.25
-times peak power is for the block alone, and the SoC's own drop above the
-bumps comes on top of it.
+The block is fed over its M9 mesh of 2 um straps at a 3 um pitch, VDD
+and VSS alternating, which carries no signal. For sign-off, package bumps
+are taken on a 50 um grid from the die's corner, VDD and VSS in a
+checkerboard, each a 16 um pad that feeds the M9 straps of its own rail
+beneath it (the sources of the sign-off configuration). Any 16 um pad on a
+50 um grid covers at least two straps of each rail, so the SoC can move
+the bump grid without a change to the mesh.
+
+Peak power is drawn at full input rate with every frame retried to its
+deadline. The sign-off's window of the workload run covers three such
+frame periods, and the figures of the final layout, power at the peak
+window and the static drop on each rail, are in the README's targets
+table. The limit of 3% at 1.25 times peak power is the block's own,
+measured with ideal bumps. The SoC's drop above the bumps comes on top of
+it, so the package and the SoC grid must leave room for their share.
+
+Pins
+====
+
+All 284 pins are on M5 on the north edge, in the order of the stream
+fabric adapter, written by the floorplan script and given in the
+specification (Floorplan, Pins). From west to east they are the stream
+input, ``core_clk`` with ``core_rst_n`` at the middle of the edge, the
+AXI4-Lite port with ``lite_clk`` and ``lite_rst_n``, the TAP and the test
+controls, and the stream output. Each chain's ``scan_in`` and
+``scan_out`` stand side by side above the part of the core that the chain
+covers. The south edge borders the die edge and the west and east edges
+border neighbouring channels, so no pin and no route may be placed there.
