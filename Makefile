@@ -48,11 +48,13 @@ HANDOFF := $(BUILD)/handoff
 export HANDOFF_DIR := $(HANDOFF)
 BAD_LAYOUT := $(BUILD)/bad_layout
 VIEW_CORNERS := SS TT FF
+MODEL_MODES := func shift
+SDC_MODES := func shift capture bist
 
 .SECONDARY:
 # A stage that fails leaves no database behind that a later make would take
 .DELETE_ON_ERROR:
-.PHONY: all front synth floorplan place cts route layout layout-bad handoff eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
+.PHONY: all front synth floorplan place cts route layout layout-bad handoff handoff-check handoff-check-bad handoff-manifest handoff-repeat eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
 all: place
 
 # Content stamps
@@ -95,9 +97,7 @@ $(BUILD)/finish.stamp: $(BUILD)/8_route.odb FORCE
 $(BUILD)/gds.stamp: $(BUILD)/9_final.def FORCE
 	$(call stamp,$(CELL_GDS),$< flow/gds.py)
 $(BUILD)/views_%.stamp: $(BUILD)/9_final.odb FORCE
-	$(call stamp,$* $(TYPICAL_LIBS) $(FAST_LIBS),$< flow/settings.tcl flow/netlist.tcl flow/views.tcl $(SDC_FILE))
-$(BUILD)/views.stamp: $(BUILD)/9_final.odb FORCE
-	$(call stamp,,$< $(BUILD)/scan_chains.tsv flow/settings.tcl flow/netlist.tcl flow/views.tcl $(SDC_FILE))
+	$(call stamp,$* $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$< $(BUILD)/scan_chains.tsv flow/settings.tcl flow/netlist.tcl flow/views.tcl $(SDC_FILE))
 
 include tools/tools.mk
 
@@ -110,9 +110,6 @@ eq: $(BUILD)/eq/pass
 
 # Routed layout, GDS and hand-off views
 layout: $(BUILD)/final.gds
-handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
-    $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN)_scan_chains.tsv
-
 # The GDS keeps the kit's cells as instances, on the platform's layer map
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
 	$(call logged,$(REPORTS)/gds.log,$(PYTHON_EXE) flow/gds.py $(BUILD)/9_final.def $@)
@@ -129,6 +126,121 @@ layout-bad: $(BAD_LAYOUT)/views.log
 	@grep -m1 "cells without a layout" $(BAD_LAYOUT)/gds.log
 	@grep -m1 "differs from the stitched order" $(BAD_LAYOUT)/views.log
 	@echo "layout-bad: the GDS merge and the view stage refused both faults"
+
+# Hand-off views
+# All are made from the routed database and the merged GDS, and none is
+# committed. Each Liberty model and SDC is written for one mode.
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
+    $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib)) \
+    $(foreach mode,$(SDC_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
+    $(HANDOFF)/$(DESIGN)_scan_chains.tsv $(HANDOFF)/$(DESIGN)_scan.def
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Parasitics come from OpenROAD's extraction of the routed DEF, which sign-off
+# also runs: on run 13 the router's own extraction read the worst setup slack
+# 10.7 ps (func) and 15.3 ps (shift) below sign-off at SS. The writer's date
+# is taken out so that the same layout gives the same file.
+$(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/9_final.def flow/extract.tcl
+	@mkdir -p $(@D)
+	SPEF_FILE=$@ openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(REPORTS)/extract_$*.log 2>&1 || \
+	    { tail -20 $(REPORTS)/extract_$*.log; rm -f $@; exit 1; }
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
+
+# Manifest, and a second build of every view from the same database
+# The second build goes to its own folder and merges the GDS again, so a view
+# that holds a date or its own path differs between the two.
+HANDOFF_REPEAT := $(BUILD)/handoff_repeat
+handoff-manifest: handoff
+	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) $(notdir $(HANDOFF_VIEWS))
+	rm -rf $(HANDOFF_REPEAT)
+	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_REPEAT) > $(REPORTS)/handoff_repeat.log 2>&1 || { tail -20 $(REPORTS)/handoff_repeat.log; exit 1; }
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/9_final.def $(HANDOFF_REPEAT)/$(DESIGN).gds > $(REPORTS)/handoff_repeat_gds.log 2>&1 || { tail -20 $(REPORTS)/handoff_repeat_gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/handoff_manifest.py --quiet $(HANDOFF_REPEAT) $(notdir $(HANDOFF_VIEWS))
+	$(PYTHON_EXE) scripts/handoff_manifest.py --compare $(HANDOFF)/MANIFEST.tsv $(HANDOFF_REPEAT)/MANIFEST.tsv
+
+# Read-back of the views
+# Each Liberty model and the LEF go into OpenROAD and each model into OpenSTA
+# under a small top, the scan DEF into OpenROAD on the routed DEF, and the
+# netlist with each corner's SPEF and the func and shift SDC into OpenSTA,
+# whose worst slack must lie within SLACK_TOLERANCE_PS of sign-off's.
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+SLACK_TOLERANCE_PS ?= 5
+HANDOFF_CHECK := $(BUILD)/handoff_check
+MODEL_NAMES := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+SLACK_RUNS := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),slack_$(mode)_$(corner)))
+.PHONY: handoff-models handoff-scan-def handoff-slack $(addprefix model_,$(MODEL_NAMES)) $(SLACK_RUNS)
+
+handoff-check:
+	$(call run_each,handoff-models handoff-scan-def handoff-slack)
+
+handoff-models: $(addprefix model_,$(MODEL_NAMES))
+
+# $(call read_back,TOOL,SCRIPT,LOG) runs a read-back script and fails unless
+# it ends cleanly with its PASS line and no FAIL line
+define read_back
+	@mkdir -p $(HANDOFF_CHECK)
+	@echo "$(1) $(2) > $(3)"
+	@timeout $(CHECK_TIMEOUT_S) $(1) $(2) > $(3) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(3); \
+	if [ $$status -eq 124 ]; then echo "FAIL $(2): no result within $(CHECK_TIMEOUT_S) s"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then tail -5 $(3); echo "FAIL $(2): exit $$status"; exit 1; fi; \
+	if grep -q '^FAIL' $(3); then exit 1; fi; \
+	grep -q '^PASS' $(3) || { echo "FAIL $(2): ended without a PASS line"; exit 1; }
+endef
+
+$(addprefix model_,$(MODEL_NAMES)): model_%:
+	$(call need_files,$(HANDOFF)/$(DESIGN)_$*.lib $(HANDOFF)/$(DESIGN).lef)
+	$(call read_back,env MODEL_LIB=$(HANDOFF)/$(DESIGN)_$*.lib BLOCK_LEF=$(HANDOFF)/$(DESIGN).lef CHECK_DIR=$(HANDOFF_CHECK)/openroad_$* \
+	    openroad -no_init -no_splash -exit,scripts/handoff_model.tcl,$(HANDOFF_CHECK)/openroad_$*.log)
+	$(call read_back,env MODEL_LIB=$(HANDOFF)/$(DESIGN)_$*.lib CHECK_DIR=$(HANDOFF_CHECK)/sta_$* \
+	    sta -no_init -no_splash -exit,scripts/handoff_model.tcl,$(HANDOFF_CHECK)/sta_$*.log)
+
+handoff-scan-def:
+	$(call need_files,$(HANDOFF)/$(DESIGN)_scan.def $(HANDOFF)/$(DESIGN)_scan_chains.tsv $(BUILD)/9_final.def)
+	@mkdir -p $(HANDOFF_CHECK)
+	sed '/^END DESIGN/d' $(BUILD)/9_final.def > $(HANDOFF_CHECK)/with_scan.def
+	sed -n '/^SCANCHAINS/,$$p' $(HANDOFF)/$(DESIGN)_scan.def >> $(HANDOFF_CHECK)/with_scan.def
+	$(call read_back,env LAYOUT_DEF=$(HANDOFF_CHECK)/with_scan.def CHAIN_TABLE=$(HANDOFF)/$(DESIGN)_scan_chains.tsv \
+	    openroad -no_init -no_splash -exit,scripts/handoff_scan_def.tcl,$(HANDOFF_CHECK)/scan_def.log)
+
+handoff-slack: $(SLACK_RUNS)
+
+$(SLACK_RUNS): slack_%:
+	$(call need_files,$(SIGNOFF_REPORT) $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_$(lastword $(subst _, ,$*)).spef \
+	    $(HANDOFF)/$(DESIGN)_$(firstword $(subst _, ,$*)).sdc)
+	$(call read_back,env VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	    SIGNOFF_REPORT=$(SIGNOFF_REPORT) SLACK_TOLERANCE_PS=$(SLACK_TOLERANCE_PS) \
+	    sta -no_init -no_splash -threads $(THREADS) -exit,scripts/handoff_slack.tcl,$(HANDOFF_CHECK)/slack_$*.log)
+
+# Bad hand-off views
+# A model with a pin renamed, a scan DEF with two flops swapped, constraints
+# with 10 ps more setup uncertainty, and a manifest whose SPEF hash differs must
+# each be refused, by name.
+HANDOFF_BAD := $(BUILD)/handoff_bad
+handoff-check-bad:
+	$(call need_files,$(HANDOFF_VIEWS) $(HANDOFF)/MANIFEST.tsv)
+	@rm -rf $(HANDOFF_BAD)
+	@mkdir -p $(HANDOFF_BAD)
+	@for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(realpath $(HANDOFF))/$$view $(HANDOFF_BAD)/$$view; done
+	@rm $(HANDOFF_BAD)/$(DESIGN)_func_SS.lib $(HANDOFF_BAD)/$(DESIGN)_scan.def $(HANDOFF_BAD)/$(DESIGN)_func.sdc
+	sed 's/pin("s_axis_tlast")/pin("s_axis_tlast_open")/' $(HANDOFF)/$(DESIGN)_func_SS.lib > $(HANDOFF_BAD)/$(DESIGN)_func_SS.lib
+	$(call expect_failure,model_func_SS HANDOFF=$(HANDOFF_BAD) HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_model_pin,FAIL pin s_axis_tlast is in one view only)
+	awk '/^- chain3$$/ { chain = 1 } chain && /\( IN SI \)/ && ++flops == 10 { held = $$0; next } { print } held != "" && chain { print held; held = ""; chain = 0 }' \
+	    $(HANDOFF)/$(DESIGN)_scan.def > $(HANDOFF_BAD)/$(DESIGN)_scan.def
+	$(call expect_failure,handoff-scan-def HANDOFF=$(HANDOFF_BAD) HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_scan_def,FAIL chain3: .* differ from the table)
+	sed 's/uncertainty -setup 28.000000 /uncertainty -setup 38.000000 /' $(HANDOFF)/$(DESIGN)_func.sdc > $(HANDOFF_BAD)/$(DESIGN)_func.sdc
+	$(call expect_failure,slack_func_SS HANDOFF=$(HANDOFF_BAD) HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_slack,FAIL func SS setup: .* over $(SLACK_TOLERANCE_PS) ps)
+	awk -F '\t' -v OFS='\t' '$$1 == "$(DESIGN)_SS.spef" { $$3 = sprintf("%064d", 0) } { print }' $(HANDOFF)/MANIFEST.tsv > $(HANDOFF_BAD)/MANIFEST.tsv
+	@if $(PYTHON_EXE) scripts/handoff_manifest.py --compare $(HANDOFF)/MANIFEST.tsv $(HANDOFF_BAD)/MANIFEST.tsv > $(HANDOFF_BAD)/manifest.log; then \
+	    echo "FAIL the manifest comparison passed a changed hash"; exit 1; \
+	fi
+	@grep -m1 "^DIFFERS $(DESIGN)_SS.spef" $(HANDOFF_BAD)/manifest.log
+	@echo "handoff-check-bad: every bad view was refused"
 
 # Early sign-off of the constraints and taps on the placed layout
 early: $(BUILD)/6_detail_place.def
