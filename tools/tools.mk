@@ -45,13 +45,19 @@ $(BUILD)/9_final.odb: $(BUILD)/finish.stamp
 	$(call logged,$(REPORTS)/finish.log,$(LAYPNR) -exit flow/finish.tcl)
 $(BUILD)/9_final.def $(BUILD)/9_final.v: $(BUILD)/9_final.odb
 
-# Hand-off views, one corner a session
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/views_%.stamp
+# Hand-off views, one corner and one kind of view a session
+define model_rule
+$(HANDOFF)/$(DESIGN)_$(1)_$(2).lib: $(BUILD)/views_model_$(1)_$(2).stamp $(HANDOFF)/$(DESIGN)_$(2).spef
+	$$(call logged,$(REPORTS)/views_model_$(1)_$(2).log,env VIEW=model VIEW_CORNER=$(2) SIGNOFF_MODE=$(1) $(LAYPNR) -exit flow/views.tcl)
+endef
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/views_constraints_%.stamp $(HANDOFF)/$(DESIGN)_SS.spef
+	$(call logged,$(REPORTS)/views_constraints_$*.log,env VIEW=constraints VIEW_CORNER=SS SIGNOFF_MODE=$* $(LAYPNR) -exit flow/views.tcl)
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_scan_chains.tsv $(HANDOFF)/$(DESIGN)_scan.def &: $(BUILD)/views_abstract.stamp
 	@mkdir -p $(HANDOFF)
-	$(call logged,$(REPORTS)/views_$*.log,env VIEW_CORNER=$* SIGNOFF_MODE=func $(LAYPNR) -exit flow/views.tcl)
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN)_scan_chains.tsv &: $(BUILD)/views.stamp
-	@mkdir -p $(HANDOFF)
-	$(call logged,$(REPORTS)/views.log,env VIEW_CORNER= SIGNOFF_MODE=func $(LAYPNR) -exit flow/views.tcl)
+	$(call logged,$(REPORTS)/views_abstract.log,env VIEW=abstract VIEW_CORNER=SS SIGNOFF_MODE=func $(LAYPNR) -exit flow/views.tcl)
 
 # A view session on a chain file with two flops swapped, which must fail
 $(BAD_LAYOUT)/views.log: $(BUILD)/9_final.odb $(BUILD)/scan_chains.tsv FORCE
@@ -59,7 +65,7 @@ $(BAD_LAYOUT)/views.log: $(BUILD)/9_final.odb $(BUILD)/scan_chains.tsv FORCE
 	@ln -sf $(realpath $(BUILD))/9_final.odb $(BAD_LAYOUT)/9_final.odb
 	@awk 'NR == 3 { held = $$0; next } NR == 4 { print; print held; next } { print }' $(BUILD)/scan_chains.tsv \
 	    > $(BAD_LAYOUT)/scan_chains.tsv
-	@if env RESULTS_DIR=$(BAD_LAYOUT) HANDOFF_DIR=$(BAD_LAYOUT) VIEW_CORNER= $(LAYPNR) -exit flow/views.tcl > $@ 2>&1; then \
+	@if env RESULTS_DIR=$(BAD_LAYOUT) HANDOFF_DIR=$(BAD_LAYOUT) VIEW=abstract VIEW_CORNER=SS $(LAYPNR) -exit flow/views.tcl > $@ 2>&1; then \
 	    echo "FAIL the view stage passed a chain file with two flops swapped"; exit 1; \
 	fi
 
