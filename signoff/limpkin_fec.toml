@@ -142,3 +142,39 @@ reason = "The acknowledge and the BIST status are levels, and enter tck through 
 scheme = "qualified"
 from = ["u_bist.failed", "u_bist.fail_flags", "u_bist.first_index", "u_bist.first_address"]
 reason = "BIST results stay fixed from done until the next start, and the TAP captures them only while the synchronized done flag is set."
+
+# Faults that our own checks on the routed build must catch
+[[fault]]
+name = "scan_inputs_swapped"
+build = "tclsh tests/faults/swap_scan_inputs.tcl"
+command = "make check-scan NETLIST=build/limpkin_fec/9_final.v CHECKS_DIR=build/checks_fault"
+says = "SCAN FAIL chain 7: pattern out after 584 shifts"
+needs = ["build/limpkin_fec/9_final.v", "build/limpkin_fec/scan_chains.tsv"]
+
+[[fault]]
+name = "lockup_latch_missing"
+build = "tclsh tests/faults/drop_lockup_latch.tcl"
+command = "make check-scan NETLIST=build/limpkin_fec/9_final.v CHECKS_DIR=build/checks_fault"
+says = "chain 9 passes from core_clk to lite_clk without a lockup latch"
+needs = ["build/limpkin_fec/9_final.v", "build/limpkin_fec/scan_chains.tsv"]
+
+[[fault]]
+name = "bist_compare_stuck"
+build = "tclsh tests/faults/stuck_bist_compare.tcl"
+command = "make check-bist NETLIST=build/limpkin_fec/9_final.v CHECKS_DIR=build/checks_fault"
+says = "BIST FAIL BIST_STATUS 0x00000001, expected 0x005a6043"
+needs = ["build/limpkin_fec/9_final.v"]
+
+[[fault]]
+name = "pins_out_of_order"
+build = "tclsh tests/faults/swap_pins.tcl"
+command = "make -o build/limpkin_fec/6_detail_place.def -o build/limpkin_fec/synth.v check-floorplan"
+says = "FAIL ports follow the written order"
+needs = ["build/limpkin_fec/6_detail_place.def", "build/limpkin_fec/synth.v"]
+
+[[fault]]
+name = "slvt_over_limit"
+build = "sh tests/faults/slvt_layout.sh"
+command = "make check-vt DEF=build/limpkin_fec/9_final.def CHECKS_DIR=build/checks_fault"
+says = "FAIL SLVT share"
+needs = ["build/limpkin_fec/9_final.def"]
