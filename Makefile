@@ -331,6 +331,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory checks NETLIST=$(BUILD)/9_final.v DEF=$(BUILD)/9_final.def \
 	    CHECKS_DIR=build/checks_final
 	$(MAKE) --no-print-directory checks-delays CHECKS_DIR=build/checks_final
+	$(MAKE) --no-print-directory handoff handoff-check handoff-manifest
 
 clean:
 	rm -rf $(BUILD)
