@@ -15,6 +15,13 @@ set pin_pitch 0.192
 
 # Placement
 set place_density 0.68
+# The survivor banks' read select is placed in boxes just above the macro
+# row, 40 rows tall and three channels wide, centred on each channel between
+# two banks.
+set bank_master fakeram7_64x256
+set read_select_registers {u_trellis.u_survivor.decode_* u_trellis.u_survivor.competitor_*}
+set select_band 10.8
+set select_width 42.0
 set tap_distance 25
 
 # Power grid
