@@ -12,4 +12,4 @@ run,stage,rtl_commit,flow_commit,setup_wns_func_ps,setup_wns_capture_ps,setup_tn
 11,routed with GDS,5236f71,04fc10e,48.7,48.7,0.0,not read,not read,0,0,18390,48830,not kept,not run,42.8,6.8,not measured,slack electrical and clocks passed (hold +5.3 ps); whole sign-off not run
 12,routed with GDS,5236f71,30e4d9a,51.7,51.7,0.0,not read,not read,0,0,18408,48830,58078,not run,39.5,11.8,not measured,slack and electrical passed; whole sign-off in run 13
 13,routed with GDS and views,5236f71,30e4d9a,51.7,51.7,0.0,not read,not read,0,0,18408,48830,58078,signoff equiv and rtl passed,39.5,11.8,2.19,PASS (28 passed; record written)
-14,routed with GDS,5236f71,69fda32,29.7,29.7,0.0,not read,not read,0,0,18490,48830,54896,not run,21.2,12.4,not measured,"slack, electrical, placement and routing passed (setup +29.7 ps, hold +7.1 ps); whole sign-off not run"
+14,routed with GDS,5236f71,69fda32,29.7,29.7,0.0,not read,not read,0,0,18490,48830,58518,not run,21.2,12.4,not measured,"slack, electrical, placement and routing passed (setup +29.7 ps, hold +7.1 ps); whole sign-off not run"
