@@ -127,9 +127,9 @@ A box over the whole row took the rows of the ACS array, which stands
 above banks 0 to 2, and the ACS recursion lost 24 ps. Boxes over the
 channels leave those rows alone. The box over the channel of bank 4 and
 frame buffer 0 took rows from the RS decoder and retry logic, and the
-clock tree stage then refused its ``scan_en`` tree (a ``CKINVDC`` cell
-that the check does not count as a buffer), so bank 4's select is served
-from the box at banks 2 and 3.
+clock tree stage then refused its ``scan_en`` tree (the check reached
+none of the 9,388 enable pins, which was not traced further), so bank 4's
+select is served from the box at banks 2 and 3.
 
 Results
 =======
