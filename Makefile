@@ -319,3 +319,57 @@ check-vt-bad:
 
 # The test runs the checks after the placed layout's steps
 TEST_STEPS += check-scan check-reset check-bist check-vt checks-bad
+
+# SRAM margin
+# Times every path through the SRAMs on the routed layout in each mode, at
+# sign-off's derate and with the macros' delays and checks at 1.5 times
+# typical. It reads the parasitics of a sign-off run (SIGNOFF_OUT), builds
+# nothing, and fails when a report can't be made.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SRAM_DEF ?= $(BUILD)/9_final.def
+SRAM_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+SRAM_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+SRAM_KINDS ?= survivor_bank fakeram7_64x256 frame_buffer fakeram7_256x32 alt_store fakeram_256x64
+SRAM_MODES ?= func shift capture bist
+SRAM_DIR ?= build/sram_margin
+SRAM_COLUMNS := kind path mode check signoff_ps budget_ps fast_output_ps misses endpoints startpoint endpoint
+export SRAM_SPEF_SLOW SRAM_SPEF_FAST SRAM_KINDS SRAM_DIR
+.PHONY: sram-margin
+
+# The kit's clock gates pass their enabled edge under a condition on ENA and
+# SE, and the timer then clocks nothing behind a gate whose SE is held at 1,
+# as in shift. The analysis reads copies of the sequential libraries without
+# that condition, as sign-off does.
+SRAM_LIB_DIR := $(SRAM_DIR)/lib
+sram_lib = $(if $(findstring _SEQ_,$(1)),$(SRAM_LIB_DIR)/$(notdir $(1)),$(1))
+SRAM_SLOW_LIBS := $(foreach lib,$(SLOW_LIBS),$(call sram_lib,$(lib)))
+SRAM_FAST_LIBS := $(foreach lib,$(FAST_LIBS),$(call sram_lib,$(lib)))
+$(SRAM_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && gate_arc { gate_arc = 0; next } { gate_arc = /timing_type : combinational_fall;/; print }' $< > $@
+
+# OpenROAD times this, as sign-off does, because the router's own timer read
+# some macro-input holds up to 14 ps off sign-off (tools/sram_timing_log.rst).
+SRAM_TIMER := openroad -no_splash -no_init -exit
+$(SRAM_DIR)/%/summary.tsv: export SRAM_MODE = $*
+$(SRAM_DIR)/%/summary.tsv: export SLOW_LIB_FILES = $(SRAM_SLOW_LIBS)
+$(SRAM_DIR)/%/summary.tsv: export FAST_LIB_FILES = $(SRAM_FAST_LIBS)
+$(SRAM_DIR)/%/summary.tsv: $(filter $(SRAM_LIB_DIR)/%,$(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS)) FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(SRAM_DIR)
+	@echo "scripts/sram_margin.tcl in mode $* > $(SRAM_DIR)/$*.log"
+	@LAYOUT_DEF=$(SRAM_DEF) timeout $(CHECK_TIMEOUT_S) $(SRAM_TIMER) scripts/sram_margin.tcl > $(SRAM_DIR)/$*.log 2>&1; status=$$?; \
+	grep -e '^FAIL' -e '^Error' -e '^SRAM MARGIN' $(SRAM_DIR)/$*.log; \
+	if [ $$status -eq 124 ]; then echo "FAIL sram-margin $*: no result within $(CHECK_TIMEOUT_S) s"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "FAIL sram-margin $*: exit $$status"; exit 1; fi; \
+	grep -q '^SRAM MARGIN' $(SRAM_DIR)/$*.log || { echo "FAIL sram-margin $*: ended without its result line"; exit 1; }
+
+sram-margin: $(foreach mode,$(SRAM_MODES),$(SRAM_DIR)/$(mode)/summary.tsv)
+	@{ echo "SRAM paths of $(SRAM_DEF), setup at SS ($(SRAM_SPEF_SLOW)) and hold at FF ($(SRAM_SPEF_FAST)), in ps"; \
+	   echo "signoff: the constraints as read, SRAM delays 0.90 early and 1.10 late, SRAM checks not derated (derate.rpt)"; \
+	   echo "budget: SRAM delays and checks at 1.5 times typical; fast_output (hold): 1.5 times the hold time, typical clock-to-output"; \
+	   echo "standard cells and nets: 0.95 early and 1.05 late in every setting; misses: endpoints below 0 in budget or fast_output"; \
+	   echo; \
+	   { echo $(SRAM_COLUMNS) | tr ' ' '\t'; cat $^; } | column -t -s "$$(printf '\t')"; } > $(SRAM_DIR)/summary.txt
+	@cat $(SRAM_DIR)/summary.txt
+
