@@ -334,7 +334,7 @@ SRAM_MODES ?= func shift capture bist
 SRAM_DIR ?= build/sram_margin
 SRAM_COLUMNS := kind path mode check signoff_ps budget_ps fast_output_ps misses endpoints startpoint endpoint
 export SRAM_SPEF_SLOW SRAM_SPEF_FAST SRAM_KINDS SRAM_DIR
-.PHONY: sram-margin
+.PHONY: sram-margin sram-margin-bad
 
 # The kit's clock gates pass their enabled edge under a condition on ENA and
 # SE, and the timer then clocks nothing behind a gate whose SE is held at 1,
@@ -373,3 +373,11 @@ sram-margin: $(foreach mode,$(SRAM_MODES),$(SRAM_DIR)/$(mode)/summary.tsv)
 	   { echo $(SRAM_COLUMNS) | tr ' ' '\t'; cat $^; } | column -t -s "$$(printf '\t')"; } > $(SRAM_DIR)/summary.txt
 	@cat $(SRAM_DIR)/summary.txt
 
+# A missing parasitics file, a macro kind that names the wrong view and a
+# mode that the constraints refuse must each stop the report.
+SRAM_BAD := build/sram_margin_bad
+sram-margin-bad:
+	$(call expect_failure,sram-margin SRAM_MODES=func SRAM_SPEF_SLOW=$(SRAM_BAD)/none.spef SRAM_DIR=$(SRAM_BAD)/no_spef,sram_no_spef,FAIL func: no input .*none.spef)
+	$(call expect_failure,sram-margin SRAM_MODES=func SRAM_KINDS="$(subst fakeram_256x64,fakeram7_256x64,$(SRAM_KINDS))" SRAM_DIR=$(SRAM_BAD)/wrong_kind,sram_wrong_kind,FAIL func: kind alt_store: no instance of fakeram7_256x64)
+	$(call expect_failure,sram-margin SRAM_MODES=scan SRAM_DIR=$(SRAM_BAD)/bad_mode,sram_bad_mode,FAIL scan: the constraints did not load)
+	@echo "sram-margin-bad: all three faults refused"
