@@ -94,7 +94,7 @@ BACK_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/summary.tcl
 $(BUILD)/cts.stamp: $(BUILD)/6_detail_place.odb FORCE
 	$(call stamp,$(FLOW_MODE) $(FAST_LIBS),$< $(BACK_COMMON) flow/cts.tcl flow/netlist.tcl)
 $(BUILD)/route.stamp: $(BUILD)/7_cts.odb FORCE
-	$(call stamp,$(FLOW_MODE) $(FAST_LIBS),$< $(BACK_COMMON) flow/route.tcl)
+	$(call stamp,$(FLOW_MODE) $(FAST_LIBS),$< $(BACK_COMMON) flow/route.tcl flow/sram_budget.tcl)
 $(BUILD)/finish.stamp: $(BUILD)/8_route.odb FORCE
 	$(call stamp,$(FLOW_MODE) $(FAST_LIBS),$< $(BACK_COMMON) flow/finish.tcl)
 $(BUILD)/gds.stamp: $(BUILD)/9_final.def FORCE

@@ -6,6 +6,7 @@ source flow/summary.tcl
 read_db $::env(RESULTS_DIR)/7_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source flow/sram_budget.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
