@@ -199,3 +199,68 @@ Second round
        by flip-flops that meet the port budgets, and the logic behind
        them is reset one cycle later.
      - Port timing in every mode at sign-off; bench run ``test=resets``.
+
+Closure round
+=============
+
+A reading of run 13's sign-off against the final limits raised four more
+findings, before the last layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Sign-off's 70.5 mW was the average of the whole workload run, fill,
+       flush, the last retry and idle cycles included, not the peak that
+       the drop limit is stated at. At run 13's grid the drop was 2.19%
+       against 2.4%, held by a row rail above banks 1 and 2 that had no
+       via to M5 and by a column between frame buffers 1 and 2 with no
+       VSS strap on M7.
+     - high
+     - The specification defines the peak window (three steady frame
+       periods, every frame retried to its deadline), and the workload
+       run prints it and checks it from the ports. The M7 straps of each
+       rail are 7.5 um apart, and the macro halos stop 0.1 um short of
+       the rows' keep-out so that the M5 straps reach the first rail.
+     - Sign-off's power and ir checks over the window; bench
+       ``test=workload`` and ``make bench-workload-bad``; runs 15 and 18.
+   * - C2
+     - The router reported 13% of the die over what detailed routing
+       fills, up to 139% over bank 1, while the run table gave overflow
+       0. The 5:1 read select stood in the bank channels, so about 400
+       nets ran across each bank on M6, the only free horizontal layer
+       there.
+     - medium
+     - The two figures measure different capacities (run 14 explains
+       both). The select's combinational cells are placed in two boxes
+       above the macro row, level with the channels of banks 0 and 1 and
+       of banks 2 and 3.
+     - Global route of runs 14 to 18 with no congestion warning; pictures
+       ``doc/congestion_before.png`` and ``doc/congestion_after.png``.
+   * - C3
+     - Every SRAM path is timed on typical-only views with a 10% derate,
+       while the plan budgets the SRAM at 1.5 times typical. At that
+       budget run 13 missed hold by 1.4 ps into alternative store 0
+       (``wd_in[36]``), and two more inputs kept under 5 ps.
+     - medium
+     - Repair in the layout times the SRAMs at the budget (delays and
+       checks at 1.5 times typical, the early clock-to-output at
+       typical). The sign-off constraints are unchanged.
+     - ``make sram-margin`` on each final layout: run 16 and later have
+       no miss at the budget.
+   * - C4
+     - Hold was repaired on global-route estimates with a 15 ps margin and
+       some 1,000 buffers, because routed extraction had read the input
+       paths up to 4.8 ps worse.
+     - medium
+     - An ECO stage on the routed database repairs setup and hold on
+       extracted parasitics, reroutes only the touched nets and extracts
+       again, and the margin on global routes comes down to what the
+       routed figures justify.
+     - ECO stage log and sign-off's slack of runs 17 and 18.
