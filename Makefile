@@ -52,7 +52,7 @@ VIEW_CORNERS := SS TT FF
 .SECONDARY:
 # A stage that fails leaves no database behind that a later make would take
 .DELETE_ON_ERROR:
-.PHONY: all front synth floorplan place cts route layout layout-bad handoff eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
+.PHONY: all front synth floorplan place cts route eco layout layout-bad handoff eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
 all: place
 
 # Content stamps
@@ -90,7 +90,9 @@ $(BUILD)/cts.stamp: $(BUILD)/6_detail_place.odb FORCE
 	$(call stamp,$(FLOW_MODE) $(FAST_LIBS),$< $(BACK_COMMON) flow/cts.tcl flow/netlist.tcl)
 $(BUILD)/route.stamp: $(BUILD)/7_cts.odb FORCE
 	$(call stamp,$(FLOW_MODE) $(FAST_LIBS),$< $(BACK_COMMON) flow/route.tcl)
-$(BUILD)/finish.stamp: $(BUILD)/8_route.odb FORCE
+$(BUILD)/eco.stamp: $(BUILD)/8_route.odb FORCE
+	$(call stamp,$(FLOW_MODE) $(FAST_LIBS) $(ECO_HOLD_REPAIR_ARGS),$< $(BACK_COMMON) flow/eco.tcl)
+$(BUILD)/finish.stamp: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,$(FLOW_MODE) $(FAST_LIBS),$< $(BACK_COMMON) flow/finish.tcl)
 $(BUILD)/gds.stamp: $(BUILD)/9_final.def FORCE
 	$(call stamp,$(CELL_GDS),$< flow/gds.py)
@@ -106,6 +108,7 @@ floorplan: $(BUILD)/2_pdn.odb
 place: $(BUILD)/6_detail_place.odb $(BUILD)/timing_func.txt $(BUILD)/timing_capture.txt
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_route.odb
+eco: $(BUILD)/8_eco.odb
 eq: $(BUILD)/eq/pass
 
 # Routed layout, GDS and hand-off views

@@ -26,9 +26,15 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_skew_limit 25
 
-# Timing repair, in ps
+# Timing repair on global routes, in ps
 set setup_margin 10
 set hold_margin 15
+
+# ECO on extracted parasitics, in ps
+# The hold margin keeps 5 ps at sign-off, with 1 ps more for the difference
+# between our extraction and sign-off's (0.2 ps at FF in run 13).
+set eco_setup_margin 2
+set eco_hold_margin 6
 
 # Routing
 set signal_layers M2-M7
