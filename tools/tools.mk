@@ -41,6 +41,12 @@ $(BUILD)/7_cts.def: $(BUILD)/7_cts.odb
 $(BUILD)/8_route.odb: $(BUILD)/route.stamp
 	$(call logged,$(REPORTS)/route.log,$(LAYPNR) -exit flow/route.tcl)
 $(BUILD)/8_route.def: $(BUILD)/8_route.odb
+# The router's hold repair also pads a band of ends that already meet the
+# margin. On extracted wires the ECO pads only the ends that miss it.
+ECO_HOLD_REPAIR_ARGS := -hold_missed_only
+$(BUILD)/8_eco.odb: $(BUILD)/eco.stamp
+	$(call logged,$(REPORTS)/eco.log,env ECO_HOLD_REPAIR_ARGS="$(ECO_HOLD_REPAIR_ARGS)" $(LAYPNR) -exit flow/eco.tcl)
+$(BUILD)/8_eco.def: $(BUILD)/8_eco.odb
 $(BUILD)/9_final.odb: $(BUILD)/finish.stamp
 	$(call logged,$(REPORTS)/finish.log,$(LAYPNR) -exit flow/finish.tcl)
 $(BUILD)/9_final.def $(BUILD)/9_final.v: $(BUILD)/9_final.odb
