@@ -47,12 +47,13 @@ export SIGNOFF_MODE := $(FLOW_MODE)
 HANDOFF := $(BUILD)/handoff
 export HANDOFF_DIR := $(HANDOFF)
 BAD_LAYOUT := $(BUILD)/bad_layout
+BAD_ECO := $(BUILD)/bad_eco
 VIEW_CORNERS := SS TT FF
 
 .SECONDARY:
 # A stage that fails leaves no database behind that a later make would take
 .DELETE_ON_ERROR:
-.PHONY: all front synth floorplan place cts route eco layout layout-bad handoff eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
+.PHONY: all front synth floorplan place cts route eco layout layout-bad eco-bad handoff eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
 all: place
 
 # Content stamps
@@ -132,6 +133,14 @@ layout-bad: $(BAD_LAYOUT)/views.log
 	@grep -m1 "cells without a layout" $(BAD_LAYOUT)/gds.log
 	@grep -m1 "differs from the stitched order" $(BAD_LAYOUT)/views.log
 	@echo "layout-bad: the GDS merge and the view stage refused both faults"
+
+# The ECO stage must stop on a hand edit that slows the worst setup path at
+# SS beyond repair, and on one that shorts a rerouted pin to VSS.
+BAD_ECO_CASES := slow_path pin_short
+eco-bad: $(foreach case,$(BAD_ECO_CASES),$(BAD_ECO)/$(case).log)
+	@grep -m1 "slack after the ECO is worse than before: setup at SS" $(BAD_ECO)/slow_path.log
+	@grep -m1 "detailed routing after the ECO left [0-9]* violations" $(BAD_ECO)/pin_short.log
+	@echo "eco-bad: the ECO stage refused both bad edits"
 
 # Early sign-off of the constraints and taps on the placed layout
 early: $(BUILD)/6_detail_place.def

@@ -32,6 +32,15 @@ proc extract_and_time {stage} {
     return $slacks
 }
 
+proc below_margin {side margin} {
+    foreach corner {SS FF} {
+        if {[sta::worst_slack $side -scene $corner] < $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Snapshots of cells and connections
 proc cell_states {block} {
     set cells {}
@@ -88,16 +97,6 @@ proc resized_cells {before after} {
 
 # Slack on the routed layout
 set before [extract_and_time "ECO before:"]
-set repair_setup 0
-set repair_hold 0
-foreach corner {SS FF} {
-    if {[dict get $before $corner setup] < $eco_setup_margin} {
-        set repair_setup 1
-    }
-    if {[dict get $before $corner hold] < $eco_hold_margin} {
-        set repair_hold 1
-    }
-}
 
 # Hand edits
 # ECO_EDIT_TCL may name a script of edits on the routed layout, which are
@@ -109,7 +108,7 @@ if {[info exists ::env(ECO_EDIT_TCL)]} {
 
 set counts [dict create setup_buffers 0 hold_buffers 0 resized_cells 0 moved_cells 0 rerouted_nets 0]
 set after $before
-if {!$repair_setup && !$repair_hold && $edit_script eq ""} {
+if {![below_margin -max $eco_setup_margin] && ![below_margin -min $eco_hold_margin] && $edit_script eq ""} {
     puts "ECO: every corner meets setup by $eco_setup_margin ps and hold by $eco_hold_margin ps, nothing to repair"
     write_db $::env(RESULTS_DIR)/8_eco.odb
     write_def $::env(RESULTS_DIR)/8_eco.def
@@ -127,13 +126,14 @@ if {!$repair_setup && !$repair_hold && $edit_script eq ""} {
         puts "ECO: hand edits from $edit_script"
         source $edit_script
     }
-    if {$repair_setup} {
+    set edited_cells [cell_states $block]
+    if {[below_margin -max $eco_setup_margin]} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
     }
     set setup_cells [cell_states $block]
     # ECO_HOLD_REPAIR_ARGS may add the router's own options, to pad only the
     # ends that miss the margin rather than a band of ends above it.
-    if {$repair_hold} {
+    if {[below_margin -min $eco_hold_margin]} {
         set hold_args {}
         if {[info exists ::env(ECO_HOLD_REPAIR_ARGS)]} {
             set hold_args $::env(ECO_HOLD_REPAIR_ARGS)
@@ -141,13 +141,14 @@ if {!$repair_setup && !$repair_hold && $edit_script eq ""} {
         repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
     }
     set repaired_cells [cell_states $block]
-    dict set counts setup_buffers [llength [new_cells $routed_cells $setup_cells]]
+    dict set counts setup_buffers [llength [new_cells $edited_cells $setup_cells]]
     dict set counts hold_buffers [llength [new_cells $setup_cells $repaired_cells]]
     dict set counts resized_cells [llength [resized_cells $routed_cells $repaired_cells]]
 
     # Legalization of the changed cells
-    # Every cell that the repair left where it was is locked, so the
-    # legalizer moves only new, resized and moved cells, then unlocked.
+    # Every cell that the repair left as it was is locked, so that the
+    # legalizer moves only new, resized and moved cells. The locks are taken
+    # off again after.
     set locked {}
     dict for {name state} $routed_cells {
         if {[dict exists $repaired_cells $name] && [dict get $repaired_cells $name] eq $state} {
