@@ -69,6 +69,15 @@ $(BAD_LAYOUT)/views.log: $(BUILD)/9_final.odb $(BUILD)/scan_chains.tsv FORCE
 	    echo "FAIL the view stage passed a chain file with two flops swapped"; exit 1; \
 	fi
 
+# The ECO stage on a bad hand edit, which must fail
+$(BAD_ECO)/%.log: $(BUILD)/8_route.odb tests/cases/eco/%.tcl FORCE
+	@mkdir -p $(BAD_ECO)/$*
+	@ln -sf $(realpath $(BUILD))/8_route.odb $(BAD_ECO)/$*/8_route.odb
+	@if env RESULTS_DIR=$(BAD_ECO)/$* REPORTS_DIR=$(BAD_ECO)/$* ECO_EDIT_TCL=tests/cases/eco/$*.tcl \
+	        ECO_HOLD_REPAIR_ARGS="$(ECO_HOLD_REPAIR_ARGS)" $(LAYPNR) -exit flow/eco.tcl > $@ 2>&1; then \
+	    echo "FAIL the ECO stage passed the bad edit $*"; exit 1; \
+	fi
+
 # Placed timing, one mode a session
 $(BUILD)/timing_%.txt: $(BUILD)/report_%.stamp
 	$(call logged,$(REPORTS)/report_$*.log,env SIGNOFF_MODE=$* TIMING_REPORT=$@ $(LAYPNR) -exit flow/report.tcl)
