@@ -25,7 +25,7 @@ report_corners "Global route:"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 if {[catch {global_route -end_incremental -guide_file $::env(RESULTS_DIR)/route.guide \
                 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt} message]} {

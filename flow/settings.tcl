@@ -26,15 +26,20 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_skew_limit 25
 
-# Timing repair on global routes, in ps
+# Timing repair after the tree and on global routes, in ps
 set setup_margin 10
 set hold_margin 15
+# Hold on global routes is repaired only where it fails, and the ECO stage
+# repairs it on extracted wires. At 0 ps and above the repair on global
+# routes also pads ends that meet hold narrowly (569 buffers at 0 ps and 600
+# at 15 ps on run 13's clock tree), so the margin is just under 0.
+set route_hold_margin -0.5
 
 # ECO on extracted parasitics, in ps
-# The hold margin keeps 5 ps at sign-off, with 1 ps more for the difference
-# between our extraction and sign-off's (0.2 ps at FF in run 13).
+# The hold margin keeps 5 ps at sign-off, which has read the s_axis_tdata
+# hold up to 1.6 ps below our extraction.
 set eco_setup_margin 2
-set eco_hold_margin 6
+set eco_hold_margin 7
 
 # Routing
 set signal_layers M2-M7
