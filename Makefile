@@ -50,6 +50,7 @@ BAD_LAYOUT := $(BUILD)/bad_layout
 SDF_DEF ?= $(BUILD)/9_final.def
 SDF_NETLIST ?= $(BUILD)/9_final.v
 SDF_DIR ?= $(BUILD)/sdf
+BAD_ECO := $(BUILD)/bad_eco
 VIEW_CORNERS := SS TT FF
 MODEL_MODES := func shift
 SDC_MODES := func shift capture bist
@@ -57,7 +58,7 @@ SDC_MODES := func shift capture bist
 .SECONDARY:
 # A stage that fails leaves no database behind that a later make would take
 .DELETE_ON_ERROR:
-.PHONY: drop-maps all front bench-workload bench-workload-bad synth floorplan place cts route layout layout-bad handoff handoff-check handoff-check-bad handoff-manifest handoff-repeat eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
+.PHONY: drop-maps all front bench-workload bench-workload-bad synth floorplan place cts route eco layout layout-bad eco-bad handoff handoff-check handoff-check-bad handoff-manifest handoff-repeat eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
 all: place
 
 # Content stamps
@@ -95,7 +96,9 @@ $(BUILD)/cts.stamp: $(BUILD)/6_detail_place.odb FORCE
 	$(call stamp,$(FLOW_MODE) $(FAST_LIBS),$< $(BACK_COMMON) flow/cts.tcl flow/netlist.tcl)
 $(BUILD)/route.stamp: $(BUILD)/7_cts.odb FORCE
 	$(call stamp,$(FLOW_MODE) $(FAST_LIBS),$< $(BACK_COMMON) flow/route.tcl flow/sram_budget.tcl)
-$(BUILD)/finish.stamp: $(BUILD)/8_route.odb FORCE
+$(BUILD)/eco.stamp: $(BUILD)/8_route.odb FORCE
+	$(call stamp,$(FLOW_MODE) $(FAST_LIBS) $(ECO_HOLD_REPAIR_ARGS),$< $(BACK_COMMON) flow/eco.tcl flow/sram_budget.tcl)
+$(BUILD)/finish.stamp: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,$(FLOW_MODE) $(FAST_LIBS),$< $(BACK_COMMON) flow/finish.tcl)
 $(BUILD)/gds.stamp: $(BUILD)/9_final.def FORCE
 	$(call stamp,$(CELL_GDS),$< flow/gds.py)
@@ -109,6 +112,7 @@ floorplan: $(BUILD)/2_pdn.odb
 place: $(BUILD)/6_detail_place.odb $(BUILD)/timing_func.txt $(BUILD)/timing_capture.txt
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_route.odb
+eco: $(BUILD)/8_eco.odb
 eq: $(BUILD)/eq/pass
 
 # Routed layout, GDS and hand-off views
@@ -244,6 +248,14 @@ handoff-check-bad:
 	fi
 	@grep -m1 "^DIFFERS $(DESIGN)_SS.spef" $(HANDOFF_BAD)/manifest.log
 	@echo "handoff-check-bad: every bad view was refused"
+
+# The ECO stage must stop on a hand edit that slows the worst setup path at
+# SS beyond repair, and on one that shorts a rerouted pin to VSS.
+BAD_ECO_CASES := slow_path pin_short
+eco-bad: $(foreach case,$(BAD_ECO_CASES),$(BAD_ECO)/$(case).log)
+	@grep -m1 "slack after the ECO is worse than before: setup at SS" $(BAD_ECO)/slow_path.log
+	@grep -m1 "detailed routing after the ECO left [0-9]* violations" $(BAD_ECO)/pin_short.log
+	@echo "eco-bad: the ECO stage refused both bad edits"
 
 # Early sign-off of the constraints and taps on the placed layout
 early: $(BUILD)/6_detail_place.def

@@ -37,9 +37,21 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_skew_limit 25
 
-# Timing repair, in ps
+# Timing repair after the tree and on global routes, in ps
 set setup_margin 10
 set hold_margin 15
+# Hold on global routes is repaired only where it fails, and the ECO stage
+# repairs it on extracted wires. At 0 ps and above the repair on global
+# routes also pads ends that meet hold narrowly (569 buffers at 0 ps and 600
+# at 15 ps on run 13's clock tree), so the margin is just under 0.
+set route_hold_margin -0.5
+
+# ECO on extracted parasitics, in ps
+# Sign-off has read the s_axis_tdata hold up to 1.6 ps below our extraction.
+# At 10 ps the ECO kept 9.9 ps at sign-off on run 13's layout for one resized
+# cell, against 6.5 ps at 7.
+set eco_setup_margin 2
+set eco_hold_margin 10
 
 # Routing
 set signal_layers M2-M7

@@ -41,6 +41,12 @@ $(BUILD)/7_cts.def: $(BUILD)/7_cts.odb
 $(BUILD)/8_route.odb: $(BUILD)/route.stamp
 	$(call logged,$(REPORTS)/route.log,$(LAYPNR) -exit flow/route.tcl)
 $(BUILD)/8_route.def: $(BUILD)/8_route.odb
+# The router's hold repair also pads a band of ends that already meet the
+# margin. On extracted wires the ECO pads only the ends that miss it.
+ECO_HOLD_REPAIR_ARGS := -hold_missed_only
+$(BUILD)/8_eco.odb: $(BUILD)/eco.stamp
+	$(call logged,$(REPORTS)/eco.log,env ECO_HOLD_REPAIR_ARGS="$(ECO_HOLD_REPAIR_ARGS)" $(LAYPNR) -exit flow/eco.tcl)
+$(BUILD)/8_eco.def: $(BUILD)/8_eco.odb
 $(BUILD)/9_final.odb: $(BUILD)/finish.stamp
 	$(call logged,$(REPORTS)/finish.log,$(LAYPNR) -exit flow/finish.tcl)
 $(BUILD)/9_final.def $(BUILD)/9_final.v: $(BUILD)/9_final.odb
@@ -67,6 +73,15 @@ $(BAD_LAYOUT)/views.log: $(BUILD)/9_final.odb $(BUILD)/scan_chains.tsv FORCE
 	    > $(BAD_LAYOUT)/scan_chains.tsv
 	@if env RESULTS_DIR=$(BAD_LAYOUT) HANDOFF_DIR=$(BAD_LAYOUT) VIEW=abstract VIEW_CORNER=SS $(LAYPNR) -exit flow/views.tcl > $@ 2>&1; then \
 	    echo "FAIL the view stage passed a chain file with two flops swapped"; exit 1; \
+	fi
+
+# The ECO stage on a bad hand edit, which must fail
+$(BAD_ECO)/%.log: $(BUILD)/8_route.odb tests/cases/eco/%.tcl FORCE
+	@mkdir -p $(BAD_ECO)/$*
+	@ln -sf $(realpath $(BUILD))/8_route.odb $(BAD_ECO)/$*/8_route.odb
+	@if env RESULTS_DIR=$(BAD_ECO)/$* REPORTS_DIR=$(BAD_ECO)/$* ECO_EDIT_TCL=tests/cases/eco/$*.tcl \
+	        ECO_HOLD_REPAIR_ARGS="$(ECO_HOLD_REPAIR_ARGS)" $(LAYPNR) -exit flow/eco.tcl > $@ 2>&1; then \
+	    echo "FAIL the ECO stage passed the bad edit $*"; exit 1; \
 	fi
 
 # Placed timing, one mode a session
