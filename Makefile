@@ -58,7 +58,7 @@ SDC_MODES := func shift capture bist
 .SECONDARY:
 # A stage that fails leaves no database behind that a later make would take
 .DELETE_ON_ERROR:
-.PHONY: drop-maps all front bench-workload bench-workload-bad synth floorplan place cts route eco layout layout-bad eco-bad handoff handoff-check handoff-check-bad handoff-manifest handoff-repeat eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
+.PHONY: signoff-bad drop-maps all front bench-workload bench-workload-bad synth floorplan place cts route eco layout layout-bad eco-bad handoff handoff-check handoff-check-bad handoff-manifest handoff-repeat eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
 all: place
 
 # Content stamps
@@ -345,6 +345,12 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory checks-delays CHECKS_DIR=build/checks_final
 	$(MAKE) --no-print-directory sram-margin
 	$(MAKE) --no-print-directory handoff handoff-check handoff-manifest
+	$(MAKE) --no-print-directory signoff-bad
+
+# The bad inputs of the checks that need a routed layout, which the test
+# can't run
+signoff-bad:
+	$(call run_each,layout-bad eco-bad checks-delays-bad sram-margin-bad handoff-check-bad)
 
 clean:
 	rm -rf $(BUILD)
