@@ -36,16 +36,17 @@ $(BUILD)/6_detail_place.odb: $(BUILD)/detail_place.stamp
 	$(call logged,$(REPORTS)/detail_place.log,$(LAYPNR) -exit flow/detail_place.tcl)
 $(BUILD)/6_detail_place.def $(BUILD)/6_detail_place.v: $(BUILD)/6_detail_place.odb
 $(BUILD)/7_cts.odb: $(BUILD)/cts.stamp
-	$(call logged,$(REPORTS)/cts.log,$(LAYPNR) -exit flow/cts.tcl)
+	$(call logged,$(REPORTS)/cts.log,env HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" $(LAYPNR) -exit flow/cts.tcl)
 $(BUILD)/7_cts.def: $(BUILD)/7_cts.odb
 $(BUILD)/8_route.odb: $(BUILD)/route.stamp
-	$(call logged,$(REPORTS)/route.log,$(LAYPNR) -exit flow/route.tcl)
+	$(call logged,$(REPORTS)/route.log,env HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" $(LAYPNR) -exit flow/route.tcl)
 $(BUILD)/8_route.def: $(BUILD)/8_route.odb
 # The router's hold repair also pads a band of ends that already meet the
-# margin. On extracted wires the ECO pads only the ends that miss it.
-ECO_HOLD_REPAIR_ARGS := -hold_missed_only
+# margin. After the tree, on global routes and on extracted wires it pads
+# only the ends that miss it.
+HOLD_REPAIR_ARGS := -hold_missed_only
 $(BUILD)/8_eco.odb: $(BUILD)/eco.stamp
-	$(call logged,$(REPORTS)/eco.log,env ECO_HOLD_REPAIR_ARGS="$(ECO_HOLD_REPAIR_ARGS)" $(LAYPNR) -exit flow/eco.tcl)
+	$(call logged,$(REPORTS)/eco.log,env HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" $(LAYPNR) -exit flow/eco.tcl)
 $(BUILD)/8_eco.def: $(BUILD)/8_eco.odb
 $(BUILD)/9_final.odb: $(BUILD)/finish.stamp
 	$(call logged,$(REPORTS)/finish.log,$(LAYPNR) -exit flow/finish.tcl)
@@ -80,7 +81,7 @@ $(BAD_ECO)/%.log: $(BUILD)/8_route.odb tests/cases/eco/%.tcl FORCE
 	@mkdir -p $(BAD_ECO)/$*
 	@ln -sf $(realpath $(BUILD))/8_route.odb $(BAD_ECO)/$*/8_route.odb
 	@if env RESULTS_DIR=$(BAD_ECO)/$* REPORTS_DIR=$(BAD_ECO)/$* ECO_EDIT_TCL=tests/cases/eco/$*.tcl \
-	        ECO_HOLD_REPAIR_ARGS="$(ECO_HOLD_REPAIR_ARGS)" $(LAYPNR) -exit flow/eco.tcl > $@ 2>&1; then \
+	        HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" $(LAYPNR) -exit flow/eco.tcl > $@ 2>&1; then \
 	    echo "FAIL the ECO stage passed the bad edit $*"; exit 1; \
 	fi
 
