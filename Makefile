@@ -93,11 +93,11 @@ $(BUILD)/report_%.stamp: $(BUILD)/6_detail_place.odb FORCE
 # From the clock tree on, the stages time the slow and fast corners together
 BACK_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/summary.tcl
 $(BUILD)/cts.stamp: $(BUILD)/6_detail_place.odb FORCE
-	$(call stamp,$(FLOW_MODE) $(FAST_LIBS),$< $(BACK_COMMON) flow/cts.tcl flow/netlist.tcl)
+	$(call stamp,$(FLOW_MODE) $(FAST_LIBS) $(HOLD_REPAIR_ARGS),$< $(BACK_COMMON) flow/cts.tcl flow/netlist.tcl)
 $(BUILD)/route.stamp: $(BUILD)/7_cts.odb FORCE
-	$(call stamp,$(FLOW_MODE) $(FAST_LIBS),$< $(BACK_COMMON) flow/route.tcl flow/sram_budget.tcl)
+	$(call stamp,$(FLOW_MODE) $(FAST_LIBS) $(HOLD_REPAIR_ARGS),$< $(BACK_COMMON) flow/route.tcl flow/sram_budget.tcl)
 $(BUILD)/eco.stamp: $(BUILD)/8_route.odb FORCE
-	$(call stamp,$(FLOW_MODE) $(FAST_LIBS) $(ECO_HOLD_REPAIR_ARGS),$< $(BACK_COMMON) flow/eco.tcl flow/sram_budget.tcl)
+	$(call stamp,$(FLOW_MODE) $(FAST_LIBS) $(HOLD_REPAIR_ARGS),$< $(BACK_COMMON) flow/eco.tcl flow/sram_budget.tcl)
 $(BUILD)/finish.stamp: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,$(FLOW_MODE) $(FAST_LIBS),$< $(BACK_COMMON) flow/finish.tcl)
 $(BUILD)/gds.stamp: $(BUILD)/9_final.def FORCE

@@ -130,7 +130,11 @@ estimate_parasitics -placement
 report_corners "Before repair:"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set hold_args {}
+if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+    set hold_args $::env(HOLD_REPAIR_ARGS)
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_args
 detailed_placement
 check_placement -verbose
 

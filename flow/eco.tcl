@@ -132,12 +132,12 @@ if {![below_margin -max $eco_setup_margin] && ![below_margin -min $eco_hold_marg
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
     }
     set setup_cells [cell_states $block]
-    # ECO_HOLD_REPAIR_ARGS may add the router's own options, to pad only the
+    # HOLD_REPAIR_ARGS may add the router's own options, to pad only the
     # ends that miss the margin rather than a band of ends above it.
     if {[below_margin -min $eco_hold_margin]} {
         set hold_args {}
-        if {[info exists ::env(ECO_HOLD_REPAIR_ARGS)]} {
-            set hold_args $::env(ECO_HOLD_REPAIR_ARGS)
+        if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+            set hold_args $::env(HOLD_REPAIR_ARGS)
         }
         repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
     }

@@ -26,7 +26,13 @@ report_corners "Global route:"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+# HOLD_REPAIR_ARGS may add the router's own options, to pad only the ends
+# that miss the margin
+set hold_args {}
+if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+    set hold_args $::env(HOLD_REPAIR_ARGS)
+}
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_args
 detailed_placement
 if {[catch {global_route -end_incremental -guide_file $::env(RESULTS_DIR)/route.guide \
                 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt} message]} {

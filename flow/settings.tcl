@@ -41,9 +41,7 @@ set clock_skew_limit 25
 set setup_margin 10
 set hold_margin 15
 # Hold on global routes is repaired only where it fails, and the ECO stage
-# repairs it on extracted wires. At 0 ps and above the repair on global
-# routes also pads ends that meet hold narrowly (569 buffers at 0 ps and 600
-# at 15 ps on run 13's clock tree), so the margin is just under 0.
+# repairs it on extracted wires to its own margin.
 set route_hold_margin -0.5
 
 # ECO on extracted parasitics, in ps
