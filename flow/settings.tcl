@@ -38,8 +38,12 @@ set clock_wire_layer M5
 set clock_skew_limit 25
 
 # Timing repair after the tree and on global routes, in ps
+# After the tree, hold is repaired to 5 ps. The ECO repairs it on extracted
+# wires, so the 15 ps kept here up to run 13 against the gap between the
+# estimate and extraction only added buffers (1,620 after the tree, against
+# 468 at 5 ps).
 set setup_margin 10
-set hold_margin 15
+set hold_margin 5
 # Hold on global routes is repaired only where it fails, and the ECO stage
 # repairs it on extracted wires to its own margin.
 set route_hold_margin -0.5
