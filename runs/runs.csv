@@ -13,3 +13,8 @@ run,stage,rtl_commit,flow_commit,setup_wns_func_ps,setup_wns_capture_ps,setup_tn
 12,routed with GDS,5236f71,30e4d9a,51.7,51.7,0.0,not read,not read,0,0,18408,48830,58078,not run,39.5,11.8,not measured,slack and electrical passed; whole sign-off in run 13
 13,routed with GDS and views,5236f71,30e4d9a,51.7,51.7,0.0,not read,not read,0,0,18408,48830,58078,signoff equiv and rtl passed,39.5,11.8,2.19,PASS (28 passed; record written)
 14,routed with GDS,5236f71,69fda32,29.7,29.7,0.0,not read,not read,0,0,18490,48830,58518,not run,21.2,12.4,not measured,"slack, electrical, placement and routing passed (setup +29.7 ps, hold +7.1 ps); whole sign-off not run"
+15,routed with GDS,5236f71,433ddba,38.8,38.8,0.0,not read,not read,0,0,18459,48830,not read,not run,28.9,14.0,1.74,"slack, electrical, clocks, power and ir passed (setup +38.8 ps, hold +13.2 ps, 76.1 mW at the peak window); whole sign-off not run"
+16,routed with GDS,5236f71,f48b53c,39.5,39.5,0.0,not read,not read,0,0,18524,48830,not read,not run,not kept,not kept,not measured,"slack and electrical passed (setup +39.5 ps, hold +13.1 ps); no miss at the SRAM budget"
+17,routed with GDS,5236f71,4e02303,37.6,37.6,0.0,not read,not read,0,0,18430,48830,not read,not run,27.3,11.0,not measured,"slack, electrical and clocks passed (setup +37.6 ps, hold +8.7 ps)"
+18,routed with GDS,5236f71,ad2f0fb,not run,not run,not run,not read,not read,0,0,18414,48830,not read,not run,27.4,10.7,not measured,not run
+19,routed with GDS,5236f71,8a0149c,39.6,39.6,0.0,not read,not read,0,0,18361,48830,not read,not run,30.7,10.0,1.74,"slack, electrical, clocks, power and ir passed (setup +39.6 ps, hold +7.1 ps, 76.0 mW); no miss at the SRAM budget"
