@@ -674,6 +674,25 @@ block gave 43,645 cells at 4 multipliers, 45,531 at 8 and 49,530 at 16
 cells). The block uses 16, which brings the count nearest the planned
 50,000 instances and gives 53 checks per frame against the goal of 24.
 
+Repair margins
+--------------
+
+The layout repairs timing three times: after the clock tree and on global
+routes, both on estimated wires, and in an ECO stage on the routed
+database with extracted parasitics, which reroutes only the nets that it
+touched. Setup is repaired to 10 ps on estimates and to 2 ps in the ECO.
+Hold is repaired to 5 ps after the tree, only where it fails on global
+routes, and to 10 ps in the ECO. The layout tool's extraction has read
+hold 1.4 to 2.9 ps above sign-off's, so 10 ps leaves about 7 ps at
+sign-off. Each hold repair pads only the ends that miss its margin.
+
+The SRAM views are typical only, and sign-off derates them by 10%. The
+repair on global routes and in the ECO times them at the budget of 1.5
+times typical instead (clock-to-output, setup and hold), with the early
+clock-to-output at typical, which is the harder case for hold. So every
+SRAM path meets the budget in the final layout, and ``make sram-margin``
+shows it in each mode.
+
 Floorplan
 =========
 
