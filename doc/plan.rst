@@ -737,8 +737,8 @@ core have their M4 pins on track.
    * - utilization at the floorplan (synthesized cells and macros)
      - 54.0%
    * - utilization after layout, with scan flops, the clock tree, taps and
-       buffers
-     - 58.2%
+       buffers (run 20)
+     - 58.0%
 
 The south row holds 191.3 um of macros and four channels of 14 um, which
 is 247.3 um of the 251.586 um core. The 4.3 um left over is shared by the
@@ -832,6 +832,15 @@ In the placement of run 3, the registers of the ACS array and trace-forward unit
 lie at about x = 73 to 99 um, just above banks 0 to 2, the ingress at
 x = 79 um under the ``s_axis`` pins, and the egress at x = 221 um under
 the ``m_axis`` pins.
+
+The combinational cells of the 5:1 read select, between the banks'
+``rd_out`` pins and the tracers' data registers (about 1,470 cells), are
+placed in two boxes of 42 x 10.8 um just above the macro row, level with
+the channels of banks 0 and 1 and of banks 2 and 3. Left to the placer
+they stood in the bank channels, so that some 400 nets crossed each bank
+on M6, the only free horizontal layer over a macro, and the router asked
+up to 139% of what detailed routing fills there (run 14). From the boxes
+the same nets run above the row on M2, M4 and M6.
 
 Pins
 ----
@@ -985,6 +994,18 @@ VSS strap on M7, so its current went sideways on M6 to the straps over
 the macros. The M7 straps of each rail are now 7.5 um apart, which puts
 one of each rail over every channel and doubles the vias from M6 to M8.
 They take 15% of the M7 tracks, which carry little signal wire.
+
+Over the peak window the final layout (run 20) draws 76.0 mW, and the
+drop reads 1.14% (8.0 mV) on VDD and 1.74% (12.2 mV) on VSS, against
+2.4%. The worst VSS point is at frame buffer 1's own supply pins, where
+its current enters through the macro's M4 pins and the M5 straps of its
+grid.
+
+.. figure:: drop_VSS.png
+
+   Static drop on VSS at the peak window (run 20), from white (none)
+   through yellow to red at the 2.4% limit, with the macros outlined in
+   blue. ``make drop-maps`` draws both rails; ``drop_VDD.png`` is VDD.
 
 Coding loss
 ===========
