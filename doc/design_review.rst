@@ -229,7 +229,7 @@ findings, before the last layout.
        rail are 7.5 um apart, and the macro halos stop 0.1 um short of
        the rows' keep-out so that the M5 straps reach the first rail.
      - Sign-off's power and ir checks over the window; bench
-       ``test=workload`` and ``make bench-workload-bad``; runs 15 and 18.
+       ``test=workload`` and ``make bench-workload-bad``; runs 15 and 20.
    * - C2
      - The router reported 13% of the die over what detailed routing
        fills, up to 139% over bank 1, while the run table gave overflow
@@ -241,7 +241,7 @@ findings, before the last layout.
        both). The select's combinational cells are placed in two boxes
        above the macro row, level with the channels of banks 0 and 1 and
        of banks 2 and 3.
-     - Global route of runs 14 to 18 with no congestion warning; pictures
+     - Global route of runs 14 to 20 with no congestion warning; pictures
        ``doc/congestion_before.png`` and ``doc/congestion_after.png``.
    * - C3
      - Every SRAM path is timed on typical-only views with a 10% derate,
@@ -263,4 +263,4 @@ findings, before the last layout.
        extracted parasitics, reroutes only the touched nets and extracts
        again, and the margin on global routes comes down to what the
        routed figures justify.
-     - ECO stage log and sign-off's slack of runs 17 and 18.
+     - ECO stage log and sign-off's slack of runs 17 to 20.
