@@ -433,7 +433,13 @@ endif
 SDF_VALUES := $(if $(filter FF,$(DELAYS)),min,max)
 CORNER_SDF := $(if $(DELAYS),$(SDF_DIR)/$(DESIGN)_$(DELAYS).sdf)
 delays_in = $(if $(DELAYS),$(CHECKS_DIR)/$(1)/delays.sdf)
-copy_delays = $(if $(DELAYS),$(call rvt_copy,$(CORNER_SDF),$(CHECKS_DIR)/$(1)/delays.sdf))
+# The wires to s_axil_bresp and s_axil_rresp carry a tie cell's constant
+# through buffers, and the simulator annotates some of them and not others
+# (all four in run 13, two in run 20). They are left out of the simulated
+# SDF, so that every other wire must be annotated.
+CONSTANT_WIRES := '^ *\(INTERCONNECT [^ ]+ s_axil_(bresp|rresp)\['
+copy_delays = $(if $(DELAYS),sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(CORNER_SDF) \
+    | grep -v -E $(CONSTANT_WIRES) > $(CHECKS_DIR)/$(1)/delays.sdf)
 
 $(SDF_DIR)/sdf.stamp: FORCE
 	$(call stamp,$(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS),$(SDF_DEF) scripts/write_sdf.tcl flow/corners.tcl $(SDC_FILE))
