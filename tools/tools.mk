@@ -148,10 +148,10 @@ delay_options = $(if $(3),-sdf $(SDF_VALUES):$(1).dut=$(3) -sdf_port_wires -tchk
 
 # The annotation must reach every cell and net with nothing left unread, and
 # no timing check may fail. This is judged before the bench's own verdict, so
-# that a timing failure is named as such. The wires to s_axil_bresp and
-# s_axil_rresp, which a tie cell drives through four buffers, are the only
-# ones that the simulator leaves unannotated.
-SDF_CONSTANT_WIRES ?= 4
+# that a timing failure is named as such. The simulated SDF has no entry for
+# the constant outputs' wires (copy_delays in the Makefile), so every entry
+# must be annotated.
+SDF_CONSTANT_WIRES ?= 0
 
 # $(call simulate,TOP,FILES,PLUSARGS,LOG,PASS_LINE[,SDF]) fails unless the
 # bench ends cleanly and prints its pass line
