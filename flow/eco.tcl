@@ -214,7 +214,9 @@ if {![below_margin -max $eco_setup_margin] && ![below_margin -min $eco_hold_marg
     close $file
     puts "ECO detailed route: $violations violations"
     if {$violations} {
-        write_db $::env(RESULTS_DIR)/8_eco_failed.odb
+        # A bad edit can leave shapes that the database writer refuses, and
+        # the violations are the message that counts.
+        catch {write_db $::env(RESULTS_DIR)/8_eco_failed.odb}
         error "detailed routing after the ECO left $violations violations, see $drc_report"
     }
 
