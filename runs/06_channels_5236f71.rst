@@ -5,11 +5,11 @@ Run 5: 16 multipliers, and the channels between the banks
 With ``GF_MULTIPLIERS`` = 16 (RTL commit 5236f71) synthesis gave 48,830
 cells, and the outline grew to 251.856 x 127.440 um with the same 12 um
 channels. The flow at commit 1d7bbea met timing up to the global route,
-but detailed routing took 26 minutes and left one short:
+but detailed routing took 26 minutes (1,568 s wall, 3,476 s of CPU, 3.4 GB
+at most) and left one short:
 
 .. code-block:: text
 
-   [INFO LPN-0001] detailed_route: wall 1567.56 s, cpu 3476.09 s, peak 3439 MB
    violation type: Short
        srcs: net:_019099_ net:net706
        bbox = (115.9570, 27.3280) - (116.0510, 27.3600) on Layer M6
