@@ -13,9 +13,9 @@ at most) and left one short:
    violation type: Short
        srcs: net:_019099_ net:net706
        bbox = (115.9570, 27.3280) - (116.0510, 27.3600) on Layer M6
-   [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
 
-The final stage stopped at extraction, as it should. The routing stage
+The final stage stopped at extraction, which refused the two faults of the
+layout, as it should. The routing stage
 itself had passed the layout on, so it now counts the violations that
 detailed routing leaves and stops the run on any, and make deletes the
 database of a stage that fails.
