@@ -340,6 +340,7 @@ test:
 # The whole sign-off of the routed block
 signoff: $(BUILD)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory atpg stil
 	$(MAKE) --no-print-directory checks NETLIST=$(BUILD)/9_final.v DEF=$(BUILD)/9_final.def \
 	    CHECKS_DIR=build/checks_final
 	$(MAKE) --no-print-directory checks-delays CHECKS_DIR=build/checks_final
@@ -350,7 +351,7 @@ signoff: $(BUILD)/final.gds
 # The bad inputs of the checks that need a routed layout, which the test
 # can't run
 signoff-bad:
-	$(call run_each,layout-bad eco-bad checks-delays-bad sram-margin-bad handoff-check-bad)
+	$(call run_each,layout-bad eco-bad checks-delays-bad sram-margin-bad handoff-check-bad atpg-bad check-patterns-bad)
 
 clean:
 	rm -rf $(BUILD)
@@ -596,6 +597,119 @@ check-vt-bad:
 
 # The test runs the checks after the placed layout's steps
 TEST_STEPS += check-scan check-capture check-reset check-bist check-vt checks-bad
+
+# Scan patterns
+# Our own test generator (atpg/) reads the routed netlist, the kit's Liberty
+# and the chain file, and writes the pattern file, the fault list and the
+# coverage report into ATPG_DIR. Its results repeat at a given seed and
+# thread count, which are pinned here. ATPG_OPTIONS passes further options,
+# such as --plant-bug CELL for the grader's bad input.
+ATPG_DIR ?= $(BUILD)/atpg
+ATPG_NETLIST ?= $(BUILD)/9_final.v
+ATPG_SEED ?= 1
+ATPG_THREADS ?= 8
+ATPG_TIMEOUT_S ?= 3600
+ATPG_OPTIONS ?=
+ATPG_BIN := build/atpg/atpg
+ATPG_SOURCES := $(wildcard atpg/*.cpp atpg/*.h)
+.PHONY: atpg atpg-bad
+
+$(ATPG_BIN): $(ATPG_SOURCES)
+	@mkdir -p $(@D)
+	$(CXX) -std=c++17 -O2 -pthread -Wall -Wextra -Werror -o $@ $(filter %.cpp,$^) -lcadical -lz
+
+atpg: $(ATPG_BIN)
+	$(call need_files,$(ATPG_NETLIST) $(CHAIN_FILE))
+	@mkdir -p $(ATPG_DIR)
+	@echo "atpg on $(ATPG_NETLIST) > $(ATPG_DIR)/atpg.log"
+	@timeout $(ATPG_TIMEOUT_S) $(ATPG_BIN) --netlist $(ATPG_NETLIST) --chains $(CHAIN_FILE) \
+	    $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --macro ,$(MACROS)) --out $(ATPG_DIR) \
+	    --threads $(ATPG_THREADS) --seed $(ATPG_SEED) $(ATPG_OPTIONS) > $(ATPG_DIR)/atpg.log 2>&1; status=$$?; \
+	if [ $$status -eq 124 ]; then echo "FAIL atpg: no result within $(ATPG_TIMEOUT_S) s"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then tail -5 $(ATPG_DIR)/atpg.log; echo "FAIL atpg: exit $$status"; exit 1; fi
+	@sed -n '/^Stuck-at faults/,$$p' $(ATPG_DIR)/atpg_report.txt
+
+# A netlist with a cell that no Liberty file has, one whose chain is cut
+# and a chain file that names a flop the netlist lacks must each stop it
+ATPG_BAD := $(BUILD)/atpg_bad
+atpg-bad: $(ATPG_BIN)
+	$(call need_files,$(ATPG_NETLIST) $(CHAIN_FILE))
+	@mkdir -p $(ATPG_BAD)
+	sed -E '0,/ BUFx2_ASAP7_75t_[RL] /s// BUFx2_ASAP7_75t_Q /' $(ATPG_NETLIST) > $(ATPG_BAD)/unknown_cell.v
+	$(call expect_failure,atpg ATPG_NETLIST=$(ATPG_BAD)/unknown_cell.v ATPG_DIR=$(ATPG_BAD)/unknown_cell,atpg_unknown_cell,atpg: FAIL instance .*: cell BUFx2_ASAP7_75t_Q is in no Liberty file)
+	tclsh $(CHECK_CASES)/bad_capture_netlist.tcl swap $(ATPG_NETLIST) $(CHAIN_FILE) $(SWAP_CHAIN) $(SWAP_POSITION) $(ATPG_BAD)/swapped.v
+	$(call expect_failure,atpg ATPG_NETLIST=$(ATPG_BAD)/swapped.v ATPG_DIR=$(ATPG_BAD)/swapped,atpg_swapped_chain,atpg: FAIL chain $(SWAP_CHAIN) position [0-9]+: .* is not fed by the previous element)
+	sed '2s/\t[^\t]*\tflop\t/\tu_no_such_flop\tflop\t/' $(CHAIN_FILE) > $(ATPG_BAD)/chains.tsv
+	$(call expect_failure,atpg CHAIN_FILE=$(ATPG_BAD)/chains.tsv ATPG_DIR=$(ATPG_BAD)/chains,atpg_chain_file,atpg: FAIL .*chains.tsv:2: no flop u_no_such_flop)
+	@echo "atpg-bad: every bad input refused"
+
+# Pattern checks
+# The pattern bench shifts every pattern through the 16 chains of NETLIST and
+# compares each scan_out and output bit that the file does not mask, and
+# the STIL writer turns the same file into the tester's view. make checks
+# and make checks-delays apply the patterns too, so sign-off needs the file.
+PATTERN_FILE ?= $(ATPG_DIR)/$(DESIGN).pat
+STIL_FILE ?= $(ATPG_DIR)/$(DESIGN).stil
+PATTERN_BENCH := tb/netlist/lf_scan_pattern_tb.sv
+PATTERN_OPTIONS ?=
+# With delays every shift cycle toggles the whole datapath, and the full set
+# would take the simulator hours, so those runs apply the first patterns of
+# each kind.
+PATTERN_DELAY_SAMPLE ?= 4
+CHECK_TARGETS += check-patterns
+DELAY_CHECKS += check-patterns
+.PHONY: check-patterns check-patterns-bad stil
+
+check-patterns:
+	$(call need_files,$(NETLIST) $(PATTERN_FILE) $(CHAIN_FILE) $(CORNER_SDF))
+	@mkdir -p $(CHECKS_DIR)/patterns
+	$(call rvt_copy,$(NETLIST),$(CHECKS_DIR)/patterns/netlist.v)
+	$(call copy_delays,patterns)
+	$(call simulate,lf_scan_pattern_tb,$(MACRO_MODELS) $(CHECKS_DIR)/patterns/netlist.v $(PATTERN_BENCH),+patterns=$(PATTERN_FILE) +chain_file=$(CHAIN_FILE) $(if $(DELAYS),+sample=$(PATTERN_DELAY_SAMPLE)) $(PATTERN_OPTIONS),$(CHECKS_DIR)/patterns/patterns.log,PATTERNS PASS,$(call delays_in,patterns))
+
+# A copy of the file with one expected unload bit of a stuck pattern flipped,
+# and one with a measure bit flipped. The run stops at the first mismatch,
+# which must be the flipped bit, so the clean file must pass on NETLIST up
+# to that pattern.
+# $(call flipped_bit_refused,NAME) checks the bench's log against the bit
+# that the case script flipped
+define flipped_bit_refused
+	@where="$$(cat $(CHECKS_DIR)/bad/$(1).where)"; \
+	grep -q -x "FIRST MISMATCH $${where%% [a-z]*}" $(CHECKS_DIR)/bad/$(1).log \
+	    && grep -m1 -F "MISMATCH $$where " $(CHECKS_DIR)/bad/$(1).log \
+	    || { echo "FAIL $(1): the first mismatch is not the flipped bit ($$where)"; exit 1; }
+endef
+
+check-patterns-bad:
+	$(call need_files,$(NETLIST) $(PATTERN_FILE) $(CHAIN_FILE))
+	@mkdir -p $(CHECKS_DIR)/bad
+	tclsh $(CHECK_CASES)/bad_pattern_file.tcl unload $(PATTERN_FILE) $(CHECKS_DIR)/bad/patterns_unload.pat \
+	    > $(CHECKS_DIR)/bad/patterns_unload.where
+	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_unload.pat PATTERN_OPTIONS=+stop_after_mismatches=1 \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_unload,patterns_unload,FIRST MISMATCH pattern [0-9]+)
+	$(call flipped_bit_refused,patterns_unload)
+	tclsh $(CHECK_CASES)/bad_pattern_file.tcl measure $(PATTERN_FILE) $(CHECKS_DIR)/bad/patterns_measure.pat \
+	    > $(CHECKS_DIR)/bad/patterns_measure.where
+	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_measure.pat PATTERN_OPTIONS=+stop_after_mismatches=1 \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_measure,patterns_measure,FIRST MISMATCH pattern [0-9]+)
+	$(call flipped_bit_refused,patterns_measure)
+	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/none.pat CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_none,patterns_no_file,FAIL no input)
+	@echo "check-patterns-bad: the bench named both flipped bits"
+
+# STIL of the pattern file, read back and compared with it bit for bit. A
+# copy with one expected scan_out bit changed must be refused.
+stil:
+	$(call need_files,$(PATTERN_FILE) $(CHAIN_FILE))
+	$(PYTHON_EXE) scripts/write_stil.py $(PATTERN_FILE) $(CHAIN_FILE) $(STIL_FILE)
+	$(PYTHON_EXE) scripts/check_stil.py $(STIL_FILE) $(PATTERN_FILE) $(CHAIN_FILE)
+	@mkdir -p $(CHECKS_DIR)/bad
+	@awk '!changed && /^ *"scan_out\[[0-9]+\]" = [LX]*H/ { sub(/H/, "L"); changed = 1 } { print }' $(STIL_FILE) \
+	    > $(CHECKS_DIR)/bad/$(DESIGN).stil
+	@if $(PYTHON_EXE) scripts/check_stil.py $(CHECKS_DIR)/bad/$(DESIGN).stil $(PATTERN_FILE) $(CHAIN_FILE) > $(CHECKS_DIR)/bad/stil.log 2>&1; then \
+	    echo "FAIL the STIL check passed a changed bit"; exit 1; \
+	fi
+	@grep -m1 "^FAIL .*scan_out" $(CHECKS_DIR)/bad/stil.log || { cat $(CHECKS_DIR)/bad/stil.log; echo "FAIL the STIL check refused the changed bit without naming it"; exit 1; }
+	@echo "stil: $(STIL_FILE) matches $(PATTERN_FILE), and a changed bit was refused"
 
 # SRAM margin
 # Times every path through the SRAMs on the routed layout in each mode, at

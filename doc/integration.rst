@@ -117,6 +117,100 @@ outputs are not defined after a cycle without an access, so the ten BIST
 fail flags can capture an unknown value; a pattern generator must mask
 them.
 
+Scan patterns
+=============
+
+Our pattern generator works on the routed netlist and writes the patterns
+as a plain vector file, ``limpkin_fec.pat``. ``make stil`` turns it into
+STIL (IEEE 1450-1999), ``limpkin_fec.stil``, which is what the tester
+takes. ``make check-patterns`` applies every pattern to the netlist in the
+simulator and compares every bit that the file does not mask.
+
+.. list-table:: Pattern files
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``limpkin_fec.pat``
+     - the chains, ports, test constants and periods, then each pattern's
+       scan load, forced inputs, measured outputs, capture clocks and
+       expected scan unload
+   * - ``limpkin_fec.stil``
+     - the same patterns with the chains' flops in shift order, written
+       from the vector file and the chain table of the hand-off
+   * - ``faults.tsv``
+     - every stuck-at and transition fault with its class and the first
+       pattern that detects it
+
+Each pattern is one of three kinds. A chain pattern only shifts data
+through, so it tests the chains themselves. A stuck-at pattern measures the
+outputs and captures once. A transition pattern launches on one edge and
+captures on the next ``core_clk`` edge at speed, and its outputs are not
+measured.
+
+.. list-table:: Pattern kinds
+   :header-rows: 1
+
+   * - kind
+     - capture clocks
+     - compared
+   * - chain
+     - none
+     - scan unload
+   * - stuck-at
+     - one pulse of ``core_clk`` and ``lite_clk`` together
+     - outputs before the capture, scan unload
+   * - transition
+     - ``core_clk`` and ``lite_clk`` together, then ``core_clk`` alone
+       0.941 ns later
+     - scan unload
+
+The test starts with ``test_mode`` at 1, ``trst_n`` and ``tck`` at 0,
+``scan_en`` at 1, both clocks low and every listed input and ``scan_in``
+at 0. Each pattern is a load of 587 shift cycles, which also unloads the
+previous pattern, followed by its capture. A chain pattern has no capture.
+After the last pattern, 587 more shift cycles with ``scan_in`` at 0 unload
+it. During the shift the inputs keep the values of the last capture.
+
+.. list-table:: Cycles (times from the start of the cycle)
+   :header-rows: 1
+
+   * - cycle
+     - period
+     - events
+   * - shift
+     - 10 ns
+     - both clocks fall at 0. ``scan_out`` is compared with the previous
+       pattern's unload and ``scan_in`` takes the next load bit at 2.5 ns.
+       Both clocks rise at 5 ns.
+   * - force
+     - 10 ns
+     - the clocks stay low. ``scan_en`` falls, the inputs are forced and
+       ``scan_in`` goes to 0 at 2.5 ns. A stuck-at pattern's outputs are
+       compared at 7.5 ns.
+   * - capture
+     - 1.882 ns
+     - both clocks rise at 0. ``core_clk`` falls at 0.4705 ns and
+       ``lite_clk`` at 0.941 ns. In a transition pattern ``core_clk``
+       rises again at 0.941 ns and falls at 1.4115 ns.
+   * - scan enable
+     - 10 ns
+     - ``scan_en`` rises at 2.5 ns, before the next load.
+
+``scan_out`` is compared a quarter period after the falling edge because a
+lockup latch is open while its clock is low, and the data behind it must
+settle first. An ``X`` in the file is never compared. The generator writes
+one where the SRAM outputs or the unscanned TAP make a value unknown, and
+in the last bit of each unload of the 586-flop chains.
+
+The bench runs the whole pattern set on the netlist without delays. With
+the SDF of the routed layout (``make checks-delays``), every shift cycle
+toggles the whole datapath, and a pattern takes the simulator about 15 s,
+so those runs apply only the first patterns of each kind
+(``PATTERN_DELAY_SAMPLE``, four by default). The bench's plusargs
+``+first=N +last=M`` apply a range of patterns, which is valid because
+every pattern loads the whole state.
+
 Memory BIST
 ===========
 

@@ -1,0 +1,37 @@
+// Test generation by SAT
+#pragma once
+
+#include "simulate.h"
+
+namespace atpg {
+
+struct Pattern {
+    std::vector<int8_t> state;   // per flop: state variable, -1 unset
+    std::vector<int8_t> inputs;  // per data input, -1 unset
+};
+
+enum class Outcome { Test, Untestable, Aborted };
+
+struct SolverSetup {
+    Options options;
+    bool observe_outputs = true;
+    bool two_frames = false;   // launch on capture: the fault acts in the second frame
+    std::vector<std::pair<std::string, int>> solver_options;
+};
+
+class TestGenerator {
+public:
+    TestGenerator(const Circuit& circuit, const SolverSetup& setup);
+    ~TestGenerator();
+    TestGenerator(const TestGenerator&) = delete;
+    TestGenerator& operator=(const TestGenerator&) = delete;
+
+    // On Test, sets the pattern bits that the test needs and leaves the rest
+    Outcome generate(const SiteFault& fault, int conflicts, Pattern& pattern);
+
+private:
+    struct Impl;
+    std::unique_ptr<Impl> impl_;
+};
+
+}  // namespace atpg

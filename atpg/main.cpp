@@ -1,0 +1,1441 @@
+// Scan pattern generation and fault grading
+#include "generate.h"
+
+#include <algorithm>
+#include <array>
+#include <atomic>
+#include <numeric>
+#include <tuple>
+#include <chrono>
+#include <cstdint>
+#include <cstring>
+#include <fstream>
+#include <functional>
+#include <iomanip>
+#include <iostream>
+#include <mutex>
+#include <random>
+#include <sstream>
+#include <thread>
+
+using namespace atpg;
+
+namespace {
+
+enum Class { DT, DC, UT, UB, UR, TAP, MACRO, ND, AB, Unclassified };
+const char* const class_names[] = {"DT", "DC", "UT", "UB", "UR", "TAP", "MACRO", "ND", "AB", "-"};
+const char* const class_text[] = {
+    "detected by a capture pattern",
+    "detected by the chain test",
+    "undetectable: tied",
+    "undetectable: blocked by the test constants",
+    "undetectable: redundant",
+    "in the unscanned TAP",
+    "not observed through an SRAM macro",
+    "not detected",
+    "aborted",
+};
+
+struct Fault {
+    int instance = -1;
+    int pin = -1;
+    bool value = false;       // stuck value; for a transition fault, the value it keeps in the capture frame
+    SiteFault site;
+    int representative = -1;
+    int cls = Unclassified;
+    int first = -1;
+    int first_possible = -1;  // first pattern where the good value is known and the faulty one unknown
+    bool implicit = false;    // chain test: a scan enable held low at a flop
+    bool untestable = false;  // the SAT instance of the real test was unsatisfiable
+    bool aborted = false;
+};
+
+struct Settings {
+    std::string netlist;
+    std::string chains;
+    std::vector<std::string> libraries;
+    std::vector<std::string> macros;
+    std::string out = ".";
+    int threads = 4;
+    uint64_t seed = 1;
+    int random_batches = 128;
+    int transition_batches = 128;
+    int conflicts = 20000;
+    int transition_conflicts = 2000;
+    int transition_calls = 16384;
+    int stuck_calls = -1;
+    int classify_limit = -1;
+    std::vector<std::pair<std::string, int>> solver_options;
+    std::string plant_bug;
+};
+
+using Clock = std::chrono::steady_clock;
+Clock::time_point start_time = Clock::now();
+
+double seconds() { return std::chrono::duration<double>(Clock::now() - start_time).count(); }
+
+void log(const std::string& text) {
+    std::cout << std::fixed << std::setprecision(1) << "[" << seconds() << " s] " << text << std::endl;
+}
+
+class UnionFind {
+public:
+    explicit UnionFind(size_t size) : parent_(size) { std::iota(parent_.begin(), parent_.end(), 0); }
+    int find(int item) {
+        while (parent_[item] != item)
+            item = parent_[item] = parent_[parent_[item]];
+        return item;
+    }
+    void join(int a, int b) {
+        a = find(a);
+        b = find(b);
+        if (a != b)
+            parent_[std::max(a, b)] = std::min(a, b);
+    }
+
+private:
+    std::vector<int> parent_;
+};
+
+// Runs work(index, thread) with index dealt to the threads in turn, so that
+// each thread sees the same sequence at a given thread count
+void parallel_static(int threads, size_t count, const std::function<void(size_t, int)>& work) {
+    std::vector<std::thread> pool;
+    for (int thread = 0; thread < threads; ++thread)
+        pool.emplace_back([&, thread] {
+            for (size_t index = thread; index < count; index += threads)
+                work(index, thread);
+        });
+    for (std::thread& worker : pool)
+        worker.join();
+}
+
+class Generator {
+public:
+    Generator(const Circuit& circuit, const Settings& settings)
+        : circuit_(circuit), settings_(settings), random_(settings.seed) {}
+
+    void run();
+
+private:
+    const Circuit& circuit_;
+    const Settings& settings_;
+    std::mt19937_64 random_;
+    std::vector<Fault> stuck_;
+    std::vector<Fault> transition_;
+    std::vector<Pattern> stuck_patterns_;
+    std::vector<Pattern> transition_patterns_;
+    Pattern chain_pattern_;
+    size_t open_pins_ = 0;
+    std::ostringstream report_;
+    std::vector<std::pair<std::string, double>> times_;
+
+    void list_faults();
+    void collapse(std::vector<Fault>& faults, bool transition);
+    void classify_chain();
+    void classify_tied();
+    void classify_local();
+    std::vector<int> pending(const std::vector<Fault>& faults) const;
+    Pattern random_pattern();
+    void fill(Pattern& pattern);
+    FrameInput frame_of(const std::vector<Pattern>& patterns, size_t begin, size_t count) const;
+    void grade(std::vector<Fault>& faults, std::vector<int>& targets, const std::vector<Pattern>& patterns,
+               size_t begin, size_t end, int index_base, bool transition, std::vector<int>* first_detections,
+               std::vector<int>* possible_targets = nullptr);
+    void stuck_patterns();
+    void top_off(std::vector<Fault>& faults, std::vector<int>& targets, std::vector<Pattern>& kept, bool transition,
+                 size_t max_calls);
+    size_t untargeted_ = 0;
+    size_t unclassified_ = 0;
+    double sat_seconds_[3] = {0, 0, 0};
+    void transition_patterns();
+    void classify_unobserved_transitions();
+    std::vector<Pattern> compact(std::vector<Fault>& faults, const std::vector<Pattern>& patterns, bool transition);
+    void classify_stuck();
+    void classify_transition();
+    void inherit_stuck_classes();
+    void finish_classes(std::vector<Fault>& faults);
+    void write_patterns();
+    void write_faults();
+    void write_report();
+    std::string load_bits(const Pattern& pattern, int chain) const;
+    std::string unload_bits(const std::vector<V>& observed, int bit, int chain) const;
+};
+
+Pattern Generator::random_pattern() {
+    Pattern pattern;
+    pattern.state.assign(circuit_.flops.size(), -1);
+    pattern.inputs.assign(circuit_.data_inputs.size(), -1);
+    fill(pattern);
+    return pattern;
+}
+
+void Generator::fill(Pattern& pattern) {
+    for (size_t flop = 0; flop < circuit_.flops.size(); ++flop)
+        if (pattern.state[flop] < 0)
+            pattern.state[flop] = circuit_.flops[flop].scanned ? static_cast<int8_t>(random_() & 1) : 0;
+    for (auto& bit : pattern.inputs)
+        if (bit < 0)
+            bit = static_cast<int8_t>(random_() & 1);
+}
+
+// Faults on every connected pin of every standard cell
+void Generator::list_faults() {
+    for (size_t instance = 0; instance < circuit_.instances.size(); ++instance) {
+        const CellType* cell = circuit_.instance_cells[instance];
+        if (!cell || cell->kind == CellKind::Physical)
+            continue;
+        const Instance& netlist_instance = circuit_.instances[instance];
+        for (size_t pin = 0; pin < cell->pins.size(); ++pin) {
+            int net = -1;
+            for (const auto& [name, bits] : netlist_instance.connections)
+                if (name == cell->pins[pin].name && !bits.empty())
+                    net = circuit_.net(bits[0]);
+            if (net < 0) {
+                ++open_pins_;
+                continue;
+            }
+            SiteFault site;
+            if (cell->pins[pin].output) {
+                site.net = net;
+                site.clock = circuit_.nodes[net].clock;
+            } else {
+                site.input_net = net;
+                site.clock = circuit_.nodes[net].clock;
+                for (const Sink& sink : circuit_.sinks[net]) {
+                    int owner;
+                    int owner_pin;
+                    if (sink.node >= 0) {
+                        owner = circuit_.nodes[sink.node].instance;
+                        owner_pin = circuit_.nodes[sink.node].fanin_pin[sink.index];
+                    } else {
+                        const Observe& observe = circuit_.observes[-1 - sink.node];
+                        owner = observe.instance;
+                        owner_pin = observe.fanin_pin[sink.index];
+                    }
+                    if (owner == static_cast<int>(instance) && owner_pin == static_cast<int>(pin))
+                        site.readers.push_back(sink);
+                }
+                if (site.readers.empty())
+                    throw Failure("pin " + circuit_.pin_name(instance, pin) + " has no reader in the model");
+            }
+            for (int value = 0; value < 2; ++value) {
+                Fault fault;
+                fault.instance = static_cast<int>(instance);
+                fault.pin = static_cast<int>(pin);
+                fault.value = value;
+                fault.site = site;
+                fault.site.value = value;
+                stuck_.push_back(fault);
+                if (!site.clock)
+                    transition_.push_back(fault);
+            }
+        }
+    }
+    collapse(stuck_, false);
+    collapse(transition_, true);
+}
+
+// Equivalent faults: a net with a single reading pin, and an input value that
+// fixes a single-output cell's output. For transition faults only buffers
+// and inverters take the second rule.
+void Generator::collapse(std::vector<Fault>& faults, bool transition) {
+    std::map<std::tuple<int, int, int>, int> index;
+    for (size_t id = 0; id < faults.size(); ++id)
+        index[{faults[id].instance, faults[id].pin, faults[id].value}] = static_cast<int>(id);
+    auto find = [&](int instance, int pin, int value) {
+        auto found = index.find({instance, pin, value});
+        return found == index.end() ? -1 : found->second;
+    };
+    UnionFind groups(faults.size());
+
+    for (size_t id = 0; id < faults.size(); ++id) {
+        const Fault& fault = faults[id];
+        if (fault.site.net < 0)
+            continue;
+        // Single reading pin, and the net is not an output port
+        const auto& sinks = circuit_.sinks[fault.site.net];
+        std::set<std::pair<int, int>> pins;
+        bool observed_port = false;
+        for (const Sink& sink : sinks) {
+            if (sink.node >= 0) {
+                pins.insert({circuit_.nodes[sink.node].instance, circuit_.nodes[sink.node].fanin_pin[sink.index]});
+            } else {
+                const Observe& observe = circuit_.observes[-1 - sink.node];
+                if (observe.kind == ObserveKind::Output || observe.kind == ObserveKind::MacroInput)
+                    observed_port = true;
+                else
+                    pins.insert({observe.instance, observe.fanin_pin[sink.index]});
+            }
+        }
+        if (pins.size() == 1 && !observed_port) {
+            int branch = find(pins.begin()->first, pins.begin()->second, fault.value);
+            if (branch >= 0)
+                groups.join(static_cast<int>(id), branch);
+        }
+    }
+
+    for (size_t id = 0; id < faults.size(); ++id) {
+        const Fault& fault = faults[id];
+        const CellType* cell = circuit_.instance_cells[fault.instance];
+        if (fault.site.net >= 0 || cell->kind != CellKind::Combinational || cell->functions.size() != 1)
+            continue;
+        int output_pin = cell->functions.begin()->first;
+        const Program& program = cell->functions.begin()->second;
+        const std::vector<int>& inputs = cell->function_inputs.at(output_pin);
+        if (transition && inputs.size() != 1)
+            continue;
+        int slot = static_cast<int>(std::find(inputs.begin(), inputs.end(), fault.pin) - inputs.begin());
+        std::set<bool> results;
+        std::vector<int> values(inputs.size());
+        for (uint32_t combination = 0; combination < (1u << inputs.size()); ++combination) {
+            if (((combination >> slot) & 1) != static_cast<uint32_t>(fault.value))
+                continue;
+            for (size_t bit = 0; bit < inputs.size(); ++bit)
+                values[bit] = (combination >> bit) & 1;
+            results.insert(evaluate_binary(program, values));
+        }
+        if (results.size() != 1)
+            continue;
+        int output = find(fault.instance, output_pin, *results.begin());
+        if (output >= 0)
+            groups.join(static_cast<int>(id), output);
+    }
+    for (size_t id = 0; id < faults.size(); ++id)
+        faults[id].representative = groups.find(static_cast<int>(id));
+}
+
+// Chain test: faults that stop a chain from shifting. A stuck link or a flop
+// that never shifts shows a constant where the flush alternates; a scan
+// enable held low makes a flop load its functional input while shifting.
+void Generator::classify_chain() {
+    std::vector<uint8_t> link(circuit_.nodes.size(), 0);
+    std::vector<std::pair<int, int>> link_readers;  // (reader id, position) on a link
+    auto trace = [&](int net, int reader, int position) {
+        while (true) {
+            link[net] = 1;
+            link_readers.push_back({reader, position});
+            const Node& node = circuit_.nodes[net];
+            if (node.driver == Driver::Latch || (node.driver == Driver::Gate && node.fanin.size() == 1)) {
+                reader = net;
+                position = 0;
+                net = node.fanin[0];
+            } else {
+                return;
+            }
+        }
+    };
+    for (const Flop& flop : circuit_.flops) {
+        if (!flop.scanned)
+            continue;
+        const Observe& observe = circuit_.observes[flop.observe];
+        int scan_input_pin = circuit_.instance_cells[flop.instance]->pin_index("SI");
+        for (size_t position = 0; position < observe.fanin.size(); ++position)
+            if (observe.fanin_pin[position] == scan_input_pin)
+                trace(observe.fanin[position], -1 - flop.observe, static_cast<int>(position));
+    }
+    for (int index : circuit_.output_observes) {
+        const Observe& observe = circuit_.observes[index];
+        if (circuit_.net_names[observe.net].rfind("scan_out[", 0) == 0)
+            trace(observe.net, -1 - index, 0);
+    }
+    std::set<std::pair<int, int>> link_reader_set(link_readers.begin(), link_readers.end());
+
+    // Clock nets below which a scanned flop is clocked
+    std::vector<uint8_t> clocks_scan(circuit_.nodes.size(), 0);
+    for (auto it = circuit_.order.rbegin(); it != circuit_.order.rend(); ++it) {
+        int net = *it;
+        if (!circuit_.nodes[net].clock)
+            continue;
+        for (const Sink& sink : circuit_.sinks[net]) {
+            if (sink.node >= 0) {
+                const Node& reader = circuit_.nodes[sink.node];
+                if ((reader.driver == Driver::ClockPass || (reader.driver == Driver::ClockGate && sink.index == 0)) &&
+                    clocks_scan[sink.node])
+                    clocks_scan[net] = 1;
+            } else {
+                const Observe& observe = circuit_.observes[-1 - sink.node];
+                if (observe.kind == ObserveKind::FlopNext && circuit_.flops[observe.flop].scanned)
+                    clocks_scan[net] = 1;
+            }
+        }
+    }
+
+    // Clock values that hold a lockup latch closed: its clock pin high. A
+    // latch held closed keeps its chain's later bits constant in shift.
+    std::vector<uint8_t> closes(circuit_.nodes.size(), 0);  // bit v: stuck at v closes a latch
+    for (size_t net = 0; net < circuit_.nodes.size(); ++net) {
+        const Node& latch = circuit_.nodes[net];
+        if (latch.driver != Driver::Latch)
+            continue;
+        int clock = latch.fanin[1];
+        int parity = 0;
+        while (true) {
+            closes[clock] |= 1 << (1 ^ parity);
+            const Node& node = circuit_.nodes[clock];
+            if (node.driver != Driver::ClockPass)
+                break;
+            parity ^= node.invert_state;
+            clock = node.fanin[0];
+        }
+    }
+
+    // Scan enable tree: buffers from scan_en to the SE pins
+    std::vector<int> enable_parity(circuit_.nodes.size(), -1);
+    std::vector<int> pending = {circuit_.scan_enable_net};
+    enable_parity[circuit_.scan_enable_net] = 0;
+    while (!pending.empty()) {
+        int net = pending.back();
+        pending.pop_back();
+        for (const Sink& sink : circuit_.sinks[net]) {
+            if (sink.node < 0)
+                continue;
+            const Node& reader = circuit_.nodes[sink.node];
+            if (reader.driver != Driver::Gate || reader.fanin.size() != 1 || enable_parity[sink.node] >= 0)
+                continue;
+            bool inverts = evaluate_binary(*reader.program, {0});
+            enable_parity[sink.node] = enable_parity[net] ^ inverts;
+            pending.push_back(sink.node);
+        }
+    }
+    auto is_enable_pin = [&](const Sink& sink) {
+        if (sink.node >= 0) {
+            const Node& reader = circuit_.nodes[sink.node];
+            return reader.driver == Driver::ClockGate && sink.index == 2;
+        }
+        const Observe& observe = circuit_.observes[-1 - sink.node];
+        if (observe.kind != ObserveKind::FlopNext || !circuit_.flops[observe.flop].scanned)
+            return false;
+        return observe.fanin_pin[sink.index] == circuit_.instance_cells[observe.instance]->pin_index("SE");
+    };
+    std::vector<uint8_t> feeds_enable(circuit_.nodes.size(), 0);
+    for (auto it = circuit_.order.rbegin(); it != circuit_.order.rend(); ++it) {
+        int net = *it;
+        if (enable_parity[net] < 0)
+            continue;
+        for (const Sink& sink : circuit_.sinks[net])
+            if (is_enable_pin(sink) || (sink.node >= 0 && enable_parity[sink.node] >= 0 && feeds_enable[sink.node]))
+                feeds_enable[net] = 1;
+    }
+
+    size_t links = 0;
+    size_t clocks = 0;
+    size_t enables = 0;
+    for (Fault& fault : stuck_) {
+        const SiteFault& site = fault.site;
+        const CellType* cell = circuit_.instance_cells[fault.instance];
+        bool chain = false;
+        bool implicit = false;
+        if (site.clock) {
+            // A latch held open is harmless in shift without delays
+            if (cell->kind == CellKind::Latch && fault.pin == cell->clock_pin) {
+                chain = fault.value;
+            } else if (site.net >= 0) {
+                chain = clocks_scan[site.net] || ((closes[site.net] >> fault.value) & 1);
+            } else {
+                for (const Sink& reader : site.readers) {
+                    if (reader.node >= 0) {
+                        const Node& node = circuit_.nodes[reader.node];
+                        int out = fault.value ^ (node.driver == Driver::ClockPass && node.invert_state);
+                        chain |= clocks_scan[reader.node] != 0 ||
+                                 (node.driver == Driver::ClockPass && ((closes[reader.node] >> out) & 1));
+                    } else {
+                        const Observe& observe = circuit_.observes[-1 - reader.node];
+                        chain |= observe.kind == ObserveKind::FlopNext && circuit_.flops[observe.flop].scanned;
+                    }
+                }
+            }
+            clocks += chain;
+        } else if (site.net >= 0 ? link[site.net] != 0 : false) {
+            chain = true;
+            ++links;
+        } else if (site.net < 0 && link[site.input_net]) {
+            for (const Sink& reader : site.readers)
+                chain |= link_reader_set.count({reader.node, reader.index}) > 0;
+            links += chain;
+        }
+        if (!chain) {
+            int net = site.net >= 0 ? site.net : site.input_net;
+            if (enable_parity[net] >= 0) {
+                // The enable that reaches the pins below is the stuck value through the rest of the tree
+                bool low = false;
+                if (site.net >= 0) {
+                    low = feeds_enable[net] && static_cast<int>(fault.value) == enable_parity[net];
+                } else {
+                    for (const Sink& reader : site.readers) {
+                        if (is_enable_pin(reader))
+                            low |= !fault.value;
+                        else if (reader.node >= 0 && enable_parity[reader.node] >= 0 && feeds_enable[reader.node])
+                            low |= (fault.value ^ (enable_parity[reader.node] ^ enable_parity[net])) == 0;
+                    }
+                }
+                if (low) {
+                    chain = true;
+                    implicit = true;
+                    ++enables;
+                }
+            }
+        }
+        if (chain) {
+            fault.cls = DC;
+            fault.first = 0;
+            fault.implicit = implicit;
+        }
+    }
+    log("chain test: " + std::to_string(links) + " link faults, " + std::to_string(clocks) + " clock faults, " +
+        std::to_string(enables) + " scan enable faults");
+}
+
+// Tied: the site is constant from the tie cells alone, at the stuck value
+void Generator::classify_tied() {
+    FrameInput frame;
+    frame.unknown_sources = true;
+    frame.state.assign(circuit_.flops.size(), V{});
+    frame.inputs.assign(circuit_.data_inputs.size(), V{});
+    std::vector<V> values;
+    std::vector<V> observed;
+    simulate_frame(circuit_, frame, values, observed);
+    for (auto* list : {&stuck_, &transition_}) {
+        for (Fault& fault : *list) {
+            if (fault.cls != Unclassified || fault.site.clock)
+                continue;
+            V value = values[fault.site.net >= 0 ? fault.site.net : fault.site.input_net];
+            bool constant_one = value.one & 1;
+            bool constant_zero = value.zero & 1;
+            if ((constant_one && fault.value) || (constant_zero && !fault.value))
+                fault.cls = UT;
+            // A transition needs both values at the site
+            if (list == &transition_ && (constant_one || constant_zero))
+                fault.cls = UT;
+        }
+    }
+}
+
+// Redundant at the cell: a pin that shares its net with another pin of the
+// same cell, where forcing it changes no output for any value of the net
+void Generator::classify_local() {
+    size_t redundant = 0;
+    for (auto* list : {&stuck_, &transition_}) {
+        for (Fault& fault : *list) {
+            if (fault.cls != Unclassified || fault.site.net >= 0)
+                continue;
+            const CellType* cell = circuit_.instance_cells[fault.instance];
+            if (cell->kind != CellKind::Combinational)
+                continue;
+            const auto& inputs = cell->function_inputs.begin()->second;
+            std::vector<int> nets(inputs.size(), -1);
+            int slot = -1;
+            for (size_t index = 0; index < inputs.size(); ++index) {
+                for (const auto& [name, bits] : circuit_.instances[fault.instance].connections)
+                    if (name == cell->pins[inputs[index]].name && !bits.empty())
+                        nets[index] = circuit_.net(bits[0]);
+                if (inputs[index] == fault.pin)
+                    slot = static_cast<int>(index);
+            }
+            if (slot < 0 || std::count(nets.begin(), nets.end(), nets[slot]) < 2)
+                continue;
+            bool changes = false;
+            std::vector<int> values(inputs.size());
+            std::vector<int> forced(inputs.size());
+            for (uint32_t combination = 0; combination < (1u << inputs.size()) && !changes; ++combination) {
+                bool consistent = true;
+                for (size_t index = 0; index < inputs.size(); ++index) {
+                    values[index] = (combination >> index) & 1;
+                    for (size_t other = 0; other < index; ++other)
+                        if (nets[other] == nets[index] && values[other] != values[index])
+                            consistent = false;
+                }
+                if (!consistent)
+                    continue;
+                forced = values;
+                forced[slot] = fault.value;
+                for (const auto& [pin, program] : cell->functions)
+                    changes |= evaluate_binary(program, values) != evaluate_binary(program, forced);
+            }
+            if (!changes) {
+                fault.cls = UR;
+                redundant += list == &stuck_;
+            }
+        }
+    }
+    log("redundant at the cell: " + std::to_string(redundant) + " stuck-at faults on pins that share a net");
+}
+
+std::vector<int> Generator::pending(const std::vector<Fault>& faults) const {
+    std::vector<int> list;
+    for (size_t id = 0; id < faults.size(); ++id)
+        if (faults[id].representative == static_cast<int>(id) && faults[id].cls == Unclassified)
+            list.push_back(static_cast<int>(id));
+    return list;
+}
+
+FrameInput Generator::frame_of(const std::vector<Pattern>& patterns, size_t begin, size_t count) const {
+    // Bit i of each word is pattern begin + i
+    auto word = [&](auto bit_of) {
+        V value{};
+        for (size_t bit = 0; bit < count; ++bit) {
+            if (bit_of(patterns[begin + bit]))
+                value.one |= 1ull << bit;
+            else
+                value.zero |= 1ull << bit;
+        }
+        return value;
+    };
+    FrameInput frame;
+    frame.state.assign(circuit_.flops.size(), V{});
+    frame.inputs.assign(circuit_.data_inputs.size(), V{});
+    for (size_t flop = 0; flop < circuit_.flops.size(); ++flop)
+        if (circuit_.flops[flop].scanned)
+            frame.state[flop] = word([&](const Pattern& pattern) { return pattern.state[flop] != 0; });
+    for (size_t slot = 0; slot < circuit_.data_inputs.size(); ++slot)
+        frame.inputs[slot] = word([&](const Pattern& pattern) { return pattern.inputs[slot] != 0; });
+    return frame;
+}
+
+// Grades patterns [begin, end) for the faults in targets, which keeps the
+// ones still undetected. A detected fault's first pattern is index_base plus
+// its position. first_detections, if given, counts the first detections a
+// pattern makes.
+void Generator::grade(std::vector<Fault>& faults, std::vector<int>& targets, const std::vector<Pattern>& patterns,
+                      size_t begin, size_t end, int index_base, bool transition,
+                      std::vector<int>* first_detections, std::vector<int>* possible_targets) {
+    for (size_t batch = begin; batch < end && (!targets.empty() || (possible_targets && !possible_targets->empty()));
+         batch += 64) {
+        size_t count = std::min<size_t>(64, end - batch);
+        uint64_t mask = count == 64 ? ~0ull : (1ull << count) - 1;
+        FrameInput launch = frame_of(patterns, batch, count);
+        std::vector<V> values;
+        std::vector<V> observed;
+        simulate_frame(circuit_, launch, values, observed);
+        FrameInput capture;
+        std::vector<V> capture_values;
+        std::vector<V> capture_observed;
+        if (transition) {
+            capture = launch;
+            capture.clocks = CoreClock;
+            for (size_t flop = 0; flop < circuit_.flops.size(); ++flop)
+                if (circuit_.flops[flop].scanned)
+                    capture.state[flop] = observed[circuit_.flops[flop].observe];
+            simulate_frame(circuit_, capture, capture_values, capture_observed);
+        }
+        const FrameInput& frame = transition ? capture : launch;
+        const std::vector<V>& good = transition ? capture_values : values;
+        const std::vector<V>& good_observed = transition ? capture_observed : observed;
+
+        // Faults whose first possible detection is still to be found
+        std::vector<int> watched;
+        if (possible_targets)
+            for (int id : *possible_targets)
+                if (faults[id].first_possible < 0)
+                    watched.push_back(id);
+        std::vector<uint64_t> found(targets.size(), 0);
+        std::vector<uint64_t> maybe(watched.size(), 0);
+        int threads = settings_.threads;
+        std::vector<std::unique_ptr<FaultSimulator>> simulators(threads);
+        size_t chunk = (targets.size() + threads - 1) / threads;
+        std::vector<std::thread> pool;
+        for (int thread = 0; thread < threads; ++thread) {
+            pool.emplace_back([&, thread] {
+                FaultSimulator simulator(circuit_, frame, good, good_observed, !transition);
+                size_t first = thread * chunk;
+                size_t last = std::min(targets.size(), first + chunk);
+                for (size_t item = first; item < last; ++item) {
+                    const Fault& fault = faults[targets[item]];
+                    uint64_t active = mask;
+                    if (transition) {
+                        int net = fault.site.net >= 0 ? fault.site.net : fault.site.input_net;
+                        V before = values[net];
+                        V after = capture_values[net];
+                        active &= fault.value ? (before.one & after.zero) : (before.zero & after.one);
+                    }
+                    found[item] = simulator.detect(fault.site, active);
+                }
+                size_t watch_chunk = (watched.size() + threads - 1) / threads;
+                for (size_t item = thread * watch_chunk; item < std::min(watched.size(), (thread + 1) * watch_chunk);
+                     ++item)
+                    simulator.detect(faults[watched[item]].site, mask, &maybe[item]);
+            });
+        }
+        for (std::thread& worker : pool)
+            worker.join();
+
+        for (size_t item = 0; item < watched.size(); ++item)
+            if (maybe[item])
+                faults[watched[item]].first_possible =
+                    index_base + static_cast<int>(batch - begin) + __builtin_ctzll(maybe[item]);
+        std::vector<int> remaining;
+        for (size_t item = 0; item < targets.size(); ++item) {
+            if (found[item]) {
+                int bit = __builtin_ctzll(found[item]);
+                Fault& fault = faults[targets[item]];
+                fault.cls = DT;
+                fault.first = index_base + static_cast<int>(batch - begin) + bit;
+                if (first_detections)
+                    ++(*first_detections)[batch - begin + bit];
+            } else {
+                remaining.push_back(targets[item]);
+            }
+        }
+        targets.swap(remaining);
+    }
+}
+
+// SAT top-off, a round of faults at a time, each new pattern graded
+// against everything left
+void Generator::top_off(std::vector<Fault>& faults, std::vector<int>& targets, std::vector<Pattern>& kept,
+                        bool transition, size_t max_calls) {
+    std::vector<int> queue = targets;
+    size_t next = 0;
+    size_t untestable = 0;
+    size_t aborted = 0;
+    size_t calls = 0;
+    const size_t round_size = 16 * static_cast<size_t>(settings_.threads);
+    const char* name = transition ? "transition" : "stuck-at";
+    double started = seconds();
+    SolverSetup setup;
+    setup.two_frames = transition;
+    setup.observe_outputs = !transition;
+    setup.solver_options = settings_.solver_options;
+    while (next < queue.size()) {
+        if (calls >= max_calls) {
+            for (; next < queue.size(); ++next)
+                if (faults[queue[next]].cls == Unclassified)
+                    ++untargeted_;
+            log(std::string(name) + " SAT: call budget of " + std::to_string(max_calls) + " reached, " +
+                std::to_string(untargeted_) + " faults not targeted");
+            break;
+        }
+        std::vector<int> round;
+        while (next < queue.size() && round.size() < round_size) {
+            int id = queue[next++];
+            if (faults[id].cls == Unclassified && !faults[id].untestable && !faults[id].aborted)
+                round.push_back(id);
+        }
+        if (round.empty())
+            continue;
+        calls += round.size();
+        // A solver a thread and round: it learns across the round's faults
+        // and starts afresh before its formula grows large
+        std::vector<std::unique_ptr<TestGenerator>> generators;
+        for (int thread = 0; thread < settings_.threads; ++thread)
+            generators.push_back(std::make_unique<TestGenerator>(circuit_, setup));
+        std::vector<Pattern> created(round.size());
+        std::vector<Outcome> outcomes(round.size());
+        std::vector<double> durations(round.size(), 0);
+        parallel_static(settings_.threads, round.size(), [&](size_t item, int thread) {
+            Pattern pattern;
+            pattern.state.assign(circuit_.flops.size(), -1);
+            pattern.inputs.assign(circuit_.data_inputs.size(), -1);
+            double begin = seconds();
+            int conflicts = transition ? settings_.transition_conflicts : settings_.conflicts;
+            outcomes[item] = generators[thread]->generate(faults[round[item]].site, conflicts, pattern);
+            durations[item] = seconds() - begin;
+            created[item] = pattern;
+        });
+        for (size_t item = 0; item < round.size(); ++item)
+            sat_seconds_[static_cast<int>(outcomes[item])] += durations[item];
+        std::vector<Pattern> tests;
+        for (size_t item = 0; item < round.size(); ++item) {
+            if (outcomes[item] == Outcome::Test) {
+                fill(created[item]);
+                tests.push_back(created[item]);
+            } else if (outcomes[item] == Outcome::Untestable) {
+                faults[round[item]].untestable = true;
+                ++untestable;
+            } else {
+                faults[round[item]].aborted = true;
+                ++aborted;
+            }
+        }
+        std::vector<int> first_detections(tests.size(), 0);
+        grade(faults, targets, tests, 0, tests.size(), static_cast<int>(kept.size()), transition, &first_detections);
+        for (size_t index = 0; index < tests.size(); ++index)
+            if (first_detections[index])
+                kept.push_back(tests[index]);
+        // The simulator must agree with every test the solver found
+        for (size_t item = 0; item < round.size(); ++item)
+            if (outcomes[item] == Outcome::Test && faults[round[item]].cls != DT)
+                throw Failure(std::string("the ") + name + " test generated for " +
+                              circuit_.pin_name(faults[round[item]].instance, faults[round[item]].pin) +
+                              " does not detect it in simulation");
+        if (calls % (round_size * 8) < round_size || next >= queue.size())
+            log(std::string(name) + " SAT: " + std::to_string(calls) + " calls, " + std::to_string(targets.size()) +
+                " left, " + std::to_string(untestable) + " unsatisfiable, " + std::to_string(aborted) +
+                " aborted, " + std::to_string(kept.size()) + " patterns, " +
+                std::to_string(static_cast<int>(seconds() - started)) + " s (thread time: tests " +
+                std::to_string(static_cast<int>(sat_seconds_[0])) + " s, unsatisfiable " +
+                std::to_string(static_cast<int>(sat_seconds_[1])) + " s, aborted " +
+                std::to_string(static_cast<int>(sat_seconds_[2])) + " s)");
+    }
+}
+
+void Generator::stuck_patterns() {
+    std::vector<int> targets = pending(stuck_);
+    std::vector<int> clock_sites;
+    {
+        std::vector<int> others;
+        for (int id : targets)
+            (stuck_[id].site.clock ? clock_sites : others).push_back(id);
+        targets = others;
+    }
+    log("stuck-at: " + std::to_string(targets.size()) + " collapsed faults to detect, " +
+        std::to_string(clock_sites.size()) + " clock faults left to the chain test");
+
+    // Random patterns while they pay
+    std::vector<Pattern> kept;
+    int weak_batches = 0;
+    for (int round = 0; round < settings_.random_batches && weak_batches < 3; ++round) {
+        std::vector<Pattern> batch;
+        for (int index = 0; index < 64; ++index)
+            batch.push_back(random_pattern());
+        std::vector<int> first_detections(64, 0);
+        size_t before = targets.size();
+        grade(stuck_, targets, batch, 0, batch.size(), static_cast<int>(kept.size()), false, &first_detections);
+        // Keep only patterns that detected something first; indexes are redone in compaction
+        for (int index = 0; index < 64; ++index)
+            if (first_detections[index])
+                kept.push_back(batch[index]);
+        size_t detected = before - targets.size();
+        weak_batches = detected < 32 ? weak_batches + 1 : 0;
+        log("random batch " + std::to_string(round) + ": " + std::to_string(detected) + " detected, " +
+            std::to_string(targets.size()) + " left, " + std::to_string(kept.size()) + " patterns kept");
+    }
+    times_.push_back({"stuck-at random patterns", seconds()});
+
+    top_off(stuck_, targets, kept, false, settings_.stuck_calls < 0 ? SIZE_MAX : settings_.stuck_calls);
+    times_.push_back({"stuck-at SAT top-off", seconds()});
+
+    stuck_patterns_ = compact(stuck_, kept, false);
+    times_.push_back({"stuck-at compaction", seconds()});
+    log("stuck-at: " + std::to_string(kept.size()) + " patterns compacted to " +
+        std::to_string(stuck_patterns_.size()));
+}
+
+// Reverse-order fault simulation: a pattern stays if, simulated from the
+// last to the first, it is the first to detect some fault
+std::vector<Pattern> Generator::compact(std::vector<Fault>& faults, const std::vector<Pattern>& patterns,
+                                        bool transition) {
+    std::vector<int> targets;
+    for (size_t id = 0; id < faults.size(); ++id) {
+        if (faults[id].representative == static_cast<int>(id) && faults[id].cls == DT) {
+            faults[id].cls = Unclassified;
+            targets.push_back(static_cast<int>(id));
+        }
+    }
+    size_t detected = targets.size();
+    std::vector<Pattern> reversed(patterns.rbegin(), patterns.rend());
+    std::vector<int> first_detections(reversed.size(), 0);
+    grade(faults, targets, reversed, 0, reversed.size(), 0, transition, &first_detections);
+    if (!targets.empty())
+        throw Failure("compaction lost " + std::to_string(targets.size()) + " of " + std::to_string(detected) +
+                      " detected faults");
+    std::vector<Pattern> kept;
+    for (size_t index = reversed.size(); index-- > 0;)
+        if (first_detections[index])
+            kept.push_back(reversed[index]);
+    return kept;
+}
+
+// A transition is captured at speed only by core_clk flops, since lite_clk
+// has no second edge and the outputs are not measured: a site whose cone
+// reaches none of them is blocked
+void Generator::classify_unobserved_transitions() {
+    std::vector<uint32_t> seen(circuit_.nodes.size(), 0);
+    uint32_t stamp = 0;
+    size_t blocked = 0;
+    for (int id : pending(transition_)) {
+        Fault& fault = transition_[id];
+        ++stamp;
+        std::vector<int> stack;
+        bool reaches = false;
+        auto visit = [&](const Sink& sink) {
+            if (sink.node >= 0) {
+                if (seen[sink.node] != stamp) {
+                    seen[sink.node] = stamp;
+                    stack.push_back(sink.node);
+                }
+                return;
+            }
+            const Observe& observe = circuit_.observes[-1 - sink.node];
+            if (observe.kind == ObserveKind::FlopNext && circuit_.flops[observe.flop].scanned &&
+                circuit_.flops[observe.flop].clock_root == 0)
+                reaches = true;
+        };
+        if (fault.site.net >= 0) {
+            seen[fault.site.net] = stamp;
+            stack.push_back(fault.site.net);
+        } else {
+            for (const Sink& reader : fault.site.readers)
+                visit(reader);
+        }
+        while (!stack.empty() && !reaches) {
+            int net = stack.back();
+            stack.pop_back();
+            for (const Sink& sink : circuit_.sinks[net])
+                visit(sink);
+        }
+        if (!reaches) {
+            fault.cls = UB;
+            ++blocked;
+        }
+    }
+    log("transition: " + std::to_string(blocked) + " collapsed faults reach no core_clk flop");
+}
+
+void Generator::transition_patterns() {
+    classify_unobserved_transitions();
+    std::vector<int> targets = pending(transition_);
+    log("transition: " + std::to_string(targets.size()) + " collapsed faults to detect");
+
+    // The stuck-at patterns first, launched and captured at speed
+    std::vector<Pattern> kept;
+    std::vector<int> first_detections(stuck_patterns_.size(), 0);
+    grade(transition_, targets, stuck_patterns_, 0, stuck_patterns_.size(), 0, true, &first_detections);
+    for (size_t index = 0; index < stuck_patterns_.size(); ++index)
+        if (first_detections[index])
+            kept.push_back(stuck_patterns_[index]);
+    log("transition: the stuck-at set detects " + std::to_string(pending(transition_).size()) + " left, " +
+        std::to_string(kept.size()) + " patterns used");
+
+    int weak_batches = 0;
+    for (int round = 0; round < settings_.transition_batches && weak_batches < 3; ++round) {
+        std::vector<Pattern> batch;
+        for (int index = 0; index < 64; ++index)
+            batch.push_back(random_pattern());
+        std::vector<int> detections(64, 0);
+        size_t before = targets.size();
+        grade(transition_, targets, batch, 0, batch.size(), 0, true, &detections);
+        for (int index = 0; index < 64; ++index)
+            if (detections[index])
+                kept.push_back(batch[index]);
+        size_t detected = before - targets.size();
+        weak_batches = detected < 32 ? weak_batches + 1 : 0;
+        log("transition random batch " + std::to_string(round) + ": " + std::to_string(detected) + " detected, " +
+            std::to_string(targets.size()) + " left");
+    }
+    times_.push_back({"transition random patterns", seconds()});
+    {
+        std::vector<int> sat_targets;
+        for (int id : targets)
+            if (!transition_[id].site.clock)
+                sat_targets.push_back(id);
+        top_off(transition_, sat_targets, kept, true, settings_.transition_calls);
+        targets = pending(transition_);
+    }
+    times_.push_back({"transition SAT top-off", seconds()});
+    transition_patterns_ = compact(transition_, kept, true);
+    times_.push_back({"transition compaction", seconds()});
+    log("transition: " + std::to_string(kept.size()) + " patterns compacted to " +
+        std::to_string(transition_patterns_.size()));
+}
+
+// Classes of what no pattern detects
+void Generator::classify_stuck() {
+    std::vector<int> targets;
+    for (int id : pending(stuck_))
+        if (!stuck_[id].site.clock)
+            targets.push_back(id);
+    if (settings_.classify_limit >= 0 && targets.size() > static_cast<size_t>(settings_.classify_limit)) {
+        unclassified_ = targets.size() - settings_.classify_limit;
+        targets.resize(settings_.classify_limit);
+    }
+    log("classifying " + std::to_string(targets.size()) + " undetected stuck-at faults");
+    std::vector<int> classes(targets.size(), Unclassified);
+    auto pool = [&](Options options) {
+        SolverSetup setup;
+        setup.options = options;
+        setup.solver_options = settings_.solver_options;
+        std::vector<std::unique_ptr<TestGenerator>> generators;
+        for (int thread = 0; thread < settings_.threads; ++thread)
+            generators.push_back(std::make_unique<TestGenerator>(circuit_, setup));
+        return generators;
+    };
+    const size_t chunk = 16 * static_cast<size_t>(settings_.threads);
+    for (size_t begin = 0; begin < targets.size(); begin += chunk) {
+        auto real = pool({false, false, false});
+        auto everything_free = pool({true, true, true});
+        auto tap = pool({false, true, false});
+        auto macros = pool({false, false, true});
+        size_t count = std::min(chunk, targets.size() - begin);
+        parallel_static(settings_.threads, count, [&](size_t offset, int thread) {
+            size_t item = begin + offset;
+            Fault& fault = stuck_[targets[item]];
+            if (fault.aborted) {
+                classes[item] = AB;
+                return;
+            }
+            Pattern pattern;
+            pattern.state.assign(circuit_.flops.size(), -1);
+            pattern.inputs.assign(circuit_.data_inputs.size(), -1);
+            int conflicts = settings_.conflicts;
+            if (!fault.untestable) {
+                Outcome outcome = real[thread]->generate(fault.site, conflicts, pattern);
+                if (outcome == Outcome::Aborted) {
+                    classes[item] = AB;
+                    return;
+                }
+                if (outcome == Outcome::Test) {
+                    classes[item] = ND;
+                    return;
+                }
+            }
+            // Everything free first: unsatisfiable there is redundant
+            Outcome outcome = everything_free[thread]->generate(fault.site, conflicts, pattern);
+            if (outcome == Outcome::Aborted) {
+                classes[item] = AB;
+                return;
+            }
+            if (outcome == Outcome::Untestable) {
+                classes[item] = UR;
+                return;
+            }
+            for (auto [generators, cls] : {std::pair{&tap, TAP}, std::pair{&macros, MACRO}}) {
+                outcome = (*generators)[thread]->generate(fault.site, conflicts, pattern);
+                if (outcome == Outcome::Aborted) {
+                    classes[item] = AB;
+                    return;
+                }
+                if (outcome == Outcome::Test) {
+                    classes[item] = cls;
+                    return;
+                }
+            }
+            classes[item] = UB;
+        });
+    }
+    for (size_t item = 0; item < targets.size(); ++item)
+        stuck_[targets[item]].cls = classes[item];
+    for (int id : pending(stuck_))
+        stuck_[id].cls = ND;
+
+    times_.push_back({"stuck-at classification", seconds()});
+}
+
+// A transition fault whose stuck-at fault in the capture frame can't be
+// detected can't be detected either, so it takes that class and is not
+// targeted
+void Generator::inherit_stuck_classes() {
+    std::map<std::tuple<int, int, int>, int> stuck_class;
+    for (const Fault& fault : stuck_)
+        stuck_class[{fault.instance, fault.pin, fault.value}] = stuck_[fault.representative].cls;
+    size_t inherited = 0;
+    for (int id : pending(transition_)) {
+        Fault& fault = transition_[id];
+        int cls = stuck_class.at({fault.instance, fault.pin, fault.value});
+        if (cls == UT || cls == UB || cls == UR || cls == TAP || cls == MACRO) {
+            fault.cls = cls;
+            ++inherited;
+        }
+    }
+    log("transition: " + std::to_string(inherited) + " collapsed faults take their stuck-at class");
+}
+
+void Generator::classify_transition() {
+    // A transition fault can be no better than the stuck-at fault it holds
+    // in the capture frame. One that is testable as a stuck-at fault but not
+    // by a launch from the functional response is blocked by scan_en held
+    // low through the launch.
+    std::map<std::tuple<int, int, int>, int> stuck_class;
+    for (const Fault& fault : stuck_)
+        stuck_class[{fault.instance, fault.pin, fault.value}] = stuck_[fault.representative].cls;
+    for (int id : pending(transition_)) {
+        Fault& fault = transition_[id];
+        int cls = stuck_class.at({fault.instance, fault.pin, fault.value});
+        if (fault.aborted)
+            fault.cls = AB;
+        else if (cls == UT || cls == UB || cls == UR || cls == TAP || cls == MACRO)
+            fault.cls = cls;
+        else if (fault.untestable && (cls == DT || cls == DC))
+            fault.cls = UB;
+        else
+            fault.cls = ND;
+    }
+    times_.push_back({"transition classification", seconds()});
+}
+
+// Every fault takes its representative's class and first pattern
+void Generator::finish_classes(std::vector<Fault>& faults) {
+    for (Fault& fault : faults) {
+        const Fault& representative = faults[fault.representative];
+        if (&fault == &representative)
+            continue;
+        fault.cls = representative.cls;
+        fault.first = representative.first;
+        fault.first_possible = representative.first_possible;
+        fault.implicit = representative.implicit;
+    }
+}
+
+std::string Generator::load_bits(const Pattern& pattern, int chain) const {
+    const Chain& scan_chain = circuit_.chains[chain];
+    int length = static_cast<int>(scan_chain.flops.size());
+    std::string bits(circuit_.shift_length, '0');
+    for (int shift = 0; shift < circuit_.shift_length; ++shift) {
+        int position = circuit_.shift_length - 1 - shift;
+        if (position < length)
+            bits[shift] = static_cast<char>('0' + (pattern.state[scan_chain.flops[position]] ^
+                                                   scan_chain.load_invert[position]));
+    }
+    return bits;
+}
+
+std::string Generator::unload_bits(const std::vector<V>& observed, int bit, int chain) const {
+    const Chain& scan_chain = circuit_.chains[chain];
+    int length = static_cast<int>(scan_chain.flops.size());
+    std::string bits(circuit_.shift_length, 'X');
+    for (int shift = 0; shift < length; ++shift) {
+        int position = length - 1 - shift;
+        const Flop& flop = circuit_.flops[scan_chain.flops[position]];
+        V value = observed[flop.observe];
+        bool one = (value.one >> bit) & 1;
+        bool zero = (value.zero >> bit) & 1;
+        if (one || zero)
+            bits[shift] = static_cast<char>('0' + (one ^ scan_chain.unload_invert[position]));
+    }
+    return bits;
+}
+
+void Generator::write_patterns() {
+    std::ofstream file(settings_.out + "/limpkin_fec.pat");
+    if (!file)
+        throw Failure("cannot write " + settings_.out + "/limpkin_fec.pat");
+    file << "# generated by atpg from " << settings_.netlist << ", seed " << settings_.seed << "\n";
+    file << "format limpkin_fec_patterns 1\ndesign limpkin_fec\n";
+    file << "shift_cycles " << circuit_.shift_length << "\nchains " << circuit_.chains.size() << "\n";
+    for (size_t chain = 0; chain < circuit_.chains.size(); ++chain)
+        file << "chain " << chain << " " << circuit_.chains[chain].scan_in << " " << circuit_.chains[chain].scan_out
+             << " " << circuit_.chains[chain].flops.size() << "\n";
+    file << "inputs " << circuit_.data_inputs.size() << "\n";
+    for (size_t slot = 0; slot < circuit_.data_inputs.size(); ++slot)
+        file << "input " << slot << " " << circuit_.net_names[circuit_.data_inputs[slot]] << "\n";
+    file << "outputs " << circuit_.outputs.size() << "\n";
+    for (size_t index = 0; index < circuit_.outputs.size(); ++index)
+        file << "output " << index << " " << circuit_.net_names[circuit_.outputs[index]] << "\n";
+    file << "constant test_mode 1\nconstant trst_n 0\nconstant tck 0\n";
+    file << "shift_period_ns 10\ncore_period_ns 0.941\nlite_period_ns 1.882\n";
+    size_t total = 1 + stuck_patterns_.size() + transition_patterns_.size();
+    file << "patterns " << total << "\n";
+
+    // Chain test: a flush of 0011 through every chain, no capture
+    file << "pattern 0 chain\n";
+    for (size_t chain = 0; chain < circuit_.chains.size(); ++chain)
+        file << "load " << chain << " " << load_bits(chain_pattern_, static_cast<int>(chain)) << "\n";
+    file << "capture none\n";
+    {
+        FrameInput frame = frame_of({chain_pattern_}, 0, 1);
+        for (size_t chain = 0; chain < circuit_.chains.size(); ++chain) {
+            std::vector<V> loaded(circuit_.observes.size(), V{});
+            for (int flop : circuit_.chains[chain].flops)
+                loaded[circuit_.flops[flop].observe] = frame.state[flop];
+            file << "unload " << chain << " " << unload_bits(loaded, 0, static_cast<int>(chain)) << "\n";
+        }
+    }
+    file << "end\n";
+
+    int number = 1;
+    for (int kind = 0; kind < 2; ++kind) {
+        const std::vector<Pattern>& patterns = kind == 0 ? stuck_patterns_ : transition_patterns_;
+        for (size_t batch = 0; batch < patterns.size(); batch += 64) {
+            size_t count = std::min<size_t>(64, patterns.size() - batch);
+            FrameInput launch = frame_of(patterns, batch, count);
+            std::vector<V> values;
+            std::vector<V> observed;
+            simulate_frame(circuit_, launch, values, observed);
+            std::vector<V> capture_values;
+            std::vector<V> capture_observed;
+            if (kind == 1) {
+                FrameInput capture = launch;
+                capture.clocks = CoreClock;
+                for (size_t flop = 0; flop < circuit_.flops.size(); ++flop)
+                    if (circuit_.flops[flop].scanned)
+                        capture.state[flop] = observed[circuit_.flops[flop].observe];
+                simulate_frame(circuit_, capture, capture_values, capture_observed);
+            }
+            const std::vector<V>& final_state = kind == 1 ? capture_observed : observed;
+            for (size_t bit = 0; bit < count; ++bit) {
+                const Pattern& pattern = patterns[batch + bit];
+                file << "pattern " << number++ << (kind == 0 ? " stuck\n" : " transition\n");
+                for (size_t chain = 0; chain < circuit_.chains.size(); ++chain)
+                    file << "load " << chain << " " << load_bits(pattern, static_cast<int>(chain)) << "\n";
+                file << "force ";
+                for (int8_t value : pattern.inputs)
+                    file << static_cast<char>('0' + value);
+                file << "\n";
+                if (kind == 0) {
+                    file << "measure ";
+                    for (int net : circuit_.outputs) {
+                        V value = values[net];
+                        file << (((value.one >> bit) & 1) ? '1' : ((value.zero >> bit) & 1) ? '0' : 'X');
+                    }
+                    file << "\n";
+                }
+                file << (kind == 0 ? "capture core+lite\n" : "capture core+lite,core\n");
+                for (size_t chain = 0; chain < circuit_.chains.size(); ++chain)
+                    file << "unload " << chain << " "
+                         << unload_bits(final_state, static_cast<int>(bit), static_cast<int>(chain)) << "\n";
+                file << "end\n";
+            }
+        }
+    }
+    if (!file)
+        throw Failure("writing the pattern file failed");
+}
+
+void Generator::write_faults() {
+    std::ofstream file(settings_.out + "/faults.tsv");
+    if (!file)
+        throw Failure("cannot write " + settings_.out + "/faults.tsv");
+    file << "fault\tinstance\tpin\tmodel\tclass\tfirst_pattern\trepresentative\tfirst_possible\n";
+    int id = 0;
+    const int stuck_base = 1;
+    const int transition_base = 1 + static_cast<int>(stuck_patterns_.size());
+    for (int kind = 0; kind < 2; ++kind) {
+        const std::vector<Fault>& faults = kind == 0 ? stuck_ : transition_;
+        int offset = id;
+        for (const Fault& fault : faults) {
+            const char* model = kind == 0 ? (fault.value ? "sa1" : "sa0") : (fault.value ? "stf" : "str");
+            int first = fault.first;
+            if (fault.cls == DT)
+                first += kind == 0 ? stuck_base : transition_base;
+            file << id++ << "\t" << circuit_.instances[fault.instance].name << "\t"
+                 << circuit_.instance_cells[fault.instance]->pins[fault.pin].name << "\t" << model << "\t"
+                 << class_names[fault.cls] << "\t" << (fault.cls == DT || fault.cls == DC ? first : -1) << "\t"
+                 << offset + fault.representative << "\t"
+                 << (kind == 0 && fault.first_possible >= 0 ? fault.first_possible + stuck_base : -1) << "\n";
+        }
+    }
+    if (!file)
+        throw Failure("writing the fault list failed");
+}
+
+void Generator::write_report() {
+    std::ofstream file(settings_.out + "/atpg_report.txt");
+    if (!file)
+        throw Failure("cannot write the report");
+    file << report_.str();
+}
+
+void Generator::run() {
+    list_faults();
+    log("faults: " + std::to_string(stuck_.size()) + " stuck-at and " + std::to_string(transition_.size()) +
+        " transition on connected pins, " + std::to_string(open_pins_) + " open pins left out");
+    classify_chain();
+    classify_tied();
+    classify_local();
+    times_.push_back({"fault list", seconds()});
+
+    chain_pattern_.state.assign(circuit_.flops.size(), 0);
+    chain_pattern_.inputs.assign(circuit_.data_inputs.size(), 0);
+    for (size_t chain = 0; chain < circuit_.chains.size(); ++chain) {
+        const Chain& scan_chain = circuit_.chains[chain];
+        for (size_t position = 0; position < scan_chain.flops.size(); ++position) {
+            int shift = circuit_.shift_length - 1 - static_cast<int>(position);
+            chain_pattern_.state[scan_chain.flops[position]] =
+                static_cast<int8_t>(((shift >> 1) & 1) ^ scan_chain.load_invert[position]);
+        }
+    }
+
+    stuck_patterns();
+    // Final indexes: grade the compacted set in order
+    {
+        std::vector<int> targets;
+        for (size_t id = 0; id < stuck_.size(); ++id)
+            if (stuck_[id].representative == static_cast<int>(id) && stuck_[id].cls == DT) {
+                stuck_[id].cls = Unclassified;
+                targets.push_back(static_cast<int>(id));
+            }
+        std::vector<int> watched;
+        for (size_t id = 0; id < stuck_.size(); ++id)
+            if (stuck_[id].representative == static_cast<int>(id) && stuck_[id].cls != DC && !stuck_[id].site.clock)
+                watched.push_back(static_cast<int>(id));
+        grade(stuck_, targets, stuck_patterns_, 0, stuck_patterns_.size(), 0, false, nullptr, &watched);
+        if (!targets.empty())
+            throw Failure("the final stuck-at set misses faults it detected before");
+    }
+    classify_stuck();
+    inherit_stuck_classes();
+    transition_patterns();
+    {
+        std::vector<int> targets;
+        for (size_t id = 0; id < transition_.size(); ++id)
+            if (transition_[id].representative == static_cast<int>(id) && transition_[id].cls == DT) {
+                transition_[id].cls = Unclassified;
+                targets.push_back(static_cast<int>(id));
+            }
+        grade(transition_, targets, transition_patterns_, 0, transition_patterns_.size(), 0, true, nullptr);
+        if (!targets.empty())
+            throw Failure("the final transition set misses faults it detected before");
+    }
+    classify_transition();
+    finish_classes(stuck_);
+    finish_classes(transition_);
+    write_patterns();
+    write_faults();
+
+    // Report
+    auto table = [&](const std::vector<Fault>& faults, const char* title) {
+        std::array<size_t, 10> all{};
+        std::array<size_t, 10> collapsed{};
+        size_t implicit = 0;
+        for (size_t id = 0; id < faults.size(); ++id) {
+            ++all[faults[id].cls];
+            if (faults[id].representative == static_cast<int>(id))
+                ++collapsed[faults[id].cls];
+            implicit += faults[id].cls == DC && faults[id].implicit;
+        }
+        size_t total = faults.size();
+        size_t total_collapsed = 0;
+        for (size_t count : collapsed)
+            total_collapsed += count;
+        report_ << title << "\n\n";
+        report_ << std::left << std::setw(8) << "class" << std::setw(46) << "meaning" << std::right
+                << std::setw(12) << "faults" << std::setw(12) << "collapsed" << "\n";
+        for (int cls = DT; cls <= AB; ++cls)
+            report_ << std::left << std::setw(8) << class_names[cls] << std::setw(46) << class_text[cls]
+                    << std::right << std::setw(12) << all[cls] << std::setw(12) << collapsed[cls] << "\n";
+        report_ << std::left << std::setw(54) << "all" << std::right << std::setw(12) << total << std::setw(12)
+                << total_collapsed << "\n";
+        if (implicit)
+            report_ << "of DC, " << implicit << " faults hold a scan enable low at a flop\n";
+        double detected = all[DT] + all[DC];
+        double undetectable = all[UT] + all[UB] + all[UR];
+        report_ << std::fixed << std::setprecision(2);
+        report_ << "test coverage  " << 100.0 * detected / (total - undetectable) << "%\n";
+        report_ << "fault coverage " << 100.0 * detected / total << "%\n";
+        for (int cls : {TAP, MACRO})
+            report_ << "test coverage if class " << class_names[cls] << " were detected: "
+                    << 100.0 * (detected + all[cls]) / (total - undetectable) << "%\n";
+        report_ << "\n";
+    };
+    report_ << "ATPG report for " << settings_.netlist << "\n";
+    report_ << "seed " << settings_.seed << ", threads " << settings_.threads << ", SAT conflict limit "
+            << settings_.conflicts << " (transition " << settings_.transition_conflicts << ")\n";
+    report_ << "cells with faults: every connected pin of every standard cell; " << open_pins_
+            << " open pins left out\n";
+    report_ << "SRAM macros: outputs unknown, inputs not observed (class MACRO counts what they alone would show)\n";
+    report_ << "TAP: unscanned, held in reset by trst_n = 0, tck still\n";
+    report_ << "chain test (DC): stuck links and clocks that stop a scanned flop, proven by the chain structure;\n"
+            << "  a scan enable held low at a flop counted as detected by the chain test without simulation\n";
+    if (settings_.stuck_calls >= 0 || settings_.transition_calls >= 0 || settings_.classify_limit >= 0)
+        report_ << "budgets: stuck-at SAT calls " << settings_.stuck_calls << ", transition SAT calls "
+                << settings_.transition_calls << ", classified faults " << settings_.classify_limit
+                << " (-1: no limit)\n";
+    report_ << "not targeted for the call budget: " << untargeted_ << " transition faults (class ND)\n";
+    report_ << "not classified for the limit: " << unclassified_ << " stuck-at faults (class ND)\n\n";
+    table(stuck_, "Stuck-at faults");
+    table(transition_, "Transition faults (launch on capture), clock pins left out");
+    // A pattern costs the longest chain plus one in shift cycles; the tester
+    // spends 587 shift cycles, a force cycle, the capture (1.882 ns) and a
+    // scan enable cycle on it, and one more unload at the end
+    size_t shift_cycles = circuit_.shift_length + 1;
+    double pattern_ns = circuit_.shift_length * 10.0 + 10.0 + 1.882 + 10.0;
+    auto time_line = [&](const char* name, size_t count) {
+        report_ << std::left << std::setw(14) << name << std::right << std::setw(8) << count << " patterns, "
+                << count * shift_cycles << " cycles, " << std::setprecision(3)
+                << count * shift_cycles * 10e-9 * 1e3 << " ms at 100 MHz shift, "
+                << (count * pattern_ns + circuit_.shift_length * 10.0) * 1e-6 << " ms by the protocol\n";
+    };
+    report_ << "Patterns (shift cycles a pattern: " << shift_cycles << ", the longest chain plus one)\n\n";
+    time_line("chain test", 1);
+    time_line("stuck-at", stuck_patterns_.size());
+    time_line("transition", transition_patterns_.size());
+    time_line("all", 1 + stuck_patterns_.size() + transition_patterns_.size());
+    report_ << "\nRun times (cumulative, s)\n\n";
+    for (const auto& [step, time] : times_)
+        report_ << std::left << std::setw(32) << step << std::right << std::setprecision(1) << time << "\n";
+    write_report();
+    std::cout << report_.str();
+}
+
+Settings parse(int argc, char** argv) {
+    Settings settings;
+    for (int index = 1; index < argc; ++index) {
+        std::string option = argv[index];
+        auto value = [&]() -> std::string {
+            if (index + 1 >= argc)
+                throw Failure(option + " needs a value");
+            return argv[++index];
+        };
+        if (option == "--netlist")
+            settings.netlist = value();
+        else if (option == "--chains")
+            settings.chains = value();
+        else if (option == "--lib")
+            settings.libraries.push_back(value());
+        else if (option == "--macro")
+            settings.macros.push_back(value());
+        else if (option == "--out")
+            settings.out = value();
+        else if (option == "--threads")
+            settings.threads = std::stoi(value());
+        else if (option == "--seed")
+            settings.seed = std::stoull(value());
+        else if (option == "--random-batches")
+            settings.random_batches = std::stoi(value());
+        else if (option == "--transition-batches")
+            settings.transition_batches = std::stoi(value());
+        else if (option == "--classify-limit")
+            settings.classify_limit = std::stoi(value());
+        else if (option == "--stuck-calls")
+            settings.stuck_calls = std::stoi(value());
+        else if (option == "--solver") {
+            std::string text = value();
+            size_t equal = text.find('=');
+            if (equal == std::string::npos)
+                throw Failure("--solver takes NAME=VALUE");
+            settings.solver_options.push_back({text.substr(0, equal), std::stoi(text.substr(equal + 1))});
+        } else if (option == "--transition-calls")
+            settings.transition_calls = std::stoi(value());
+        else if (option == "--transition-conflicts")
+            settings.transition_conflicts = std::stoi(value());
+        else if (option == "--conflicts")
+            settings.conflicts = std::stoi(value());
+        else if (option == "--plant-bug")
+            settings.plant_bug = value();
+        else
+            throw Failure("unknown option " + option);
+    }
+    if (settings.netlist.empty() || settings.chains.empty() || settings.libraries.empty())
+        throw Failure("usage: atpg --netlist V --chains TSV --lib LIB... [--macro CELL...] [--out DIR] "
+                      "[--threads N] [--seed N] [--plant-bug CELL]");
+    if (settings.threads < 1)
+        throw Failure("--threads must be at least 1");
+    return settings;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    try {
+        Settings settings = parse(argc, argv);
+        Library library;
+        for (const std::string& path : settings.libraries)
+            library.read(path);
+        log("cells: " + std::to_string(library.size()) + " from " + std::to_string(settings.libraries.size()) +
+            " Liberty files");
+        if (!settings.plant_bug.empty()) {
+            // A wrong cell function, to show that the cross-check notices
+            CellType* cell = const_cast<CellType*>(library.find(settings.plant_bug));
+            if (!cell || cell->functions.empty())
+                throw Failure("--plant-bug: no combinational cell " + settings.plant_bug);
+            Program& program = cell->functions.begin()->second;
+            program.code.push_back({Op::Not, program.result(), -1});
+            log("planted bug: the first output of " + settings.plant_bug + " is inverted");
+        }
+        Netlist netlist = read_netlist(settings.netlist);
+        Circuit circuit(netlist, library, settings.macros, settings.chains);
+        size_t scanned = 0;
+        for (const Flop& flop : circuit.flops)
+            scanned += flop.scanned;
+        log("netlist: " + std::to_string(netlist.instances.size()) + " instances, " +
+            std::to_string(circuit.nodes.size()) + " nets, " + std::to_string(circuit.flops.size()) + " flops (" +
+            std::to_string(scanned) + " scanned), " + std::to_string(circuit.chains.size()) + " chains of up to " +
+            std::to_string(circuit.shift_length) + ", " + std::to_string(circuit.max_level) + " levels");
+        Generator generator(circuit, settings);
+        generator.run();
+    } catch (const std::exception& error) {
+        std::cerr << "atpg: FAIL " << error.what() << std::endl;
+        return 1;
+    }
+    return 0;
+}

@@ -1,0 +1,59 @@
+# A pattern file with one compared bit of the first stuck pattern flipped, in its unload or its measure line
+
+if {[llength $argv] != 3 || [lindex $argv 0] ni {unload measure}} {
+    puts stderr "usage: tclsh bad_pattern_file.tcl unload|measure PATTERN_FILE OUTPUT"
+    exit 1
+}
+lassign $argv fault input output
+set source [open $input r]
+set target [open $output w]
+
+proc flip {bits index} {
+    set flipped [expr {[string index $bits $index] eq "0" ? "1" : "0"}]
+    return [string replace $bits $index $index $flipped]
+}
+
+set pattern -1
+set kind ""
+set where ""
+while {[gets $source line] >= 0} {
+    set fields [split $line " "]
+    switch -- [lindex $fields 0] {
+        pattern {
+            lassign $fields - pattern kind
+        }
+        unload {
+            # The middle compared bit of the lowest chain that has one, so
+            # that it stands for a captured flop rather than a chain's end
+            lassign $fields - chain bits
+            if {$where eq "" && $fault eq "unload" && $kind eq "stuck"} {
+                set compared [regexp -all -indices -inline {[01]} $bits]
+                if {[llength $compared] > 0} {
+                    set index [lindex $compared [expr {[llength $compared] / 2}] 0]
+                    set line "unload $chain [flip $bits $index]"
+                    set where "pattern $pattern unload chain $chain bit $index"
+                }
+            }
+        }
+        measure {
+            set bits [lindex $fields 1]
+            set index [string first 0 $bits]
+            set one [string first 1 $bits]
+            if {$index < 0 || ($one >= 0 && $one < $index)} {
+                set index $one
+            }
+            if {$where eq "" && $fault eq "measure" && $index >= 0} {
+                set line "measure [flip $bits $index]"
+                set where "pattern $pattern measure output $index"
+            }
+        }
+    }
+    puts $target $line
+}
+close $source
+close $target
+if {$where eq ""} {
+    puts stderr "FAIL no stuck pattern in $input has a compared $fault bit"
+    exit 1
+}
+puts $where
