@@ -167,6 +167,13 @@ define simulate
 	grep -q '^$(5)' $(4) || { echo "FAIL $(1): ended without '$(5)'"; exit 1; }
 endef
 
+# $(call fault_simulate,FILES,TOP,CACHE) is the command of one run of the
+# grader cross-check, to which the script adds the plusargs. Each run has one
+# thread, and the compiled design is kept in CACHE, so that only the first of
+# many runs compiles it.
+fault_simulate = $(POPPY) sim --threads 1 --build-threads 1 --seed 1 --cache $(3) -nospecify \
+    $(addprefix -v ,$(CELL_MODELS)) $(1) --top $(2)
+
 # $(call layout_query,SCRIPT,DEF,LOG,PASS_LINE) runs an OpenROAD Tcl script
 # on a DEF, and fails unless it ends cleanly and prints its pass line
 define layout_query
