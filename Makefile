@@ -344,6 +344,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory checks NETLIST=$(BUILD)/9_final.v DEF=$(BUILD)/9_final.def \
 	    CHECKS_DIR=build/checks_final
 	$(MAKE) --no-print-directory checks-delays CHECKS_DIR=build/checks_final
+	$(MAKE) --no-print-directory check-atpg-grader NETLIST=$(BUILD)/9_final.v CHECKS_DIR=build/checks_final
 	$(MAKE) --no-print-directory sram-margin
 	$(MAKE) --no-print-directory handoff handoff-check handoff-manifest
 	$(MAKE) --no-print-directory signoff-bad
@@ -351,7 +352,7 @@ signoff: $(BUILD)/final.gds
 # The bad inputs of the checks that need a routed layout, which the test
 # can't run
 signoff-bad:
-	$(call run_each,layout-bad eco-bad checks-delays-bad sram-margin-bad handoff-check-bad atpg-bad check-patterns-bad)
+	$(call run_each,layout-bad eco-bad checks-delays-bad sram-margin-bad handoff-check-bad atpg-bad check-patterns-bad check-atpg-grader-bad)
 
 clean:
 	rm -rf $(BUILD)
@@ -710,6 +711,65 @@ stil:
 	fi
 	@grep -m1 "^FAIL .*scan_out" $(CHECKS_DIR)/bad/stil.log || { cat $(CHECKS_DIR)/bad/stil.log; echo "FAIL the STIL check refused the changed bit without naming it"; exit 1; }
 	@echo "stil: $(STIL_FILE) matches $(PATTERN_FILE), and a changed bit was refused"
+
+# Grader cross-check
+# Stuck-at faults drawn from the generator's fault list are put into a copy
+# of the netlist, one a run, and the pattern bench runs the generator's
+# patterns on it. A fault graded as detected must give its first mismatch in
+# the pattern that the list names, and every other fault none at all. Every
+# disagreement fails the check. The runs share one compiled design, with the
+# fault chosen by +fault=ID. Each fault not graded as detected costs a run of
+# every pattern, so those runs take most of the time.
+GRADER_SEED ?= 1
+GRADER_DETECTED ?= 200
+GRADER_UNDETECTED ?= 100
+GRADER_JOBS ?= 12
+GRADER_CPUS ?=
+GRADER_TIMEOUT_S ?= 900
+GRADER_DIR = $(CHECKS_DIR)/atpg_grader
+.PHONY: check-atpg-grader check-atpg-grader-bad
+
+check-atpg-grader:
+	$(call need_files,$(NETLIST) $(CHAIN_FILE) $(ATPG_DIR)/faults.tsv $(ATPG_DIR)/$(DESIGN).pat $(PATTERN_BENCH))
+	@rm -rf $(GRADER_DIR)
+	@mkdir -p $(GRADER_DIR)
+	$(call rvt_copy,$(NETLIST),$(GRADER_DIR)/netlist.v)
+	$(PYTHON_EXE) scripts/atpg_crosscheck.py --faults $(ATPG_DIR)/faults.tsv --patterns $(ATPG_DIR)/$(DESIGN).pat \
+	    --netlist $(GRADER_DIR)/netlist.v --injected $(GRADER_DIR)/injected.v --design $(DESIGN) --chains $(CHAIN_FILE) \
+	    --models $(CELL_MODELS) $(MACRO_MODELS) --out $(GRADER_DIR) --seed $(GRADER_SEED) \
+	    --detected $(GRADER_DETECTED) --undetected $(GRADER_UNDETECTED) --jobs $(GRADER_JOBS) \
+	    $(if $(GRADER_CPUS),--cpus $(GRADER_CPUS)) --timeout $(GRADER_TIMEOUT_S) \
+	    --simulate "$(call fault_simulate,$(MACRO_MODELS) $(GRADER_DIR)/injected.v $(PATTERN_BENCH),lf_scan_pattern_tb,$(GRADER_DIR)/cache)"
+
+# The generator with one cell's function planted wrong (its first output
+# inverted) writes its files into a folder of their own, and the cross-check
+# must find disagreements in them. The cell is the commonest one off the
+# chains, and the generator's short settings are enough for the bad input.
+PLANTED_BUG_CELL ?= AO32x1_ASAP7_75t_R
+GRADER_BAD_ATPG = $(CHECKS_DIR)/bad/atpg_planted_bug
+check-atpg-grader-bad:
+	@rm -rf $(GRADER_BAD_ATPG)
+	$(MAKE) --no-print-directory atpg ATPG_DIR=$(GRADER_BAD_ATPG) ATPG_OPTIONS='--plant-bug $(PLANTED_BUG_CELL) $(QUICK_ATPG_OPTIONS)'
+	$(call expect_failure,check-atpg-grader ATPG_DIR=$(GRADER_BAD_ATPG) GRADER_DETECTED=20 GRADER_UNDETECTED=10 \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/grader,atpg_grader_planted_bug,GRADER FAIL .*[0-9]+ disagreements)
+	@echo "check-atpg-grader-bad: the cross-check found the planted $(PLANTED_BUG_CELL) bug"
+
+# The test's short run of the generator on the placed netlist: fewer random
+# batches and solver calls, and a few faults classified. Its patterns then
+# go through the bench, the STIL read-back and a small cross-check, and every
+# check of the scan patterns meets its bad input.
+QUICK_ATPG_DIR := $(BUILD)/atpg_quick
+QUICK_ATPG_OPTIONS := --random-batches 8 --stuck-calls 128 --classify-limit 64 --transition-batches 2 --transition-calls 32
+QUICK_CHECKS_DIR := $(CHECKS_DIR)/quick
+.PHONY: test-atpg test-patterns test-grader
+test-atpg:
+	$(call run_each,atpg stil,ATPG_NETLIST=$(NETLIST) ATPG_DIR=$(QUICK_ATPG_DIR) ATPG_OPTIONS="$(QUICK_ATPG_OPTIONS)" CHECKS_DIR=$(QUICK_CHECKS_DIR))
+	$(call run_each,atpg-bad,ATPG_NETLIST=$(NETLIST) ATPG_BAD=$(BUILD)/atpg_quick_bad CHECKS_DIR=$(QUICK_CHECKS_DIR))
+test-patterns:
+	$(call run_each,check-patterns check-patterns-bad,ATPG_DIR=$(QUICK_ATPG_DIR) CHECKS_DIR=$(QUICK_CHECKS_DIR))
+test-grader:
+	$(call run_each,check-atpg-grader check-atpg-grader-bad,ATPG_DIR=$(QUICK_ATPG_DIR) GRADER_DETECTED=20 GRADER_UNDETECTED=10 CHECKS_DIR=$(QUICK_CHECKS_DIR))
+TEST_STEPS += test-atpg test-patterns test-grader
 
 # SRAM margin
 # Times every path through the SRAMs on the routed layout in each mode, at
