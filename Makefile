@@ -158,6 +158,27 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/9_final.def flow/extract.tcl
 	    { tail -20 $(REPORTS)/extract_$*.log; rm -f $@; exit 1; }
 	sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
 
+# Test views: the scan patterns as STIL and as the vector file, the fault
+# list with its classes and the coverage report, with a manifest of their
+# own. They come from make atpg and make stil, which the sign-off runs first.
+HANDOFF_TEST := $(BUILD)/handoff_test
+TEST_VIEWS := $(DESIGN).stil $(DESIGN).pat faults.tsv atpg_report.txt
+.PHONY: handoff-test atpg-repeat
+handoff-test:
+	$(call need_files,$(addprefix $(ATPG_DIR)/,$(TEST_VIEWS)))
+	@mkdir -p $(HANDOFF_TEST)
+	cp $(addprefix $(ATPG_DIR)/,$(TEST_VIEWS)) $(HANDOFF_TEST)/
+	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF_TEST) $(TEST_VIEWS)
+
+# The generator and STIL writer again, into a folder of their own, and the
+# two sets compared byte for byte
+ATPG_REPEAT := $(BUILD)/atpg_repeat
+atpg-repeat: handoff-test
+	rm -rf $(ATPG_REPEAT)
+	$(MAKE) --no-print-directory atpg stil ATPG_DIR=$(ATPG_REPEAT) CHECKS_DIR=$(ATPG_REPEAT)/checks > $(REPORTS)/atpg_repeat.log 2>&1 || { tail -20 $(REPORTS)/atpg_repeat.log; exit 1; }
+	$(PYTHON_EXE) scripts/handoff_manifest.py --quiet $(ATPG_REPEAT) $(TEST_VIEWS)
+	$(PYTHON_EXE) scripts/handoff_manifest.py --compare $(HANDOFF_TEST)/MANIFEST.tsv $(ATPG_REPEAT)/MANIFEST.tsv
+
 # Manifest, and a second build of every view from the same database
 # The second build goes to its own folder and merges the GDS again, so a view
 # that holds a date or its own path differs between the two.
@@ -346,7 +367,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory checks-delays CHECKS_DIR=build/checks_final
 	$(MAKE) --no-print-directory check-atpg-grader NETLIST=$(BUILD)/9_final.v CHECKS_DIR=build/checks_final
 	$(MAKE) --no-print-directory sram-margin
-	$(MAKE) --no-print-directory handoff handoff-check handoff-manifest
+	$(MAKE) --no-print-directory handoff handoff-check handoff-manifest handoff-test
 	$(MAKE) --no-print-directory signoff-bad
 
 # The bad inputs of the checks that need a routed layout, which the test
