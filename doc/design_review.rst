@@ -264,3 +264,33 @@ findings, before the last layout.
        again, and the margin on global routes comes down to what the
        routed figures justify.
      - ECO stage log and sign-off's slack of runs 17 to 20.
+
+Test hand-off round
+===================
+
+A reading of release 1.0's production test against what a tester program
+needs raised one more finding, after the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The capture check draws 256 random patterns and takes its expected
+       values from the placed netlist, so no pattern set has expected
+       responses from a model of the good machine, and no fault coverage
+       is known. A tester program has nothing to load.
+     - high
+     - Our own generator grades every stuck-at and transition fault of
+       the routed netlist, tops off random patterns with SAT, compacts
+       them, and writes the patterns with their expected responses and
+       masks, and STIL from them. The design, constraints and layout are
+       unchanged. The coverage aims are not reached, and the run record
+       names the classes that stop them and the design change each needs.
+     - ``make atpg``, ``make check-patterns`` with and without delays,
+       ``make check-atpg-grader`` and their bad inputs; run 22.

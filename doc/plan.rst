@@ -547,6 +547,55 @@ lockup latch wherever a chain passes between ``core_clk`` and
 mode the integrator drives ``lite_clk`` from the same shift clock as
 ``core_clk``, and in capture it supplies the aligned 2:1 pair.
 
+Scan patterns
+-------------
+
+The production patterns come from our own generator (``atpg/``), which
+reads the routed netlist, the kit's Liberty and the chain file. Its model of
+the block in capture is the one the capture mode's constraints assume:
+``test_mode`` at 1, ``scan_en`` at 0, the TAP held in reset by ``trst_n``
+with ``tck`` still, and every SRAM output unknown. The read-data bypass of
+each SRAM wrapper passes its write data in ``test_mode``, so the logic
+behind a macro is tested through it; what only the macro's address, enable
+and write pins would show is not.
+
+The fault list has a stuck-at-0 and a stuck-at-1 fault on every connected
+pin of every standard cell, and a slow-to-rise and a slow-to-fall fault on
+every pin outside the clock tree. Every fault gets one class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - meaning
+   * - DT
+     - detected by a capture pattern: a known and different value at a
+       scanned flop or, in a stuck-at pattern, at an output
+   * - DC
+     - detected by the chain test: a stuck link or clock stops a chain,
+       or a scan enable held low makes a flop load its functional input
+       while shifting
+   * - UT, UB, UR
+     - undetectable: tied by the tie cells, blocked by the test constants,
+       or redundant (no test exists with every constant and macro free)
+   * - TAP
+     - testable only if the TAP were scanned
+   * - MACRO
+     - testable only if the macros' inputs were observed or their outputs
+       known
+   * - ND, AB
+     - not detected, or given up at the solver's conflict limit
+
+Test coverage is detected over all faults less the undetectable ones, and
+fault coverage detected over all. A stuck-at pattern loads the chains,
+forces the inputs, measures the outputs and pulses ``core_clk`` and
+``lite_clk`` once together. A transition pattern launches on that pulse
+and captures on a second ``core_clk`` edge 0.941 ns later, as the capture
+mode's timing assumes. ``lite_clk`` has no second edge inside that window,
+so a transition is observed only at ``core_clk`` flops, and the outputs are
+not measured. The pattern set starts with a chain test that shifts 0011
+through every chain.
+
 Timing budget
 =============
 
