@@ -789,7 +789,7 @@ test-atpg:
 test-patterns:
 	$(call run_each,check-patterns check-patterns-bad,ATPG_DIR=$(QUICK_ATPG_DIR) CHECKS_DIR=$(QUICK_CHECKS_DIR))
 test-grader:
-	$(call run_each,check-atpg-grader check-atpg-grader-bad,ATPG_DIR=$(QUICK_ATPG_DIR) GRADER_DETECTED=20 GRADER_UNDETECTED=10 CHECKS_DIR=$(QUICK_CHECKS_DIR))
+	$(call run_each,check-atpg-grader check-atpg-grader-bad,ATPG_NETLIST=$(NETLIST) ATPG_DIR=$(QUICK_ATPG_DIR) GRADER_DETECTED=20 GRADER_UNDETECTED=10 CHECKS_DIR=$(QUICK_CHECKS_DIR))
 TEST_STEPS += test-atpg test-patterns test-grader
 
 # SRAM margin
