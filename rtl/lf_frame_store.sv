@@ -243,7 +243,7 @@ module lf_frame_store (
   end
 
   // Macros
-  lf_sram_256x32 u_frame_buffer0 (
+  lf_sram_256x32 #(.BYPASS_ROTATE(0)) u_frame_buffer0 (
     .clock        (clock),
     .test_mode    (test_mode),
     .ce           (buffer_ce[0]),
@@ -261,7 +261,7 @@ module lf_frame_store (
     .bist_fail    (bist_fail[2])
   );
 
-  lf_sram_256x32 u_frame_buffer1 (
+  lf_sram_256x32 #(.BYPASS_ROTATE(1)) u_frame_buffer1 (
     .clock        (clock),
     .test_mode    (test_mode),
     .ce           (buffer_ce[1]),
@@ -279,7 +279,7 @@ module lf_frame_store (
     .bist_fail    (bist_fail[3])
   );
 
-  lf_sram_256x32 u_frame_buffer2 (
+  lf_sram_256x32 #(.BYPASS_ROTATE(2)) u_frame_buffer2 (
     .clock        (clock),
     .test_mode    (test_mode),
     .ce           (buffer_ce[2]),
@@ -297,7 +297,7 @@ module lf_frame_store (
     .bist_fail    (bist_fail[4])
   );
 
-  lf_sram_256x64 u_alt_store0 (
+  lf_sram_256x64 #(.BYPASS_ROTATE(0)) u_alt_store0 (
     .clock        (clock),
     .test_mode    (test_mode),
     .ce           (store_ce[0]),
@@ -315,7 +315,7 @@ module lf_frame_store (
     .bist_fail    (bist_fail[0])
   );
 
-  lf_sram_256x64 u_alt_store1 (
+  lf_sram_256x64 #(.BYPASS_ROTATE(1)) u_alt_store1 (
     .clock        (clock),
     .test_mode    (test_mode),
     .ce           (store_ce[1]),

@@ -1,5 +1,7 @@
 // 256 x 64 SRAM with BIST collar
-module lf_sram_256x64 (
+module lf_sram_256x64 #(
+  parameter int BYPASS_ROTATE = 0
+) (
   input  logic        clock,
   input  logic        test_mode,
   input  logic        ce,
@@ -22,6 +24,10 @@ module lf_sram_256x64 (
   logic [7:0]  macro_address;
   logic [63:0] macro_write_data;
   logic [63:0] macro_read_data;
+  logic        bypass_select;
+  logic [63:0] bypass_data;
+  (* keep *)
+  logic        input_parity;
 
   // BIST input mux
   assign macro_ce         = bist_select ? bist_ce : ce;
@@ -39,11 +45,25 @@ module lf_sram_256x64 (
   );
 
   // Read data bypass for scan
-  assign read_data = test_mode ? write_data : macro_read_data;
+  // In test_mode the wrapper reads back what the macro would be written with,
+  // taken after the BIST mux and rotated by BYPASS_ROTATE bits, so that macros
+  // on one write bus still differ at the read selects behind them. While the
+  // BIST drives the collar the macro is read, so a BIST run compares the
+  // macro's own data, through the functional read leg, in every mode.
+  assign bypass_select = test_mode & ~bist_select;
+  assign bypass_data   = 64'({macro_write_data, macro_write_data} >> BYPASS_ROTATE);
+  assign read_data     = bypass_select ? bypass_data : macro_read_data;
+
+  // Observe point on the macro inputs
+  // Scan can't see what reaches the macro, so the address and controls are
+  // folded into one scan flop. Nothing reads it but the chain.
+  always_ff @(posedge clock) begin
+    input_parity <= ^{macro_ce, macro_we, macro_address};
+  end
 
   // Comparator
   always_ff @(posedge clock) begin
-    bist_fail <= bist_compare & (macro_read_data != {64{bist_expect}});
+    bist_fail <= bist_compare & (read_data != {64{bist_expect}});
   end
 
 endmodule

@@ -70,7 +70,7 @@ module lf_survivor_banks (
   end
 
   // Survivor banks
-  lf_sram_64x256 u_survivor_bank0 (
+  lf_sram_64x256 #(.BYPASS_ROTATE(0)) u_survivor_bank0 (
     .clock        (clock),
     .test_mode    (test_mode),
     .ce           (bank_ce[0]),
@@ -88,7 +88,7 @@ module lf_survivor_banks (
     .bist_fail    (bist_fail[0])
   );
 
-  lf_sram_64x256 u_survivor_bank1 (
+  lf_sram_64x256 #(.BYPASS_ROTATE(1)) u_survivor_bank1 (
     .clock        (clock),
     .test_mode    (test_mode),
     .ce           (bank_ce[1]),
@@ -106,7 +106,7 @@ module lf_survivor_banks (
     .bist_fail    (bist_fail[1])
   );
 
-  lf_sram_64x256 u_survivor_bank2 (
+  lf_sram_64x256 #(.BYPASS_ROTATE(2)) u_survivor_bank2 (
     .clock        (clock),
     .test_mode    (test_mode),
     .ce           (bank_ce[2]),
@@ -124,7 +124,7 @@ module lf_survivor_banks (
     .bist_fail    (bist_fail[2])
   );
 
-  lf_sram_64x256 u_survivor_bank3 (
+  lf_sram_64x256 #(.BYPASS_ROTATE(3)) u_survivor_bank3 (
     .clock        (clock),
     .test_mode    (test_mode),
     .ce           (bank_ce[3]),
@@ -142,7 +142,7 @@ module lf_survivor_banks (
     .bist_fail    (bist_fail[3])
   );
 
-  lf_sram_64x256 u_survivor_bank4 (
+  lf_sram_64x256 #(.BYPASS_ROTATE(4)) u_survivor_bank4 (
     .clock        (clock),
     .test_mode    (test_mode),
     .ce           (bank_ce[4]),

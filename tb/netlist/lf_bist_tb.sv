@@ -142,6 +142,12 @@ module lf_bist_tb;
     // not from the instance name, so that a wrong index shows as a failure.
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     expect_pass = $test$plusargs("expect_pass");
+
+    // BIST with test_mode high must still compare the macros, not the bypass
+    if ($test$plusargs("test_mode")) begin
+      test_mode = 1'b1;
+      $display("test_mode held high");
+    end
     if ($value$plusargs("fault_macro=%s", fault_macro)) begin
       if (!$value$plusargs("fault_address=%d", fault_address) || !$value$plusargs("fault_bit=%d", fault_bit)
           || !$value$plusargs("fault_value=%d", fault_value))
@@ -230,10 +236,10 @@ module lf_bist_tb;
     end
 
     // One line a run, for the summary of the check
-    $display("BIST RUN %s: done within %0d core cycles, BIST_STATUS 0x%08h, FAIL %b, macro %0d, address %0d",
+    $display("BIST RUN %s%s: done within %0d core cycles, BIST_STATUS 0x%08h, FAIL %b, macro %0d, address %0d",
              fault_macro == "" ? "clean" : $sformatf("%s address %0d bit %0d stuck at %0d", fault_macro,
                                                       fault_address, fault_bit, fault_value),
-             capture_cycle - start_cycle, status, status[FAIL], status[FIRST_INDEX +: 4],
+             test_mode ? " with test_mode high" : "", capture_cycle - start_cycle, status, status[FAIL], status[FIRST_INDEX +: 4],
              status[FIRST_ADDRESS +: 8]);
 
     errors += tap.errors;
