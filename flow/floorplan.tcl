@@ -56,13 +56,12 @@ set buffer_height [microns [[[lindex $frame_buffers 0] getMaster] getHeight]]
 set store_width [microns [[[lindex $alt_stores 0] getMaster] getWidth]]
 
 # Outline
-# The core is a 2:1 rectangle at the target utilization, taken to the nearest
-# site and the nearest pair of rows. It is widened only where the south macro
-# row would leave channels under 8 um.
+# The core is a 2:1 rectangle of the width frozen at RTL freeze, in whole
+# sites and pairs of rows. It is widened only where the south macro row would
+# leave channels under 8 um.
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {sqrt(2.0 * ($cell_area + $macro_area) / $target_utilization)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_width [expr {round($freeze_core_width / $site_width) * $site_width}]
 set row_macros [expr {5 * $bank_width + 3 * $buffer_width + 3 * $macro_gap}]
 set channel [expr {min($channel_width, ($core_width - $row_macros) / 4.0)}]
 if {$channel < 8.0} {

@@ -2,6 +2,9 @@
 
 # Floorplan
 set target_utilization 0.54
+# The outline was fixed at RTL freeze, sized for 54% by the frozen RTL's
+# synthesized cells and macros. Test logic added since then fills it further.
+set freeze_core_width 251.586
 set core_margin 2.16
 set macro_halo 2.0
 # The grid cuts its M5 straps at a macro's halo, and a strap that ends at the

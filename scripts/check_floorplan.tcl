@@ -78,10 +78,15 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 result [expr {[llength $unknown] == 0}] "every master of the synthesized netlist has a LEF ([llength $unknown] have none)"
-set freeze_utilization [expr {$synth_area / ($core_width * $core_height)}]
-result [expr {abs($freeze_utilization - $target_utilization) < 0.0005}] \
-    [format "utilization at RTL freeze %.2f%% (%d synthesized cells and macros, %.0f um2), target %.0f%%" \
-        [expr {100 * $freeze_utilization}] $synth_cells $synth_area [expr {100 * $target_utilization}]]
+result [expr {abs($core_width - $freeze_core_width) < 0.001}] \
+    [format "core width %.3f um is the width frozen at RTL freeze, %.3f um" $core_width $freeze_core_width]
+# Test logic added after the freeze may fill the frozen core by up to two
+# points more than the freeze's 54%.
+set synth_utilization [expr {$synth_area / ($core_width * $core_height)}]
+result [expr {$synth_utilization >= $target_utilization - 0.0005 && $synth_utilization <= $target_utilization + 0.02}] \
+    [format "utilization at RTL freeze: the synthesized netlist fills %.2f%% (%d cells and macros, %.0f um2), %.0f%% to %.0f%%" \
+        [expr {100 * $synth_utilization}] $synth_cells $synth_area [expr {100 * $target_utilization}] \
+        [expr {100 * $target_utilization + 2}]]
 
 # Macros
 proc macro_named {pattern} {
@@ -335,6 +340,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 result $chains_whole "$scan_chains chains run from scan_in to scan_out"
 result [expr {$chained == $scan_flops}] "the chains hold all $scan_flops scan flops ($chained chained)"
+set parity_flops 0
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && [string match *input_parity* [$inst getName]]} {
+        incr parity_flops
+    }
+}
+result [expr {$parity_flops == 10}] "each of the ten SRAM collars has its input parity flop on a chain ($parity_flops found)"
 result [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
     "chains are balanced within one flop ([tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths])"
 result $lockups_right "a lockup latch stands wherever a chain passes between core_clk and lite_clk"

@@ -1,7 +1,8 @@
-# A placed layout with five floorplan and scan faults, which check_floorplan must refuse:
+# A placed layout with six floorplan and scan faults, which check_floorplan must refuse:
 # survivor bank 1 turned R180, tdo on the south edge, m_axis_tdata[0] and [1]
-# swapped, the first lockup latch taken out of its chain, and one flop moved
-# half a row off its rails.
+# swapped, the first lockup latch taken out of its chain, one flop moved
+# half a row off its rails, and one collar's parity flop renamed as if it
+# were gone.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES)] {
@@ -65,6 +66,13 @@ foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
         $inst setLocation $x [expr {$y + [[$inst getMaster] getHeight] / 2}]
+        break
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[string match *input_parity* [$inst getName]]} {
+        $inst rename u_parity_renamed
         break
     }
 }
