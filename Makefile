@@ -288,11 +288,12 @@ check-floorplan: $(BUILD)/6_detail_place.def $(BUILD)/synth.v
 	LAYOUT_DEF=$< SYNTH_NETLIST=$(BUILD)/synth.v $(CHECK_FLOORPLAN)
 
 # A layout with a turned macro, a pin off the north edge, two pins swapped, a
-# lockup latch missing and a flop off its rails, and a synthesized netlist
-# without its macros, must fail, and each fault must be named.
+# lockup latch missing, a flop off its rails and a collar's parity flop gone,
+# and a synthesized netlist without its macros, must fail, and each fault
+# must be named.
 BAD_FLOORPLAN := tests/cases/check_floorplan_bad.tcl
 BAD_FAULTS := "is R0 or MY" "every port is on the north edge" "ports follow the written order" "a lockup latch stands" \
-    "pin reaches the grid" "legally placed" "utilization at RTL freeze"
+    "pin reaches the grid" "legally placed" "utilization at RTL freeze" "input parity flop on a chain"
 check-floorplan-bad: $(BUILD)/6_detail_place.def $(BUILD)/synth.v
 	@mkdir -p $(BUILD)/bad
 	@grep -v "^ *fakeram" $(BUILD)/synth.v > $(BUILD)/bad/synth.v
@@ -418,6 +419,12 @@ BIST_FAULT.alternative := +fault_macro=u_rs.u_frame_store.u_alt_store1.u_macro \
     +fault_address=210 +fault_bit=63 +fault_value=1 +expect_index=6
 BIST_FAULT.frame := +fault_macro=u_rs.u_frame_store.u_frame_buffer2.u_macro \
     +fault_address=255 +fault_bit=0 +fault_value=1 +expect_index=9
+# BIST with test_mode high, where the collars' bypass must not stand in for
+# the macros: clean, with a bank fault, and with a fault at the last address
+BIST_FAULT.test_mode_clean := +test_mode
+BIST_FAULT.test_mode_survivor := +test_mode $(BIST_FAULT.survivor)
+BIST_FAULT.test_mode_frame := +test_mode $(BIST_FAULT.frame)
+BIST_FAULT_RUNS += test_mode_clean test_mode_survivor test_mode_frame
 BIST_FAULT := $(BIST_FAULT.survivor)
 
 define need_files
