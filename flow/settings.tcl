@@ -52,11 +52,11 @@ set hold_margin 5
 set route_hold_margin -0.5
 
 # ECO on extracted parasitics, in ps
-# Sign-off has read the s_axis_tdata hold up to 1.6 ps below our extraction.
-# At 10 ps the ECO kept 9.9 ps at sign-off on run 13's layout for one resized
-# cell, against 6.5 ps at 7.
+# Sign-off times the s_axis_tdata inputs from a reference pin of its own
+# choice in the clock tree, and has read their hold up to 7.6 ps below the
+# ECO's own figure (release 1.2's layout at 10 ps kept 2.5 ps at sign-off).
 set eco_setup_margin 2
-set eco_hold_margin 10
+set eco_hold_margin 16
 
 # Routing
 set signal_layers M2-M7
