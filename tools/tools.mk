@@ -4,6 +4,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 EQ_BUDGET_S ?= 900
+comma := ,
 
 SYNTH_SCRIPT := tools/synth.tcl
 
@@ -95,17 +96,12 @@ $(BUILD)/timing_%.txt: $(BUILD)/report_%.stamp
 # leave both designs and scan_en is held at 0. Both designs are compared
 # after eight cycles of all three resets, which synthesis also assumes, and
 # the RTL's x values (reads past an array's end) may take any value.
-EQ_DIR = $(realpath $(BUILD))/eq
-$(BUILD)/eq/pass: $(BUILD)/6_detail_place.v $(BUILD)/synth.v
-	@rm -rf $(BUILD)/eq
-	@mkdir -p $(BUILD)/eq/in
-	cp -r $(BUILD)/stages $(BUILD)/eq/in/stages
-	$(call logged,$(REPORTS)/eq_ref.log,$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	    --remove-port scan_out -o $(BUILD)/eq/in/ref.v $(RTL_FILES))
-	tclsh tools/strip_scan_out.tcl $(DESIGN) $(BUILD)/6_detail_place.v $(BUILD)/eq/in/placed.v
+# $(call eq_job,DIR,CANDIDATE,CONSTANTS) writes the job and runs it in DIR,
+# with the reference and candidate in DIR/in and the log in REPORTS
+define eq_job
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/$(2)', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(DESIGN)'"; \
 	  echo "verilog_design2_top: '$(DESIGN)'"; \
 	  echo "liberty_files:"; \
@@ -117,15 +113,57 @@ $(BUILD)/eq/pass: $(BUILD)/6_detail_place.v $(BUILD)/synth.v
 	  echo "coarse_cells: true"; \
 	  echo "clock: [core_clk, lite_clk, tck]"; \
 	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
+	  echo "constants: {$(3)}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
 	  echo "report_json: report.json"; \
-	  echo "log_file: eq.log"; } > $(BUILD)/eq/job.yaml
-	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > $(realpath $(REPORTS))/eq.log 2>&1 || { tail -30 $(realpath $(REPORTS))/eq.log; exit 1; }
-	@tail -3 $(REPORTS)/eq.log
+	  echo "log_file: eq.log"; } > $(1)/job.yaml
+	cd $(realpath $(dir $(1)))/$(notdir $(1)) && $(EQCHECK) --config job.yaml > $(realpath $(REPORTS))/$(notdir $(1)).log 2>&1 || { tail -30 $(realpath $(REPORTS))/$(notdir $(1)).log; exit 1; }
+	@tail -3 $(REPORTS)/$(notdir $(1)).log
+endef
+
+$(BUILD)/eq/pass: $(BUILD)/6_detail_place.v $(BUILD)/synth.v
+	@rm -rf $(BUILD)/eq
+	@mkdir -p $(BUILD)/eq/in
+	cp -r $(BUILD)/stages $(BUILD)/eq/in/stages
+	$(call logged,$(REPORTS)/eq_ref.log,$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	    --remove-port scan_out -o $(BUILD)/eq/in/ref.v $(RTL_FILES))
+	tclsh tools/strip_scan_out.tcl $(DESIGN) $(BUILD)/6_detail_place.v $(BUILD)/eq/in/placed.v
+	$(call eq_job,$(BUILD)/eq,placed.v,scan_en: 0)
 	@touch $@
+
+# Equivalence of the final netlist in function with release 1.0's RTL
+# Both test inputs are held at 0, where the collars' test points must leave
+# every output as it was. The reference is the RTL of RELEASE_RTL_COMMIT,
+# taken from the repository's history. The hints of this synthesis serve,
+# since the registers of both RTLs have the same names.
+RELEASE_RTL_COMMIT ?= 5236f71
+EQ_RELEASE_NETLIST ?= $(BUILD)/9_final.v
+EQ_RELEASE_CONSTANTS ?= scan_en: 0$(comma) test_mode: 0
+EQ_RELEASE = $(BUILD)/eq_release
+eq-release:
+	$(call need_files,$(EQ_RELEASE_NETLIST))
+	@rm -rf $(EQ_RELEASE)
+	@mkdir -p $(EQ_RELEASE)/in/rtl
+	git archive $(RELEASE_RTL_COMMIT) rtl design.json | tar -x -C $(EQ_RELEASE)/in/rtl
+	$(call logged,$(REPORTS)/$(notdir $(EQ_RELEASE))_ref.log,$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	    --remove-port scan_out -o $(EQ_RELEASE)/in/ref.v \
+	    $$(cd $(EQ_RELEASE)/in/rtl && python3 -c 'import json, os; print(" ".join(os.path.abspath(name) for name in json.load(open("design.json"))["files"]))'))
+	cp -r $(BUILD)/stages $(EQ_RELEASE)/in/stages
+	tclsh tools/strip_scan_out.tcl $(DESIGN) $(EQ_RELEASE_NETLIST) $(EQ_RELEASE)/in/netlist.v
+	$(call eq_job,$(EQ_RELEASE),netlist.v,$(EQ_RELEASE_CONSTANTS))
+
+# With test_mode free the bypass differs from the macro read. The checker
+# must refuse and name the points that differ, which within its budget it
+# does without a trace.
+eq-release-bad:
+	@if $(MAKE) --no-print-directory eq-release EQ_RELEASE=$(BUILD)/eq_release_bad EQ_RELEASE_CONSTANTS='scan_en: 0' \
+	    EQ_BUDGET_S=300 > $(REPORTS)/eq_release_bad_make.log 2>&1; then \
+	    echo "FAIL eq-release passed with test_mode free"; exit 1; \
+	fi
+	@grep -m1 -E "Verdict: NOT EQUIVALENT|diagnosis: points that differ" $(REPORTS)/eq_release_bad.log
+	@echo "eq-release-bad: the difference in test_mode was found"
 
 # Netlist checks: simulation and layout queries
 # Benches run in four states from X. Netlists run on the kit's cell models,
