@@ -58,7 +58,7 @@ SDC_MODES := func shift capture bist
 .SECONDARY:
 # A stage that fails leaves no database behind that a later make would take
 .DELETE_ON_ERROR:
-.PHONY: signoff-bad drop-maps all front bench-workload bench-workload-bad synth floorplan place cts route eco layout layout-bad eco-bad handoff handoff-check handoff-check-bad handoff-manifest handoff-repeat eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
+.PHONY: eq-release eq-release-bad signoff-bad drop-maps all front bench-workload bench-workload-bad synth floorplan place cts route eco layout layout-bad eco-bad handoff handoff-check handoff-check-bad handoff-manifest handoff-repeat eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
 all: place
 
 # Content stamps
@@ -362,6 +362,7 @@ test:
 # The whole sign-off of the routed block
 signoff: $(BUILD)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory eq-release
 	$(MAKE) --no-print-directory atpg stil
 	$(MAKE) --no-print-directory checks NETLIST=$(BUILD)/9_final.v DEF=$(BUILD)/9_final.def \
 	    CHECKS_DIR=build/checks_final
@@ -374,7 +375,7 @@ signoff: $(BUILD)/final.gds
 # The bad inputs of the checks that need a routed layout, which the test
 # can't run
 signoff-bad:
-	$(call run_each,layout-bad eco-bad checks-delays-bad sram-margin-bad handoff-check-bad atpg-bad check-patterns-bad check-atpg-grader-bad)
+	$(call run_each,layout-bad eco-bad checks-delays-bad sram-margin-bad handoff-check-bad atpg-bad check-patterns-bad check-atpg-grader-bad eq-release-bad)
 
 clean:
 	rm -rf $(BUILD)
