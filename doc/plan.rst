@@ -547,6 +547,46 @@ lockup latch wherever a chain passes between ``core_clk`` and
 mode the integrator drives ``lite_clk`` from the same shift clock as
 ``core_clk``, and in capture it supplies the aligned 2:1 pair.
 
+SRAM test points
+----------------
+
+Scan holds every SRAM output unknown, so logic that reaches only a macro
+would go untested. Each collar therefore has three test points, none of
+which changes what the block does in function:
+
+* The read-data bypass takes the macro's write data after the BIST mux,
+  and the wrapper reads it back while ``test_mode`` is high and the BIST
+  controller is not driving the collar (``bist_select`` low). Scan then
+  sees the BIST mux and its select as well as the write data. Macros that
+  share a write bus would return the same word, which hides a fault in
+  the read select behind them, so each wrapper rotates its bypass by its
+  own number of bits (``BYPASS_ROTATE``: 0 to 4 for the survivor banks, 0
+  to 2 for the frame buffers, 0 and 1 for the alternative stores).
+* The macro's address, chip enable and write enable, after the BIST mux,
+  are folded by an XOR tree into one scan flop on ``core_clk``
+  (``input_parity``), which nothing but the chain reads. We use one flop
+  per collar, ten in all: a fault on a net that the BIST drives into every
+  collar flips each collar's parity once, where a single shared flop would
+  see ten flips and miss it. Synthesis keeps these flops by attribute, and
+  the floorplan check counts them on the chains.
+* The comparator reads the wrapper's read data. While the BIST drives the
+  collar that is the macro's output through the functional read leg, so a
+  BIST run compares the macro's own data whether ``test_mode`` is high or
+  low, and also tests that leg. With ``bist_select`` low in scan it is the
+  bypass, so scan tests the comparator.
+
+The functional read leg itself (the macro output into the collar mux) is
+seen by scan only through a macro, so its faults stay in class MACRO, and
+the BIST's reads cover them. The traceback loop keeps its logic: the
+collar mux is still one 2:1 mux between the macro output and the bypass,
+whose select gained an AND with ``bist_select`` and is constant in
+function. In the capture mode the bypass path (survivor write register,
+BIST mux, collar mux, registered 5:1 bank select) and the XOR tree into
+each parity flop are timed at 0.941 ns. The parity flops toggle in function
+with the addresses, and no output depends on them. The BIST keeps
+``bist_select`` high until its last compare has been checked, so the last
+read of a run also compares the macro.
+
 Scan patterns
 -------------
 
@@ -554,10 +594,8 @@ The production patterns come from our own generator (``atpg/``), which
 reads the routed netlist, the kit's Liberty and the chain file. Its model of
 the block in capture is the one the capture mode's constraints assume:
 ``test_mode`` at 1, ``scan_en`` at 0, the TAP held in reset by ``trst_n``
-with ``tck`` still, and every SRAM output unknown. The read-data bypass of
-each SRAM wrapper passes its write data in ``test_mode``, so the logic
-behind a macro is tested through it; what only the macro's address, enable
-and write pins would show is not.
+with ``tck`` still, and every SRAM output unknown. The collars' test points
+(`SRAM test points`_) carry the logic around each macro to scanned flops.
 
 The fault list has a stuck-at-0 and a stuck-at-1 fault on every connected
 pin of every standard cell, and a slow-to-rise and a slow-to-fall fault on
@@ -569,8 +607,9 @@ every pin outside the clock tree. Every fault gets one class:
    * - class
      - meaning
    * - DT
-     - detected by a capture pattern: a known and different value at a
-       scanned flop or, in a stuck-at pattern, at an output
+     - detected by a capture pattern (a known and different value at a
+       scanned flop or, in a stuck-at pattern, at an output), or by a TAP
+       sequence at ``tdo``
    * - DC
      - detected by the chain test: a stuck link or clock stops a chain,
        or a scan enable held low makes a flop load its functional input
@@ -578,23 +617,58 @@ every pin outside the clock tree. Every fault gets one class:
    * - UT, UB, UR
      - undetectable: tied by the tie cells, blocked by the test constants,
        or redundant (no test exists with every constant and macro free)
+   * - AU
+     - transition faults only: untestable under the launch-on-capture
+       procedures, because the fault is observed only at outputs, which
+       transition patterns don't measure, or no loaded state launches the
+       transition
    * - TAP
-     - testable only if the TAP were scanned
+     - in the TAP, and not detected by its sequences
    * - MACRO
      - testable only if the macros' inputs were observed or their outputs
        known
    * - ND, AB
      - not detected, or given up at the solver's conflict limit
 
-Test coverage is detected over all faults less the undetectable ones, and
-fault coverage detected over all. A stuck-at pattern loads the chains,
-forces the inputs, measures the outputs and pulses ``core_clk`` and
-``lite_clk`` once together. A transition pattern launches on that pulse
-and captures on a second ``core_clk`` edge 0.941 ns later, as the capture
-mode's timing assumes. ``lite_clk`` has no second edge inside that window,
-so a transition is observed only at ``core_clk`` flops, and the outputs are
-not measured. The pattern set starts with a chain test that shifts 0011
-through every chain.
+Test coverage is detected over all faults less UT, UB and UR, so AU, TAP,
+MACRO, ND and AB count against it, and fault coverage is detected over
+all. A stuck-at pattern loads the chains, forces the inputs, measures the
+outputs and pulses ``core_clk`` and ``lite_clk`` once together. Transition
+patterns launch on a first pulse and capture on a second, in one of two
+procedures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - procedure
+     - capture edge
+     - observed at
+     - timed by the capture mode as
+   * - ``core_clk``
+     - ``core_clk``, 0.941 ns after a launch on both clocks
+     - ``core_clk`` flops
+     - every path into a ``core_clk`` flop at 0.941 ns
+   * - ``lite_clk``
+     - ``lite_clk``, 1.882 ns after a launch on ``lite_clk`` alone, with
+       ``core_clk`` still throughout
+     - ``lite_clk`` flops
+     - ``lite_clk`` to ``lite_clk`` at 1.882 ns
+
+Each procedure gives a path the time it has in function, which the
+capture mode's static timing checks, so a good die passes it and a slow
+path fails it. The ``lite_clk`` procedure launches on ``lite_clk`` alone
+because a ``core_clk`` launch 1.882 ns ahead of a ``lite_clk`` capture
+would test ``core_clk`` to ``lite_clk`` paths at twice their functional
+time. The pattern set starts with a chain test
+that shifts 0011 through every chain, and ends with the TAP sequences.
+
+The TAP's flops stay off the chains, because ``trst_n`` clears them
+without a clock and the TAP must work while the chains shift. It is tested
+by its own IEEE 1149.1 sequences at 50 MHz: test-logic reset, the IDCODE
+and instruction capture values, BYPASS, every data register written and
+read back, and the BIST status read with the result registers in scanned
+states. Expected values at ``tdo`` come from the generator's simulation of
+the netlist, and every fault in the TAP's cone is graded over them.
 
 Timing budget
 =============
@@ -760,11 +834,13 @@ frozen with the RTL.
 Outline
 -------
 
-The core holds the synthesized cells and the macros, by their LEF
-outlines, at 54% utilization. For a total area A, the core is
-sqrt(2A / 0.54) wide and half as tall. The width is rounded to the
+The core was sized at RTL freeze to hold the synthesized cells and the
+macros, by their LEF outlines, at 54% utilization. For a total area A, the
+core is sqrt(2A / 0.54) wide and half as tall. The width is rounded to the
 nearest site (0.054 um) and the height to the nearest pair of rows
-(0.54 um). The core sits 2.16 um inside the die on every side, and 2.16 um
+(0.54 um). That width, 251.586 um, is now fixed in the layout settings,
+so the SRAM test points added after the freeze (`SRAM test points`_) fill
+the same outline a little further. The core sits 2.16 um inside the die on every side, and 2.16 um
 is a whole number of M4 tracks, so the macros on the south edge of the
 core have their M4 pins on track.
 
@@ -1121,3 +1197,8 @@ their LEF outlines (6,611 um2 by Liberty area), and the ten macros take
 251.586 x 125.820 um core in a 255.906 x 130.140 um die (33,304 um2),
 with the long side north (see `Outline`_). Later changes to the RTL need
 a reason from a report, a review finding or a failing test.
+
+The one change since is the SRAM test points of release 1.2, made because
+run 22 left 23,804 stuck-at faults seen only at the macros. Synthesis then
+gives 50,613 cells with 6,964 um2 of standard cells by their LEF outlines,
+which fill the frozen core to 54.3% with the macros.
