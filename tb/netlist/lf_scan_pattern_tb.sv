@@ -13,6 +13,7 @@ module lf_scan_pattern_tb;
   localparam int KINDS = 3;
   string kind_names [KINDS] = '{"chain", "stuck", "transition"};
   string capture_names [KINDS] = '{"none", "core+lite", "core+lite,core"};
+  bit    launches [KINDS] = '{0, 0, 1};
 
   // Clocks and scan controls, driven by the protocol
   logic        core_clk = 1'b0;
@@ -20,6 +21,11 @@ module lf_scan_pattern_tb;
   logic        scan_en = 1'b1;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
+
+  // High from the launch edge of an at-speed pattern until scan_en returns.
+  // Nothing in the netlist reads it; a fault-injection copy holds its
+  // slow pins through it.
+  logic        at_speed = 1'b0;
 
   // Inputs that the file drives or holds. An input that the file leaves out
   // keeps the value given here, which is the other netlist benches' idle value.
@@ -672,6 +678,7 @@ module lf_scan_pattern_tb;
     end
     #(shift_period / 4);
 
+    at_speed = launches[kind];
     core_clk = 1'b1;
     lite_clk = 1'b1;
     #(core_period / 2);
@@ -688,6 +695,7 @@ module lf_scan_pattern_tb;
     end
 
     #(shift_period / 4);
+    at_speed = 1'b0;
     scan_en = 1'b1;
     #(shift_period * 3 / 4);
   endtask
@@ -724,6 +732,7 @@ module lf_scan_pattern_tb;
     int    first = 0;
     int    last = -1;
     int    sample = 0;
+    int    stride = 1;
     string responses_path;
 
     build_port_tables();
@@ -739,8 +748,11 @@ module lf_scan_pattern_tb;
     if (!$value$plusargs("last=%d", last))
       last = pattern_count - 1;
     void'($value$plusargs("sample=%d", sample));
+    void'($value$plusargs("stride=%d", stride));
     void'($value$plusargs("report_limit=%d", report_limit));
     void'($value$plusargs("stop_after_mismatches=%d", stop_after));
+    if (stride < 1)
+      $fatal(1, "PATTERNS FAIL +stride=%0d, at least 1", stride);
     if (first < 0 || last >= pattern_count || first > last)
       $fatal(1, "PATTERNS FAIL +first=%0d +last=%0d outside the file's patterns 0 to %0d", first, last,
              pattern_count - 1);
@@ -753,17 +765,19 @@ module lf_scan_pattern_tb;
       $display("patterns %0d to %0d applied", first, last);
     if (sample > 0)
       $display("the first %0d patterns of each kind applied", sample);
+    if (stride > 1)
+      $display("every %0d patterns from %0d applied", stride, first);
 
     // Setup cycle: constants, scan_en and the listed inputs at 0
     unknown_macros();
     #(shift_period);
 
     // Each load shifts out the last applied pattern's unload, and a last
-    // unload follows. Patterns before the applied range, or past the sample,
-    // are read and checked but not simulated.
+    // unload follows. Patterns before the applied range, between strides or
+    // past the sample are read and checked but not simulated.
     for (int pattern = 0; pattern <= last && !stopped; pattern++) begin
       read_pattern(pattern);
-      if (pattern < first || (sample > 0 && applied[kind] >= sample))
+      if (pattern < first || (pattern - first) % stride != 0 || (sample > 0 && applied[kind] >= sample))
         continue;
       shift_chains(0);
       if (kind != CHAIN)
