@@ -734,16 +734,21 @@ stil:
 	@echo "stil: $(STIL_FILE) matches $(PATTERN_FILE), and a changed bit was refused"
 
 # Grader cross-check
-# Stuck-at faults drawn from the generator's fault list are put into a copy
-# of the netlist, one a run, and the pattern bench runs the generator's
-# patterns on it. A fault graded as detected must give its first mismatch in
-# the pattern that the list names, and every other fault none at all. Every
-# disagreement fails the check. The runs share one compiled design, with the
-# fault chosen by +fault=ID. Each fault not graded as detected costs a run of
-# every pattern, so those runs take most of the time.
+# Stuck-at and transition faults drawn from the generator's fault list are
+# put into a copy of the netlist, one a run, and the pattern bench runs the
+# generator's patterns on it. A fault graded as detected must give its first
+# mismatch in the pattern that the list names, and every other fault none at
+# all. Every disagreement fails the check. The runs share one compiled
+# design, with the fault chosen by +fault=ID. Each fault not graded as
+# detected costs a run of every pattern of its kind, so those runs take most
+# of the time. A transition fault runs from the first at-speed pattern on, and
+# GRADER_TRANSITION_STRIDE above 1 runs an undetected one on every Nth.
 GRADER_SEED ?= 1
 GRADER_DETECTED ?= 200
 GRADER_UNDETECTED ?= 100
+GRADER_TRANSITION_DETECTED ?= 100
+GRADER_TRANSITION_UNDETECTED ?= 50
+GRADER_TRANSITION_STRIDE ?= 1
 GRADER_JOBS ?= 12
 GRADER_CPUS ?=
 GRADER_TIMEOUT_S ?= 900
@@ -758,7 +763,9 @@ check-atpg-grader:
 	$(PYTHON_EXE) scripts/atpg_crosscheck.py --faults $(ATPG_DIR)/faults.tsv --patterns $(ATPG_DIR)/$(DESIGN).pat \
 	    --netlist $(GRADER_DIR)/netlist.v --injected $(GRADER_DIR)/injected.v --design $(DESIGN) --chains $(CHAIN_FILE) \
 	    --models $(CELL_MODELS) $(MACRO_MODELS) --out $(GRADER_DIR) --seed $(GRADER_SEED) \
-	    --detected $(GRADER_DETECTED) --undetected $(GRADER_UNDETECTED) --jobs $(GRADER_JOBS) \
+	    --detected $(GRADER_DETECTED) --undetected $(GRADER_UNDETECTED) --transition-detected $(GRADER_TRANSITION_DETECTED) \
+	    --transition-undetected $(GRADER_TRANSITION_UNDETECTED) --transition-stride $(GRADER_TRANSITION_STRIDE) \
+	    --window lf_scan_pattern_tb.at_speed --jobs $(GRADER_JOBS) \
 	    $(if $(GRADER_CPUS),--cpus $(GRADER_CPUS)) --timeout $(GRADER_TIMEOUT_S) \
 	    --simulate "$(call fault_simulate,$(MACRO_MODELS) $(GRADER_DIR)/injected.v $(PATTERN_BENCH),lf_scan_pattern_tb,$(GRADER_DIR)/cache)"
 
@@ -789,7 +796,8 @@ test-atpg:
 test-patterns:
 	$(call run_each,check-patterns check-patterns-bad,ATPG_DIR=$(QUICK_ATPG_DIR) CHECKS_DIR=$(QUICK_CHECKS_DIR))
 test-grader:
-	$(call run_each,check-atpg-grader check-atpg-grader-bad,ATPG_NETLIST=$(NETLIST) ATPG_DIR=$(QUICK_ATPG_DIR) GRADER_DETECTED=20 GRADER_UNDETECTED=10 CHECKS_DIR=$(QUICK_CHECKS_DIR))
+	$(call run_each,check-atpg-grader check-atpg-grader-bad,ATPG_NETLIST=$(NETLIST) ATPG_DIR=$(QUICK_ATPG_DIR) GRADER_DETECTED=20 GRADER_UNDETECTED=10 \
+	    GRADER_TRANSITION_DETECTED=6 GRADER_TRANSITION_UNDETECTED=4 CHECKS_DIR=$(QUICK_CHECKS_DIR))
 TEST_STEPS += test-atpg test-patterns test-grader
 
 # SRAM margin

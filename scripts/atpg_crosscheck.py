@@ -16,10 +16,14 @@ import threading
 import time
 
 FAULT_COLUMNS = ["fault", "instance", "pin", "model", "class", "first_pattern", "representative", "first_possible"]
+NUMBER_COLUMNS = ["fault", "first_pattern", "representative", "first_possible"]
 DETECTED_CLASSES = ["DT", "DC"]
-UNDETECTED_CLASSES = ["UT", "UB", "UR", "TAP", "MACRO", "ND", "AB"]
-MODELS = ["sa0", "sa1", "str", "stf"]
+UNDETECTED_CLASSES = ["UT", "UB", "UR", "TAP", "MACRO", "ND", "AB", "AU"]
 STUCK_VALUE = {"sa0": "1'b0", "sa1": "1'b1"}
+# A slow pin keeps this value through the at-speed window once it held it
+# before the launch
+SLOW_VALUE = {"str": "1'b0", "stf": "1'b1"}
+MODELS = list(STUCK_VALUE) + list(SLOW_VALUE)
 DETAIL_LINES = 12
 
 
@@ -41,6 +45,12 @@ def parse_arguments():
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--detected", type=int, default=200)
     parser.add_argument("--undetected", type=int, default=100)
+    parser.add_argument("--transition-detected", type=int, default=0)
+    parser.add_argument("--transition-undetected", type=int, default=0)
+    parser.add_argument("--transition-stride", type=int, default=1,
+                        help="an undetected transition fault runs every Nth at-speed pattern")
+    parser.add_argument("--window", default="lf_scan_pattern_tb.at_speed",
+                        help="the bench's signal that is high from the launch edge to after the capture edge")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--cpus", default="", help="CPU list to pin the jobs to, as 0-3,8")
     parser.add_argument("--timeout", type=float, default=900.0, help="seconds a run")
@@ -49,19 +59,22 @@ def parse_arguments():
 
 # Inputs
 
+# Columns are found by the header's names, and columns beyond the ones
+# needed here are kept as text
 def read_faults(path):
     faults = []
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
-        if header != FAULT_COLUMNS:
-            raise CheckError(f"{path}: header is {header}, expected {FAULT_COLUMNS}")
+        missing = [column for column in FAULT_COLUMNS if column not in header]
+        if missing or len(set(header)) != len(header):
+            raise CheckError(f"{path}: header {header} lacks {missing} or repeats a column")
         for number, line in enumerate(handle, start=2):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != len(FAULT_COLUMNS):
-                raise CheckError(f"{path} line {number}: {len(fields)} fields, expected {len(FAULT_COLUMNS)}")
-            fault = dict(zip(FAULT_COLUMNS, fields))
+            if len(fields) != len(header):
+                raise CheckError(f"{path} line {number}: {len(fields)} fields, expected {len(header)}")
+            fault = dict(zip(header, fields))
             try:
-                for column in ("fault", "first_pattern", "representative", "first_possible"):
+                for column in NUMBER_COLUMNS:
                     fault[column] = int(fault[column])
             except ValueError:
                 raise CheckError(f"{path} line {number}: unreadable number in {line.strip()}")
@@ -78,9 +91,10 @@ def read_faults(path):
 
 
 def read_pattern_kinds(path):
-    """Kind of every pattern, from the header's count and the pattern lines."""
+    """Kind and capture record of every pattern, from the header's count and the pattern lines."""
     count = None
     kinds = []
+    captures = []
     with open(path) as handle:
         for number, line in enumerate(handle, start=1):
             if line.startswith("patterns "):
@@ -90,11 +104,21 @@ def read_pattern_kinds(path):
                 if len(fields) != 3 or int(fields[1]) != len(kinds):
                     raise CheckError(f"{path} line {number}: pattern {fields[1:]} out of order")
                 kinds.append(fields[2])
+                captures.append(None)
+            elif line.startswith("capture ") and kinds:
+                if captures[-1] is not None:
+                    raise CheckError(f"{path} line {number}: a second capture record in pattern {len(kinds) - 1}")
+                captures[-1] = line.split()[1]
     if count is None:
         raise CheckError(f"{path}: no 'patterns' line")
     if count != len(kinds) or count == 0:
         raise CheckError(f"{path}: header gives {count} patterns, the file holds {len(kinds)}")
-    return kinds
+    return kinds, captures
+
+
+def launches(capture):
+    """A capture record of two pulses, such as core+lite,core, launches at its first and captures at its second."""
+    return capture is not None and len(capture.split(",")) == 2
 
 
 def read_chain_flops(path):
@@ -117,8 +141,8 @@ def name_flops(line, flops):
     return line
 
 
-def check_claims(faults, kinds):
-    """The fault list's own consistency: a detected fault names a pattern of the file."""
+def check_claims(faults, kinds, captures):
+    """The fault list's own consistency: a detected fault names a pattern of the file that can detect it."""
     problems = []
     for fault in faults:
         first = fault["first_pattern"]
@@ -127,6 +151,9 @@ def check_claims(faults, kinds):
                 problems.append(f"fault {fault['fault']} ({fault['class']}) names pattern {first} of {len(kinds)}")
             elif (kinds[first] == "chain") != (fault["class"] == "DC"):
                 problems.append(f"fault {fault['fault']} ({fault['class']}) names pattern {first}, a {kinds[first]} pattern")
+            elif fault["model"] in SLOW_VALUE and not launches(captures[first]):
+                problems.append(f"transition fault {fault['fault']} names pattern {first}, "
+                                f"captured {captures[first]} without a launch")
         elif first != -1:
             problems.append(f"fault {fault['fault']} ({fault['class']}) has first_pattern {first}")
         possible = fault["first_possible"]
@@ -137,18 +164,17 @@ def check_claims(faults, kinds):
 
 # Draw
 
-def draw_faults(faults, seed, detected_count, undetected_count):
-    generator = random.Random(seed)
-    stuck = [fault for fault in faults if fault["model"] in STUCK_VALUE]
-    detected = [fault for fault in stuck if fault["class"] in DETECTED_CLASSES]
+def draw_faults(faults, generator, models, label, detected_count, undetected_count):
+    pool = [fault for fault in faults if fault["model"] in models]
+    detected = [fault for fault in pool if fault["class"] in DETECTED_CLASSES]
     shortfalls = []
     if len(detected) < detected_count:
-        shortfalls.append(f"{len(detected)} detected stuck-at faults, {detected_count} required")
+        shortfalls.append(f"{len(detected)} detected {label} faults, {detected_count} required")
     drawn = generator.sample(detected, min(detected_count, len(detected)))
 
     # Smallest classes first, so that a class with fewer than its share
     # gives the rest to the larger ones
-    by_class = {name: [fault for fault in stuck if fault["class"] == name] for name in UNDETECTED_CLASSES}
+    by_class = {name: [fault for fault in pool if fault["class"] == name] for name in UNDETECTED_CLASSES}
     present = sorted((name for name in UNDETECTED_CLASSES if by_class[name]), key=lambda name: len(by_class[name]))
     remaining = undetected_count
     undetected_total = 0
@@ -159,7 +185,7 @@ def draw_faults(faults, seed, detected_count, undetected_count):
         remaining = max(0, remaining - len(taken))
         undetected_total += len(taken)
     if undetected_total < undetected_count:
-        shortfalls.append(f"{undetected_total} stuck-at faults of the other classes, {undetected_count} required")
+        shortfalls.append(f"{undetected_total} {label} faults of the other classes, {undetected_count} required")
     drawn.sort(key=lambda fault: fault["fault"])
     return drawn, shortfalls
 
@@ -208,14 +234,16 @@ def spaced(expression):
     return expression + " " if "\\" in expression else expression
 
 
-def write_injected_netlist(source, target, design, drawn, directions):
+def write_injected_netlist(source, target, design, drawn, directions, window):
     """Copy of the netlist with each drawn fault behind +fault=ID.
 
     Every drawn pin is moved onto a wire of its own, joined to its net by a
     selector that gives the stuck value while its fault is chosen. An input
     pin's wire is driven from the net, so that the net's other loads keep the
     good value. An output pin's wire drives the net, so that the whole net
-    takes the stuck value."""
+    takes the stuck value. A slow pin's selector keeps the value that the pin
+    had before the launch edge while the bench's window is high, if that
+    value was the one the pin is slow to leave."""
     with open(source) as handle:
         text = handle.read()
     module = re.search(r"^module\s+" + re.escape(design) + r"\s*\(.*?^endmodule", text, flags=re.S | re.M)
@@ -298,10 +326,18 @@ def write_injected_netlist(source, target, design, drawn, directions):
 
     lines = [" // Fault injection\n integer lf_fault_id = -1;\n"]
     for site in sites.values():
-        choice = site["wire"] if site["direction"] == "output" else (site["net"] or "1'bz")
-        for fault in site["faults"]:
-            choice = f"lf_fault_id == {fault['fault']} ? {STUCK_VALUE[fault['model']]} : {choice}"
+        value = site["wire"] if site["direction"] == "output" else (site["net"] or "1'bz")
+        old = site["wire"] + "_old"
         lines.append(f" wire {site['wire']};\n")
+        if any(fault["model"] in SLOW_VALUE for fault in site["faults"]):
+            lines.append(f" reg {old};\n always @({value} or {window})\n  if (!{window})\n   {old} = {value};\n")
+        choice = value
+        for fault in site["faults"]:
+            if fault["model"] in STUCK_VALUE:
+                choice = f"lf_fault_id == {fault['fault']} ? {STUCK_VALUE[fault['model']]} : {choice}"
+            else:
+                kept = SLOW_VALUE[fault["model"]]
+                choice = f"lf_fault_id == {fault['fault']} && {window} && {old} === {kept} ? {kept} : {choice}"
         if site["direction"] == "input":
             lines.append(f" assign {site['wire']} = {choice};\n")
         elif site["net"]:
@@ -329,12 +365,13 @@ def write_injected_netlist(source, target, design, drawn, directions):
 # Runs
 
 class Run:
-    def __init__(self, name, fault, first, last, stop):
+    def __init__(self, name, fault, first, last, stop, stride=1):
         self.name = name
         self.fault = fault
         self.first = first
         self.last = last
         self.stop = stop
+        self.stride = stride
         self.verdict = None
         self.mismatch = None
         self.note = ""
@@ -439,7 +476,8 @@ def result_text(run):
     if run.verdict == "mismatch":
         return f"first mismatch in {run.mismatch}"
     if run.verdict == "pass":
-        return f"no mismatch in {run.first}..{run.last}"
+        every = f" (every {run.stride})" if run.stride > 1 else ""
+        return f"no mismatch in {run.first}..{run.last}{every}"
     return "no verdict: " + run.note
 
 
@@ -479,38 +517,54 @@ def main():
     os.makedirs(os.path.join(arguments.out, "runs"), exist_ok=True)
 
     faults = read_faults(arguments.faults)
-    kinds = read_pattern_kinds(arguments.patterns)
-    problems = check_claims(faults, kinds)
+    kinds, captures = read_pattern_kinds(arguments.patterns)
+    problems = check_claims(faults, kinds, captures)
     for problem in problems[:20]:
         print(f"GRADER FAIL fault list: {problem}")
     if problems:
         raise CheckError(f"{len(problems)} faults with a first_pattern that their class does not allow")
 
-    drawn, shortfalls = draw_faults(faults, arguments.seed, arguments.detected, arguments.undetected)
+    # Each kind of fault has a random sequence of its own, so that either
+    # draw is the same whatever the other's counts
+    drawn, shortfalls = draw_faults(faults, random.Random(arguments.seed), STUCK_VALUE, "stuck-at",
+                                    arguments.detected, arguments.undetected)
+    slow, slow_shortfalls = draw_faults(faults, random.Random(arguments.seed), SLOW_VALUE, "transition",
+                                        arguments.transition_detected, arguments.transition_undetected)
+    drawn = sorted(drawn + slow, key=lambda fault: fault["fault"])
+    shortfalls += slow_shortfalls
     for shortfall in shortfalls:
         print(f"GRADER FAIL draw: {shortfall}")
     directions = read_pin_directions(arguments.models)
     flops = read_chain_flops(arguments.chains) if arguments.chains else {}
-    failures, pins = write_injected_netlist(arguments.netlist, arguments.injected, arguments.design, drawn, directions)
-    print(f"{len(faults)} faults, {len(kinds)} patterns; drew {len(drawn)} stuck-at faults with seed {arguments.seed}, "
-          f"{len(drawn) - len(failures)} of them injected at {pins} pins")
+    failures, pins = write_injected_netlist(arguments.netlist, arguments.injected, arguments.design, drawn, directions,
+                                            arguments.window)
+    print(f"{len(faults)} faults, {len(kinds)} patterns; drew {len(drawn) - len(slow)} stuck-at and {len(slow)} "
+          f"transition faults with seed {arguments.seed}, {len(drawn) - len(failures)} of them injected at {pins} pins")
 
-    # The first run fills the simulator's cache, which the others then share
     # Stuck-at faults are graded on the chain and stuck-at patterns, which
-    # come first in the file
+    # come first in the file. A transition fault acts only in a pattern that
+    # launches, so its runs start at the first of them.
     last = len(kinds) - 1
     last_stuck = max(index for index, kind in enumerate(kinds) if kind in ("chain", "stuck"))
+    at_speed = [index for index, capture in enumerate(captures) if launches(capture)]
+    if slow and not at_speed:
+        raise CheckError(f"{arguments.patterns}: transition faults drawn, but no pattern launches")
     compile_run = Run("compile", None, 0, 0, 0)
     baseline = Run("baseline", None, 0, last, 0)
     runs = []
     for fault in drawn:
         if fault["fault"] in failures:
             continue
+        first, stride = 0, 1
         window = fault["first_pattern"] if fault["class"] in DETECTED_CLASSES else last_stuck
+        if fault["model"] in SLOW_VALUE:
+            first = at_speed[0]
+            if fault["class"] not in DETECTED_CLASSES:
+                window, stride = at_speed[-1], arguments.transition_stride
         # Unknown values may come first: the run then goes on to its window's end
         possible = fault["first_possible"]
         stop = 0 if 0 <= possible and (fault["class"] not in DETECTED_CLASSES or possible < fault["first_pattern"]) else 1
-        runs.append(Run(f"fault_{fault['fault']}", fault, 0, window, stop))
+        runs.append(Run(f"fault_{fault['fault']}", fault, first, window, stop, stride))
     runs.sort(key=lambda run: run.first - run.last)
     runs.insert(0, baseline)
 
@@ -518,6 +572,8 @@ def main():
 
     def command(run):
         plusargs = [f"+patterns={arguments.patterns}", f"+first={run.first}", f"+last={run.last}"]
+        if run.stride > 1:
+            plusargs.append(f"+stride={run.stride}")
         if run.stop:
             plusargs.append(f"+stop_after_mismatches={run.stop}")
         else:
@@ -544,7 +600,7 @@ def main():
         return 1
     if compile_run.verdict != "pass":
         print(f"pattern 0 without a fault: {result_text(compile_run)}")
-    planned = sum(run.last - run.first + 1 for run in runs)
+    planned = sum(len(range(run.first, run.last + 1, run.stride)) for run in runs)
     print(f"compiled and ran pattern 0 in {compile_run.seconds:.1f} s; {len(runs)} runs of {planned} patterns "
           f"in all on {arguments.jobs} jobs")
 
@@ -588,13 +644,19 @@ def main():
     core_seconds = sum(run.seconds for run in runs) + compile_run.seconds
     summary.append(f"faults.tsv: {len(faults)} faults; pattern file: {len(kinds)} patterns "
                    f"({', '.join(f'{kinds.count(kind)} {kind}' for kind in sorted(set(kinds)))})")
-    summary.append(f"drawn with seed {arguments.seed}: {len(drawn)} stuck-at faults")
-    summary.append("class  drawn  agree  disagree  no_verdict")
-    for name in DETECTED_CLASSES + UNDETECTED_CLASSES:
-        members = [row for row in rows if row[0]["class"] == name]
-        if members:
-            summary.append(f"{name:5}  {len(members):5}  {sum(row[2] == 'yes' for row in members):5}  "
-                           f"{sum(row[2] == 'NO' for row in members):8}  {sum(row[2] == 'no verdict' for row in members):10}")
+    summary.append(f"drawn with seed {arguments.seed}: {len(drawn) - len(slow)} stuck-at and {len(slow)} transition "
+                   f"faults")
+    if slow:
+        every = f", one in {arguments.transition_stride} for the undetected" if arguments.transition_stride > 1 else ""
+        summary.append(f"transition faults on patterns {at_speed[0]}..{at_speed[-1]} ({len(at_speed)} at speed){every}")
+    summary.append("model       class  drawn  agree  disagree  no_verdict")
+    for label, models in (("stuck-at", STUCK_VALUE), ("transition", SLOW_VALUE)):
+        for name in DETECTED_CLASSES + UNDETECTED_CLASSES:
+            members = [row for row in rows if row[0]["class"] == name and row[0]["model"] in models]
+            if members:
+                summary.append(f"{label:10}  {name:5}  {len(members):5}  {sum(row[2] == 'yes' for row in members):5}  "
+                               f"{sum(row[2] == 'NO' for row in members):8}  "
+                               f"{sum(row[2] == 'no verdict' for row in members):10}")
     agreements = sum(row[2] == "yes" for row in rows)
     disagreements = [row for row in rows if row[2] == "NO"]
     unjudged = [row for row in rows if row[2] == "no verdict"]
@@ -619,7 +681,9 @@ def main():
         failed.append("the run without a fault did not pass")
         summary += ["    " + name_flops(line, flops) for line in baseline.details]
     if disagreements:
-        failed.append(f"{len(disagreements)} disagreements")
+        slow_disagreements = sum(row[0]["model"] in SLOW_VALUE for row in disagreements)
+        failed.append(f"{len(disagreements)} disagreements ({len(disagreements) - slow_disagreements} stuck-at, "
+                      f"{slow_disagreements} transition)")
     if unjudged:
         failed.append(f"{len(unjudged)} runs without a verdict")
     if failed:
