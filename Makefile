@@ -773,14 +773,24 @@ check-atpg-grader:
 # inverted) writes its files into a folder of their own, and the cross-check
 # must find disagreements in them. The cell is the commonest one off the
 # chains, and the generator's short settings are enough for the bad input.
+# A second generator grades transition faults without their launch, which
+# leaves its patterns right and its transition claims wrong, so the run
+# without a fault must pass there and only transition faults may disagree.
 PLANTED_BUG_CELL ?= AO32x1_ASAP7_75t_R
 GRADER_BAD_ATPG = $(CHECKS_DIR)/bad/atpg_planted_bug
+GRADER_LAUNCH_ATPG = $(CHECKS_DIR)/bad/atpg_skipped_launch
+GRADER_LAUNCH_FAILURE := ^GRADER FAIL [0-9]+ disagreements \(0 stuck-at, [1-9][0-9]* transition\)$$
 check-atpg-grader-bad:
-	@rm -rf $(GRADER_BAD_ATPG)
+	@rm -rf $(GRADER_BAD_ATPG) $(GRADER_LAUNCH_ATPG)
 	$(MAKE) --no-print-directory atpg ATPG_DIR=$(GRADER_BAD_ATPG) ATPG_OPTIONS='--plant-bug $(PLANTED_BUG_CELL) $(QUICK_ATPG_OPTIONS)'
 	$(call expect_failure,check-atpg-grader ATPG_DIR=$(GRADER_BAD_ATPG) GRADER_DETECTED=20 GRADER_UNDETECTED=10 \
+	    GRADER_TRANSITION_DETECTED=0 GRADER_TRANSITION_UNDETECTED=0 \
 	    CHECKS_DIR=$(CHECKS_DIR)/bad/grader,atpg_grader_planted_bug,GRADER FAIL .*[0-9]+ disagreements)
-	@echo "check-atpg-grader-bad: the cross-check found the planted $(PLANTED_BUG_CELL) bug"
+	$(MAKE) --no-print-directory atpg ATPG_DIR=$(GRADER_LAUNCH_ATPG) ATPG_OPTIONS='--plant-skip-launch $(QUICK_ATPG_OPTIONS)'
+	$(call expect_failure,check-atpg-grader ATPG_DIR=$(GRADER_LAUNCH_ATPG) GRADER_DETECTED=0 GRADER_UNDETECTED=0 \
+	    GRADER_TRANSITION_DETECTED=20 GRADER_TRANSITION_UNDETECTED=0 \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/grader_launch,atpg_grader_skipped_launch,$(GRADER_LAUNCH_FAILURE))
+	@echo "check-atpg-grader-bad: the cross-check found the planted $(PLANTED_BUG_CELL) bug and the skipped launch"
 
 # The test's short run of the generator on the placed netlist: fewer random
 # batches and solver calls, and a few faults classified. Its patterns then

@@ -67,6 +67,7 @@ struct Settings {
     int classify_limit = -1;
     std::vector<std::pair<std::string, int>> solver_options;
     std::string plant_bug;
+    bool plant_skip_launch = false;
 };
 
 std::string base_name(const std::string& path) {
@@ -647,7 +648,7 @@ void Generator::grade(std::vector<Fault>& faults, std::vector<int>& targets, con
                 for (size_t item = first; item < last; ++item) {
                     const Fault& fault = faults[targets[item]];
                     uint64_t active = mask;
-                    if (transition) {
+                    if (transition && !settings_.plant_skip_launch) {
                         int net = fault.site.net >= 0 ? fault.site.net : fault.site.input_net;
                         V before = values[net];
                         V after = capture_values[net];
@@ -1398,6 +1399,8 @@ Settings parse(int argc, char** argv) {
             settings.conflicts = std::stoi(value());
         else if (option == "--plant-bug")
             settings.plant_bug = value();
+        else if (option == "--plant-skip-launch")
+            settings.plant_skip_launch = true;
         else
             throw Failure("unknown option " + option);
     }
@@ -1428,6 +1431,8 @@ int main(int argc, char** argv) {
             program.code.push_back({Op::Not, program.result(), -1});
             log("planted bug: the first output of " + settings.plant_bug + " is inverted");
         }
+        if (settings.plant_skip_launch)
+            log("planted bug: transition faults graded without their launch, as stuck-at faults after it");
         Netlist netlist = read_netlist(settings.netlist);
         Circuit circuit(netlist, library, settings.macros, settings.chains);
         size_t scanned = 0;
