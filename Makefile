@@ -471,6 +471,7 @@ sdf: $(SDF_DIR)/$(DESIGN)_SS.sdf $(SDF_DIR)/$(DESIGN)_FF.sdf
 DELAY_CHECKS := check-scan check-bist check-reset-netlist
 checks-delays: sdf
 	$(call run_each,checks-at-SS checks-at-FF)
+	$(call run_each,check-patterns-spread,PATTERN_CORNERS="SS FF")
 checks-at-%:
 	$(call run_each,$(DELAY_CHECKS),DELAYS=$* NETLIST=$(SDF_NETLIST) CHECKS_DIR=$(CHECKS_DIR)/delays_$*)
 
@@ -674,25 +675,67 @@ PATTERN_FILE ?= $(ATPG_DIR)/$(DESIGN).pat
 STIL_FILE ?= $(ATPG_DIR)/$(DESIGN).stil
 PATTERN_BENCH := tb/netlist/lf_scan_pattern_tb.sv
 PATTERN_OPTIONS ?=
-# With delays every shift cycle toggles the whole datapath, and the full set
-# would take the simulator hours, so those runs apply the first patterns of
-# each kind.
-PATTERN_DELAY_SAMPLE ?= 4
 CHECK_TARGETS += check-patterns
-DELAY_CHECKS += check-patterns
-.PHONY: check-patterns check-patterns-bad stil
+.PHONY: check-patterns check-patterns-spread check-patterns-bad stil
 
 check-patterns:
 	$(call need_files,$(NETLIST) $(PATTERN_FILE) $(CHAIN_FILE) $(CORNER_SDF))
 	@mkdir -p $(CHECKS_DIR)/patterns
 	$(call rvt_copy,$(NETLIST),$(CHECKS_DIR)/patterns/netlist.v)
 	$(call copy_delays,patterns)
-	$(call simulate,lf_scan_pattern_tb,$(MACRO_MODELS) $(CHECKS_DIR)/patterns/netlist.v $(PATTERN_BENCH),+patterns=$(PATTERN_FILE) +chain_file=$(CHAIN_FILE) $(if $(DELAYS),+sample=$(PATTERN_DELAY_SAMPLE)) $(PATTERN_OPTIONS),$(CHECKS_DIR)/patterns/patterns.log,PATTERNS PASS,$(call delays_in,patterns))
+	$(call simulate,lf_scan_pattern_tb,$(MACRO_MODELS) $(CHECKS_DIR)/patterns/netlist.v $(PATTERN_BENCH),+patterns=$(PATTERN_FILE) +chain_file=$(CHAIN_FILE) $(PATTERN_OPTIONS),$(CHECKS_DIR)/patterns/patterns.log,PATTERNS PASS,$(call delays_in,patterns))
+
+# Patterns spread over the set
+# With delays every shift cycle toggles the whole datapath, and the full set
+# would take the simulator hours. These runs apply PATTERN_SPREAD patterns or
+# a few more of each kind, evenly spaced from its first to its last, and run
+# as jobs of their own, one for each corner and kind, PATTERN_JOBS at once.
+# PATTERN_CORNERS names the corners, and none runs the same split without
+# an SDF.
+PATTERN_SPREAD ?= 16
+PATTERN_JOBS ?= 3
+PATTERN_JOB_THREADS ?= 1
+PATTERN_JOB_TIMEOUT_S ?= 1800
+PATTERN_CORNERS ?= none
+PATTERN_JOBS_DIR = $(CHECKS_DIR)/pattern_jobs
+
+# Kind, first and last pattern of each run of one kind in the file
+PATTERN_RANGES := awk '$$1 == "pattern" && NF == 3 { if ($$3 != kind) { if (kind != "") print kind, first, last; \
+    kind = $$3; first = $$2 } last = $$2 } END { if (kind != "") print kind, first, last }'
+
+check-patterns-spread:
+	$(call need_files,$(PATTERN_FILE))
+	@rm -rf $(PATTERN_JOBS_DIR)
+	@mkdir -p $(PATTERN_JOBS_DIR)
+	@$(PATTERN_RANGES) $(PATTERN_FILE) > $(PATTERN_JOBS_DIR)/ranges.txt
+	@test -s $(PATTERN_JOBS_DIR)/ranges.txt || { echo "FAIL no pattern in $(PATTERN_FILE)"; exit 1; }
+	@jobs=""; \
+	while read kind first last; do \
+	    stride=$$(( (last - first + 1) / $(PATTERN_SPREAD) )); [ $$stride -ge 1 ] || stride=1; \
+	    for corner in $(PATTERN_CORNERS); do jobs="$$jobs pattern-job.$$corner.$$kind.$$first.$$last.$$stride"; done; \
+	done < $(PATTERN_JOBS_DIR)/ranges.txt; \
+	echo "pattern jobs, $(PATTERN_JOBS) at once:$$jobs"; \
+	$(MAKE) --no-print-directory -k -j$(PATTERN_JOBS) --output-sync=target $$jobs; status=$$?; \
+	echo "check-patterns-spread:"; \
+	for job in $$jobs; do \
+	    log=$(PATTERN_JOBS_DIR)/$${job#pattern-job.}/patterns/patterns.log; \
+	    printf '%s: ' "$${job#pattern-job.}"; \
+	    grep -h -o -e '^PATTERNS PASS.*' -e 'PATTERNS FAIL.*' $$log 2>/dev/null | head -1 | grep . || echo "no result"; \
+	done; \
+	exit $$status
+
+# One job: pattern-job.CORNER.KIND.FIRST.LAST.STRIDE
+job_field = $(word $(1),$(subst ., ,$*))
+pattern-job.%:
+	@$(MAKE) --no-print-directory check-patterns CHECKS_DIR=$(PATTERN_JOBS_DIR)/$* SIM_THREADS=$(PATTERN_JOB_THREADS) \
+	    CHECK_TIMEOUT_S=$(PATTERN_JOB_TIMEOUT_S) $(if $(filter-out none,$(call job_field,1)),DELAYS=$(call job_field,1) NETLIST=$(SDF_NETLIST)) \
+	    PATTERN_OPTIONS="+first=$(call job_field,3) +last=$(call job_field,4) +stride=$(call job_field,5) $(PATTERN_OPTIONS)"
 
 # A copy of the file with one expected unload bit of a stuck pattern flipped,
 # and one with a measure bit flipped. The run stops at the first mismatch,
 # which must be the flipped bit, so the clean file must pass on NETLIST up
-# to that pattern.
+# to that pattern. The flipped unload is in the first stuck pattern, which
+# the spread applies too, and its job must fail the spread.
 # $(call flipped_bit_refused,NAME) checks the bench's log against the bit
 # that the case script flipped
 define flipped_bit_refused
@@ -710,6 +753,8 @@ check-patterns-bad:
 	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_unload.pat PATTERN_OPTIONS=+stop_after_mismatches=1 \
 	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_unload,patterns_unload,FIRST MISMATCH pattern [0-9]+)
 	$(call flipped_bit_refused,patterns_unload)
+	$(call expect_failure,check-patterns-spread PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_unload.pat PATTERN_CORNERS=none \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_spread,patterns_spread,^none\.stuck\.[0-9.]+: PATTERNS FAIL 1 mismatch)
 	tclsh $(CHECK_CASES)/bad_pattern_file.tcl measure $(PATTERN_FILE) $(CHECKS_DIR)/bad/patterns_measure.pat \
 	    > $(CHECKS_DIR)/bad/patterns_measure.where
 	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_measure.pat PATTERN_OPTIONS=+stop_after_mismatches=1 \

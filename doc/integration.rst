@@ -206,10 +206,18 @@ in the last bit of each unload of the 586-flop chains.
 The bench runs the whole pattern set on the netlist without delays. With
 the SDF of the routed layout (``make checks-delays``), every shift cycle
 toggles the whole datapath, and a pattern takes the simulator about 15 s,
-so those runs apply only the first patterns of each kind
-(``PATTERN_DELAY_SAMPLE``, four by default). The bench's plusargs
+so those runs apply a spread of each kind instead: at least
+``PATTERN_SPREAD`` patterns (16 by default), evenly spaced from the kind's
+first pattern to its last. Each corner and kind is a job of its own, and
+``PATTERN_JOBS`` of them (3 by default) run at once. The bench's plusargs
 ``+first=N +last=M`` apply a range of patterns, which is valid because
-every pattern loads the whole state.
+every pattern loads the whole state, and ``+stride=S`` applies one pattern
+in S of that range.
+
+The bench also drives ``at_speed``, which no port of the block reads. It
+rises with the launch edge of a transition pattern and falls with
+``scan_en`` at the end of the capture cycle. The grader cross-check holds
+its slow pins through that window.
 
 Memory BIST
 ===========
