@@ -293,4 +293,4 @@ needs raised one more finding, after the final layout.
        unchanged. The coverage aims are not reached, and the run record
        names the classes that stop them and the design change each needs.
      - ``make atpg``, ``make check-patterns`` with and without delays,
-       ``make check-atpg-grader`` and their bad inputs; run 22.
+       ``make check-atpg-grader`` and their bad inputs; runs 22 and 24.
