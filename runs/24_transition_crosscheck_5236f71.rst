@@ -180,8 +180,13 @@ Not checked
 * Launches from an unknown value. The generator counts a transition only
   when the pin's value before the launch is known, and writes no first
   possible pattern for transition faults, so the latch acts only on a
-  known old value. A pin behind an SRAM output may really switch, and
-  neither the generator nor this check looks at that case.
+  known old value. A pin behind an SRAM output may really switch, and the
+  check does not look at that case. In one trial the selector also made
+  the pin unknown through the window when its old value was unknown
+  (``==`` for ``===``), and the same 150 faults all agreed again, the 50
+  undetected ones on one at-speed pattern in ten (12 min 22 s on three
+  jobs). So no unknown value reached a compared bit there, but this is
+  not a general result.
 * ``lite_transition`` patterns and the class AU, which other branches
   are adding. The cross-check takes any pattern whose capture record has
   two pulses (``core+lite,lite`` included) as at speed and reads the
