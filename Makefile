@@ -470,8 +470,7 @@ sdf: $(SDF_DIR)/$(DESIGN)_SS.sdf $(SDF_DIR)/$(DESIGN)_FF.sdf
 
 DELAY_CHECKS := check-scan check-bist check-reset-netlist
 checks-delays: sdf
-	$(call run_each,checks-at-SS checks-at-FF)
-	$(call run_each,check-patterns-spread,PATTERN_CORNERS="SS FF")
+	$(call run_each,checks-at-SS checks-at-FF check-patterns-spread,PATTERN_CORNERS="SS FF")
 checks-at-%:
 	$(call run_each,$(DELAY_CHECKS),DELAYS=$* NETLIST=$(SDF_NETLIST) CHECKS_DIR=$(CHECKS_DIR)/delays_$*)
 
