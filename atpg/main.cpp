@@ -1,5 +1,6 @@
 // Scan pattern generation and fault grading
 #include "generate.h"
+#include "tap_test.h"
 
 #include <algorithm>
 #include <array>
@@ -48,6 +49,7 @@ struct Fault {
     bool implicit = false;    // chain test: a scan enable held low at a flop
     bool untestable = false;  // the SAT instance of the real test was unsatisfiable
     bool aborted = false;
+    bool tap = false;         // first is a TAP pattern
 };
 
 struct Settings {
@@ -160,6 +162,10 @@ private:
     void classify_transition();
     void inherit_stuck_classes();
     void finish_classes(std::vector<Fault>& faults);
+    std::unique_ptr<TapTest> tap_test_;
+    std::string tap_summary_;
+    void tap_sequences();
+    void write_tap_patterns(std::ofstream& file, int number);
     void write_patterns();
     void write_faults();
     void write_report();
@@ -1100,6 +1106,63 @@ std::string Generator::unload_bits(const std::vector<V>& observed, int bit, int 
     return bits;
 }
 
+// TAP sequences at the ports for every fault left in class TAP and every
+// other undetected fault that reaches tdo. A fault they detect becomes DT
+// with its TAP pattern, numbered after the scan patterns.
+void Generator::tap_sequences() {
+    tap_test_ = std::make_unique<TapTest>(circuit_, settings_.threads);
+    std::map<int, size_t> graded;  // representative -> site
+    std::vector<SiteFault> sites;
+    for (int id = 0; id < static_cast<int>(stuck_.size()); ++id) {
+        const Fault& fault = stuck_[id];
+        if (fault.representative == id && fault.cls != DT && fault.cls != DC &&
+            (fault.cls == TAP || tap_test_->in_cone(fault.site))) {
+            graded[id] = sites.size();
+            sites.push_back(fault.site);
+        }
+    }
+    std::vector<TapGrade> grades = tap_test_->grade(sites);
+    TapTally tally(std::vector<std::string>(class_names, class_names + AB + 1), TAP);
+    for (size_t id = 0; id < stuck_.size(); ++id) {
+        Fault& fault = stuck_[id];
+        auto found = graded.find(fault.representative);
+        if (found == graded.end())
+            continue;
+        const TapGrade& grade = grades[found->second];
+        tally.add(fault.cls, grade, fault.representative == static_cast<int>(id),
+                  circuit_.pin_name(fault.instance, fault.pin) + (fault.value ? " sa1" : " sa0"));
+        if (grade.first >= 0) {
+            fault.cls = DT;
+            fault.first = grade.first;
+            fault.tap = true;
+        }
+    }
+    tap_summary_ = tally.report(*tap_test_);
+    times_.push_back({"TAP sequences", seconds()});
+    log("TAP sequences: " + std::to_string(tap_test_->patterns().size()) + " patterns, " +
+        std::to_string(tally.detected()) + " of " + std::to_string(sites.size()) + " collapsed faults detected");
+}
+
+// A TAP pattern: the optional chain load, then one record a TCK cycle with
+// trst_n, tms, tdi and the expected tdo
+void Generator::write_tap_patterns(std::ofstream& file, int number) {
+    for (const TapPattern& tap : tap_test_->patterns()) {
+        file << "pattern " << number++ << " tap\n";
+        if (!tap.state.empty()) {
+            Pattern pattern;
+            pattern.state = tap.state;
+            for (size_t chain = 0; chain < circuit_.chains.size(); ++chain)
+                file << "load " << chain << " " << load_bits(pattern, static_cast<int>(chain)) << "\n";
+        }
+        file << "cycles " << tap.cycles.size() << "\n";
+        for (size_t cycle = 0; cycle < tap.cycles.size(); ++cycle)
+            file << "cycle " << tap.cycles[cycle].trst_n << " " << tap.cycles[cycle].tms << " "
+                 << tap.cycles[cycle].tdi << " " << (tap.tdo[cycle] < 0 ? 'X' : static_cast<char>('0' + tap.tdo[cycle]))
+                 << "\n";
+        file << "end\n";
+    }
+}
+
 void Generator::write_patterns() {
     std::ofstream file(settings_.out + "/limpkin_fec.pat");
     if (!file)
@@ -1118,8 +1181,8 @@ void Generator::write_patterns() {
     for (size_t index = 0; index < circuit_.outputs.size(); ++index)
         file << "output " << index << " " << circuit_.net_names[circuit_.outputs[index]] << "\n";
     file << "constant test_mode 1\nconstant trst_n 0\nconstant tck 0\n";
-    file << "shift_period_ns 10\ncore_period_ns 0.941\nlite_period_ns 1.882\n";
-    size_t total = 1 + stuck_patterns_.size() + transition_patterns_.size();
+    file << "shift_period_ns 10\ncore_period_ns 0.941\nlite_period_ns 1.882\ntck_period_ns 20\n";
+    size_t total = 1 + stuck_patterns_.size() + transition_patterns_.size() + tap_test_->patterns().size();
     file << "patterns " << total << "\n";
 
     // Chain test: a flush of 0011 through every chain, no capture
@@ -1183,6 +1246,7 @@ void Generator::write_patterns() {
             }
         }
     }
+    write_tap_patterns(file, number);
     if (!file)
         throw Failure("writing the pattern file failed");
 }
@@ -1195,6 +1259,7 @@ void Generator::write_faults() {
     int id = 0;
     const int stuck_base = 1;
     const int transition_base = 1 + static_cast<int>(stuck_patterns_.size());
+    const int tap_base = transition_base + static_cast<int>(transition_patterns_.size());
     for (int kind = 0; kind < 2; ++kind) {
         const std::vector<Fault>& faults = kind == 0 ? stuck_ : transition_;
         int offset = id;
@@ -1202,7 +1267,7 @@ void Generator::write_faults() {
             const char* model = kind == 0 ? (fault.value ? "sa1" : "sa0") : (fault.value ? "stf" : "str");
             int first = fault.first;
             if (fault.cls == DT)
-                first += kind == 0 ? stuck_base : transition_base;
+                first += fault.tap ? tap_base : kind == 0 ? stuck_base : transition_base;
             file << id++ << "\t" << circuit_.instances[fault.instance].name << "\t"
                  << circuit_.instance_cells[fault.instance]->pins[fault.pin].name << "\t" << model << "\t"
                  << class_names[fault.cls] << "\t" << (fault.cls == DT || fault.cls == DC ? first : -1) << "\t"
@@ -1275,6 +1340,7 @@ void Generator::run() {
     classify_transition();
     finish_classes(stuck_);
     finish_classes(transition_);
+    tap_sequences();
     write_patterns();
     write_faults();
 
@@ -1330,6 +1396,7 @@ void Generator::run() {
     report_ << "not classified for the limit: " << unclassified_ << " stuck-at faults (class ND)\n\n";
     table(stuck_, "Stuck-at faults");
     table(transition_, "Transition faults (launch on capture), clock pins left out");
+    report_ << tap_summary_;
     // A pattern costs the longest chain plus one in shift cycles; the tester
     // spends 587 shift cycles, a force cycle, the capture (1.882 ns) and a
     // scan enable cycle on it, and one more unload at the end

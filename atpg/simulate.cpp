@@ -37,11 +37,6 @@ inline V input_of(const std::vector<int>& fanin, size_t position, int self, cons
     return values[fanin[position]];
 }
 
-inline V mux(V select, V when_one, V when_zero) {
-    return {(select.one & when_one.one) | (select.zero & when_zero.one) | (when_one.one & when_zero.one),
-            (select.one & when_one.zero) | (select.zero & when_zero.zero) | (when_one.zero & when_zero.zero)};
-}
-
 }  // namespace
 
 V eval_node(const Circuit& circuit, int net, const FrameInput& frame, const V* values, const Override& override) {

@@ -17,6 +17,10 @@ struct V {
 inline V known(bool value) { return value ? V{~0ull, 0} : V{0, ~0ull}; }
 inline V invert(V value) { return {value.zero, value.one}; }
 inline uint64_t differs(V good, V faulty) { return (good.one & faulty.zero) | (good.zero & faulty.one); }
+inline V mux(V select, V when_one, V when_zero) {
+    return {(select.one & when_one.one) | (select.zero & when_zero.one) | (when_one.one & when_zero.one),
+            (select.one & when_one.zero) | (select.zero & when_zero.zero) | (when_one.zero & when_zero.zero)};
+}
 
 V run_program(const Program& program, const V* inputs);
 
