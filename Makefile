@@ -715,11 +715,24 @@ check-patterns-bad:
 	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_measure.pat PATTERN_OPTIONS=+stop_after_mismatches=1 \
 	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_measure,patterns_measure,FIRST MISMATCH pattern [0-9]+)
 	$(call flipped_bit_refused,patterns_measure)
+	tclsh $(CHECK_CASES)/bad_pattern_file.tcl tdo $(PATTERN_FILE) $(CHECKS_DIR)/bad/patterns_tdo.pat \
+	    > $(CHECKS_DIR)/bad/patterns_tdo.where
+	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_tdo.pat \
+	    PATTERN_OPTIONS="+stop_after_mismatches=1 +first=$$(cut -d ' ' -f 2 $(CHECKS_DIR)/bad/patterns_tdo.where)" \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_tdo,patterns_tdo,FIRST MISMATCH pattern [0-9]+)
+	$(call flipped_bit_refused,patterns_tdo)
+	tclsh $(CHECK_CASES)/bad_pattern_file.tcl record $(PATTERN_FILE) $(CHECKS_DIR)/bad/patterns_record.pat \
+	    > $(CHECKS_DIR)/bad/patterns_record.where
+	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_record.pat \
+	    PATTERN_OPTIONS="+first=$$(cut -d ' ' -f 2 $(CHECKS_DIR)/bad/patterns_record.where)" \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_record,patterns_record,PATTERNS FAIL .*: tdi of cycle 0 is .2.)
 	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/none.pat CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_none,patterns_no_file,FAIL no input)
-	@echo "check-patterns-bad: the bench named both flipped bits"
+	@echo "check-patterns-bad: the bench named the three flipped bits and refused the unreadable tap record"
 
 # STIL of the pattern file, read back and compared with it bit for bit. A
-# copy with one expected scan_out bit changed must be refused.
+# copy with one expected scan_out bit changed and one whose TAP procedure
+# holds tck low must be refused, and the writer must refuse a pattern file
+# with an unreadable tap record.
 stil:
 	$(call need_files,$(PATTERN_FILE) $(CHAIN_FILE))
 	$(PYTHON_EXE) scripts/write_stil.py $(PATTERN_FILE) $(CHAIN_FILE) $(STIL_FILE)
@@ -731,7 +744,17 @@ stil:
 	    echo "FAIL the STIL check passed a changed bit"; exit 1; \
 	fi
 	@grep -m1 "^FAIL .*scan_out" $(CHECKS_DIR)/bad/stil.log || { cat $(CHECKS_DIR)/bad/stil.log; echo "FAIL the STIL check refused the changed bit without naming it"; exit 1; }
-	@echo "stil: $(STIL_FILE) matches $(PATTERN_FILE), and a changed bit was refused"
+	@sed '0,/"tck" = P;/s//"tck" = 0;/' $(STIL_FILE) > $(CHECKS_DIR)/bad/$(DESIGN)_tck.stil
+	@if $(PYTHON_EXE) scripts/check_stil.py $(CHECKS_DIR)/bad/$(DESIGN)_tck.stil $(PATTERN_FILE) $(CHAIN_FILE) > $(CHECKS_DIR)/bad/stil_tck.log 2>&1; then \
+	    echo "FAIL the STIL check passed a TAP procedure without tck pulses"; exit 1; \
+	fi
+	@grep -m1 "^FAIL .*TCK cycles: tck bit 0: STIL 0, pattern file P" $(CHECKS_DIR)/bad/stil_tck.log || { cat $(CHECKS_DIR)/bad/stil_tck.log; echo "FAIL the STIL check refused the tck waveform without naming it"; exit 1; }
+	@tclsh $(CHECK_CASES)/bad_pattern_file.tcl record $(PATTERN_FILE) $(CHECKS_DIR)/bad/stil_record.pat > /dev/null
+	@if $(PYTHON_EXE) scripts/write_stil.py $(CHECKS_DIR)/bad/stil_record.pat $(CHAIN_FILE) $(CHECKS_DIR)/bad/stil_record.stil > $(CHECKS_DIR)/bad/stil_record.log 2>&1; then \
+	    echo "FAIL the STIL writer took an unreadable tap record"; exit 1; \
+	fi
+	@grep -m1 "^FAIL .*tdi of cycle 0: character 0 is '2'" $(CHECKS_DIR)/bad/stil_record.log || { cat $(CHECKS_DIR)/bad/stil_record.log; echo "FAIL the STIL writer refused the tap record without naming it"; exit 1; }
+	@echo "stil: $(STIL_FILE) matches $(PATTERN_FILE); a changed bit, a TAP procedure without tck pulses and an unreadable tap record were refused"
 
 # Grader cross-check
 # Stuck-at faults drawn from the generator's fault list are put into a copy

@@ -6,7 +6,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from write_stil import CHAINS, CLOCKS, SCAN_ENABLE, PatternFileError, PatternReader, read_chain_flops  # noqa: E402
+from write_stil import (CHAINS, CLOCKS, SCAN_ENABLE, TAP_FALL, TAP_RISE, TAP_STROBE,  # noqa: E402
+                        PatternFileError, PatternReader, read_chain_flops)
 
 REPORT_LIMIT = 10
 TOKEN = re.compile(r"""
@@ -295,11 +296,16 @@ def expected_runs(reader, header):
     inputs = header["inputs"]
     outputs = header["outputs"]
     constants = dict(header["constants"])
-    state = dict.fromkeys(CLOCKS, "0")
-    state[SCAN_ENABLE] = "1"
-    state.update(constants)
-    state.update(dict.fromkeys(scan_inputs + inputs, "0"))
-    state.update(dict.fromkeys(scan_outputs + outputs, "X"))
+
+    def idle():
+        values = dict.fromkeys(CLOCKS, "0")
+        values[SCAN_ENABLE] = "1"
+        values.update(constants)
+        values.update(dict.fromkeys(scan_inputs + inputs, "0"))
+        values.update(dict.fromkeys(scan_outputs + outputs, "X"))
+        return values
+
+    state = idle()
 
     def run(label, table, count=1, columns=None):
         full = {signal: character * count for signal, character in state.items()}
@@ -315,12 +321,31 @@ def expected_runs(reader, header):
         columns.update(zip(scan_outputs, (compare(bits) for bits in unloads)))
         return run(label, "shift", length, columns)
 
+    def tap_runs(number, tap):
+        cycles = len(tap["tdo"])
+        inside = idle()
+        full = {signal: character * cycles for signal, character in inside.items()}
+        full.update({"tck": "P" * cycles, "trst_n": tap["trst_n"], "tms": tap["tms"], "tdi": tap["tdi"],
+                     "tdo": compare(tap["tdo"])})
+        yield f"pattern {number} TCK cycles", "tap", cycles, full
+        inside.update({"tck": constants.get("tck", "0"), "trst_n": constants.get("trst_n", "0"), "tms": "0",
+                       "tdi": "0"})
+        yield f"pattern {number} after the TCK cycles", "tap", 1, dict(inside)
+
     yield run("test_setup", "shift")
     unloads = ["X" * length] * CHAINS
     previous = None
     for pattern in reader.patterns():
         number = pattern["number"]
         label = f"pattern {number} load" + (f" and unload of pattern {previous}" if previous is not None else "")
+        if pattern["kind"] == "tap":
+            if pattern["load"] is not None:
+                yield load_unload(label, pattern["load"], unloads)
+                unloads = ["X" * length] * CHAINS
+                previous = None
+            yield from tap_runs(number, pattern["tap"])
+            state.update(dict.fromkeys(inputs, "0"))
+            continue
         yield load_unload(label, pattern["load"], unloads)
         if pattern["kind"] != "chain":
             state.update(dict.fromkeys(scan_inputs, "0"))
@@ -339,7 +364,8 @@ def expected_runs(reader, header):
         unloads = pattern["unload"]
         previous = number
     state.update(dict.fromkeys(scan_inputs, "0"))
-    yield load_unload(f"unload of pattern {previous}", ["0" * length] * CHAINS, unloads)
+    yield load_unload(f"unload of pattern {previous}" if previous is not None else "last load", ["0" * length] * CHAINS,
+                      unloads)
     yield run("end", "shift")
 
 
@@ -374,6 +400,19 @@ def expected_tables(header):
                 if table == "shift":
                     waves[(clock, "P")] = [(0.0, "D"), (shift / 2, "U")]
         tables[table] = (period, waves)
+
+    tck = float(header["tck_period_ns"])
+    waves = {}
+    for signal in driven + CLOCKS:
+        waves[(signal, "0")] = [(0.0, "D")]
+        if signal not in CLOCKS + ["tck"]:
+            waves[(signal, "1")] = [(0.0, "U")]
+    waves[("tck", "P")] = [(0.0, "D"), (tck * TAP_RISE, "U"), (tck * TAP_FALL, "D")]
+    for signal in observed:
+        waves[(signal, "X")] = [(0.0, "X")]
+    waves[("tdo", "L")] = [(0.0, "X"), (tck * TAP_STROBE, "L")]
+    waves[("tdo", "H")] = [(0.0, "X"), (tck * TAP_STROBE, "H")]
+    tables["tap"] = (tck, waves)
     return tables
 
 
@@ -459,6 +498,7 @@ def check(stil_path, pattern_path, chain_path):
     vectors = 0
     scan_bits = 0
     measure_bits = 0
+    tdo_bits = 0
     actual = Runner(stil).runs(names[0])
     for label, table, count, columns in expected_runs(reader, header):
         try:
@@ -486,13 +526,15 @@ def check(stil_path, pattern_path, chain_path):
                          for signal in scan_outputs) if table == "shift" and count > 1 else 0
         if table == "force":
             measure_bits += sum(stil_columns[signal] != "X" for signal in outputs)
+        if table == "tap":
+            tdo_bits += len(stil_columns["tdo"]) - stil_columns["tdo"].count("X")
     else:
         if next(actual, None) is not None:
             fail("the STIL has vectors after the last unload")
     if failures:
         return 1
-    print(f"STIL PASS {stil_path}: {header['patterns']} patterns in {vectors} vectors, {scan_bits} scan_out and "
-          f"{measure_bits} measure compares, all as in {pattern_path}")
+    print(f"STIL PASS {stil_path}: {header['patterns']} patterns in {vectors} vectors, {scan_bits} scan_out, "
+          f"{measure_bits} measure and {tdo_bits} tdo compares, all as in {pattern_path}")
     return 0
 
 

@@ -6,9 +6,16 @@ import re
 import sys
 
 CHAINS = 16
-KINDS = {"chain": "none", "stuck": "core+lite", "transition": "core+lite,core"}
+KINDS = {"chain": "none", "stuck": "core+lite", "transition": "core+lite,core", "tap": None}
 CLOCKS = ["core_clk", "lite_clk"]
 SCAN_ENABLE = "scan_en"
+TAP_PORTS = ["tck", "trst_n", "tms", "tdi", "tdo"]
+# Times within a TCK cycle, as fractions of its period: the inputs change at
+# its start, tdo is strobed, tck rises and falls
+TAP_STROBE = 0.4
+TAP_RISE = 0.5
+TAP_FALL = 0.75
+MAX_TAP_CYCLES = 65536
 
 
 class PatternFileError(Exception):
@@ -123,6 +130,7 @@ class PatternReader:
         header["lite_period_ns"] = self.period(self.expect("lite_period_ns", 2)[1])
         if abs(float(header["lite_period_ns"]) - 2 * float(header["core_period_ns"])) > 0.001:
             self.fail("lite_clk must run at half the core_clk rate in capture")
+        header["tck_period_ns"] = self.period(self.expect("tck_period_ns", 2)[1])
         header["patterns"] = self.count(self.expect("patterns", 2)[1])
         if header["patterns"] < 1:
             self.fail("no pattern")
@@ -139,6 +147,9 @@ class PatternReader:
             if kind not in KINDS:
                 self.fail(f"pattern kind '{kind}'")
             pattern = {"number": number, "kind": kind, "force": None, "measure": None}
+            if kind == "tap":
+                yield self.tap_pattern(pattern, length)
+                continue
             pattern["load"] = []
             for chain in range(CHAINS):
                 fields = self.expect("load", 3)
@@ -163,6 +174,36 @@ class PatternReader:
         if self.next_fields(required=False) is not None:
             self.fail(f"'{self.line}' after the last pattern")
         self.handle.close()
+
+
+    def tap_pattern(self, pattern, length):
+        """The optional chain load, then trst_n, tms, tdi and the expected tdo of each TCK cycle."""
+        fields = self.next_fields()
+        pattern["load"] = None
+        if fields[0] == "load":
+            pattern["load"] = []
+            for chain in range(CHAINS):
+                if chain > 0:
+                    fields = self.expect("load", 3)
+                elif len(fields) != 3:
+                    self.fail(f"{len(fields)} fields in 'load', expected 3")
+                self.index(fields[1], chain, "load")
+                pattern["load"].append(self.bits(fields[2], length, "01", f"load {chain}"))
+            fields = self.next_fields()
+        if fields[0] != "cycles" or len(fields) != 2:
+            self.fail(f"'{self.line}' where 'cycles' was expected")
+        cycles = self.count(fields[1])
+        if not 1 <= cycles <= MAX_TAP_CYCLES:
+            self.fail(f"{cycles} TCK cycles, 1 to {MAX_TAP_CYCLES} allowed")
+        columns = {name: [] for name in ("trst_n", "tms", "tdi", "tdo")}
+        for cycle in range(cycles):
+            fields = self.expect("cycle", 5)
+            for name, value in zip(columns, fields[1:]):
+                self.bits(value, 1, "01X" if name == "tdo" else "01", f"{name} of cycle {cycle}")
+                columns[name].append(value)
+        self.expect("end", 1)
+        pattern["tap"] = {name: "".join(values) for name, values in columns.items()}
+        return pattern
 
 
 def read_chain_flops(path):
@@ -210,6 +251,7 @@ def write_stil(pattern_path, chain_path, stil_path):
     shift = float(header["shift_period_ns"])
     core = float(header["core_period_ns"])
     lite = float(header["lite_period_ns"])
+    tck = float(header["tck_period_ns"])
     length = header["shift_cycles"]
     scan_inputs = [chain[0] for chain in header["chains"]]
     scan_outputs = [chain[1] for chain in header["chains"]]
@@ -221,6 +263,9 @@ def write_stil(pattern_path, chain_path, stil_path):
     all_inputs = CLOCKS + controls + scan_inputs + inputs
     constant_values = "".join(value for _, value in constants)
     idle_outputs = "X" * len(all_outputs)
+    missing = [name for name in TAP_PORTS if name not in controls + inputs + outputs]
+    if missing:
+        raise PatternFileError(f"{pattern_path}: the TAP port {missing[0]} is not in the header")
     temporary = stil_path + ".partial"
 
     with open(temporary, "w", encoding="ascii") as out:
@@ -302,6 +347,21 @@ def write_stil(pattern_path, chain_path, stil_path):
         write("            \"all_outputs\" { X { '0ns' X; } }\n")
         write("        }\n")
         write("    }\n")
+
+        # TCK cycles: tdo changed on the last cycle's falling edge and is
+        # strobed before tck rises
+        write('    WaveformTable "tap" {\n')
+        write(f"        Period {ns(tck)};\n")
+        write("        Waveforms {\n")
+        write("            \"clocks\" { 0 { '0ns' D; } }\n")
+        write(f"            \"tck\" {{ 0 {{ '0ns' D; }} P {{ '0ns' D; {ns(tck * TAP_RISE)} U; {ns(tck * TAP_FALL)} D; }} }}\n")
+        for name in [name for name in controls if name != "tck"] + ["scan_inputs"] + \
+                [name for name in ("functional_inputs",) if inputs]:
+            write(f"            {quoted(name)} {{ 01 {{ '0ns' D/U; }} }}\n")
+        write("            \"all_outputs\" { X { '0ns' X; } }\n")
+        write(f"            \"tdo\" {{ LH {{ '0ns' X; {ns(tck * TAP_STROBE)} L/H; }} }}\n")
+        write("        }\n")
+        write("    }\n")
         write("}\n\n")
 
         write('PatternBurst "scan_burst" {\n    PatList { "scan_patterns"; }\n}\n\n')
@@ -337,6 +397,14 @@ def write_stil(pattern_path, chain_path, stil_path):
             write('        W "shift";\n')
             write(f'        V {{ "clocks" = 00; "controls" = 1{constant_values}; }}\n')
             write("    }\n")
+        constant = dict(constants)
+        write('    "tap" {\n')
+        write('        W "tap";\n')
+        write(f"        C {{ {setup(1, '0' * len(inputs))} }}\n")
+        write('        Shift { V { "tck" = P; "trst_n" = #; "tms" = #; "tdi" = #; "tdo" = #; } }\n')
+        write(f'        V {{ "tck" = {constant.get("tck", "0")}; "trst_n" = {constant.get("trst_n", "0")}; '
+              f'"tms" = 0; "tdi" = 0; "tdo" = X; }}\n')
+        write("    }\n")
         write("}\n\n")
 
         write("MacroDefs {\n")
@@ -366,6 +434,17 @@ def write_stil(pattern_path, chain_path, stil_path):
         for pattern in reader.patterns():
             number = pattern["number"]
             counts[pattern["kind"]] += 1
+            if pattern["kind"] == "tap":
+                # A TAP pattern leaves the chains alone, so a response still
+                # to unload waits for the next load
+                if pattern["load"] is not None:
+                    load_unload(f"pattern {number}", pattern["load"])
+                    unload = ["X" * length] * CHAINS
+                held = "0" * len(inputs)
+                tap = pattern["tap"]
+                write(f'    "pattern {number} tap": Call "tap" {{ "trst_n" = {tap["trst_n"]}; "tms" = {tap["tms"]}; '
+                      f'"tdi" = {tap["tdi"]}; "tdo" = {expected(tap["tdo"])}; }}\n')
+                continue
             load_unload(f"pattern {number}", pattern["load"])
             if pattern["kind"] != "chain":
                 held = pattern["force"]

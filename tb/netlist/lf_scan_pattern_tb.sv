@@ -10,9 +10,11 @@ module lf_scan_pattern_tb;
   localparam int CHAIN = 0;
   localparam int STUCK = 1;
   localparam int TRANSITION = 2;
-  localparam int KINDS = 3;
-  string kind_names [KINDS] = '{"chain", "stuck", "transition"};
-  string capture_names [KINDS] = '{"none", "core+lite", "core+lite,core"};
+  localparam int TAP = 3;
+  localparam int KINDS = 4;
+  localparam int MAX_TAP_CYCLES = 65536;
+  string kind_names [KINDS] = '{"chain", "stuck", "transition", "tap"};
+  string capture_names [KINDS] = '{"none", "core+lite", "core+lite,core", ""};
 
   // Clocks and scan controls, driven by the protocol
   logic        core_clk = 1'b0;
@@ -316,6 +318,7 @@ module lf_scan_pattern_tb;
   realtime shift_period;
   realtime core_period;
   realtime lite_period;
+  realtime tck_period;
   int      pattern_count;
 
   function automatic int port_index(string name, string port);
@@ -423,6 +426,8 @@ module lf_scan_pattern_tb;
     lite_period = to_time(fields[1]);
     if (lite_period < 2.0 * core_period - 0.001 || lite_period > 2.0 * core_period + 0.001)
       file_error("lite_clk must run at half the core_clk rate in capture");
+    expect_record("tck_period_ns", 2);
+    tck_period = to_time(fields[1]);
     expect_record("patterns", 2);
     pattern_count = to_int(fields[1]);
     if (pattern_count < 1)
@@ -438,9 +443,9 @@ module lf_scan_pattern_tb;
           $display("note: %s is not in the file and is held at %b",
                    bit_name(input_port_names[port], input_width(port), index), get_input(port, index));
       end
-    $display("%s: %0d patterns, %0d shift cycles, %0d inputs, %0d outputs, shift %.3f ns, capture %.3f ns and %.3f ns",
+    $display("%s: %0d patterns, %0d shift cycles, %0d inputs, %0d outputs, shift %.3f ns, capture %.3f ns and %.3f ns, tck %.3f ns",
              pattern_path, pattern_count, shift_cycles, input_count, output_count, shift_period, core_period,
-             lite_period);
+             lite_period, tck_period);
   endtask
 
   // One pattern block
@@ -449,6 +454,57 @@ module lf_scan_pattern_tb;
   string force_bits;
   string measure_bits;
   string unload_bits [CHAINS];
+  bit    tap_load;
+  string tap_trst_n;
+  string tap_tms;
+  string tap_tdi;
+  string tap_tdo;
+
+  function automatic byte tap_bit(string text, bit maskable, string what);
+    if (text.len() != 1 || !(text[0] inside {"0", "1"} || (maskable && text[0] == "X")))
+      file_error($sformatf("%s is '%s'", what, text));
+    return text[0];
+  endfunction
+
+  // A TAP pattern: the optional chain load, then a record for each TCK cycle
+  task automatic read_tap_pattern();
+    int cycles;
+
+    tap_load = 0;
+    if (!next_record())
+      file_error("file ends in a tap pattern");
+    if (fields[0] == "load") begin
+      tap_load = 1;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (chain > 0)
+          expect_record("load", 3);
+        else if (fields.size() != 3)
+          file_error($sformatf("%0d fields in 'load', expected 3", fields.size()));
+        if (to_int(fields[1]) != chain)
+          file_error($sformatf("load %s where load %0d was expected", fields[1], chain));
+        load_bits[chain] = to_bits(fields[2], shift_cycles, 0, $sformatf("load %0d", chain));
+      end
+      if (!next_record())
+        file_error("file ends in a tap pattern");
+    end
+    if (fields[0] != "cycles" || fields.size() != 2)
+      file_error($sformatf("'%s' where 'cycles' was expected", line));
+    cycles = to_int(fields[1]);
+    if (cycles < 1 || cycles > MAX_TAP_CYCLES)
+      file_error($sformatf("%0d TCK cycles, 1 to %0d allowed", cycles, MAX_TAP_CYCLES));
+    tap_trst_n = "";
+    tap_tms = "";
+    tap_tdi = "";
+    tap_tdo = "";
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      expect_record("cycle", 5);
+      tap_trst_n = {tap_trst_n, string'(tap_bit(fields[1], 0, $sformatf("trst_n of cycle %0d", cycle)))};
+      tap_tms = {tap_tms, string'(tap_bit(fields[2], 0, $sformatf("tms of cycle %0d", cycle)))};
+      tap_tdi = {tap_tdi, string'(tap_bit(fields[3], 0, $sformatf("tdi of cycle %0d", cycle)))};
+      tap_tdo = {tap_tdo, string'(tap_bit(fields[4], 1, $sformatf("tdo of cycle %0d", cycle)))};
+    end
+    expect_record("end", 1);
+  endtask
 
   task automatic read_pattern(int pattern);
     expect_record("pattern", 3);
@@ -460,6 +516,10 @@ module lf_scan_pattern_tb;
         kind = index;
     if (kind < 0)
       file_error($sformatf("pattern kind '%s'", fields[2]));
+    if (kind == TAP) begin
+      read_tap_pattern();
+      return;
+    end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       expect_record("load", 3);
@@ -567,7 +627,9 @@ module lf_scan_pattern_tb;
     if (first_mismatch < 0)
       first_mismatch = pattern;
     if (mismatch_total <= report_limit) begin
-      if (chain < 0)
+      if (chain == -2)
+        place = $sformatf("tap cycle %0d tdo", index);
+      else if (chain < 0)
         place = $sformatf("measure output %0d %s", index, output_names[index]);
       else
         place = $sformatf("unload chain %0d bit %0d %s", chain, index, unload_place(chain, index));
@@ -692,6 +754,49 @@ module lf_scan_pattern_tb;
     #(shift_period * 3 / 4);
   endtask
 
+  // TAP cycles
+  // The core clocks stay low and scan_en high, as between two loads, and
+  // every listed input is 0. In each cycle trst_n, tms and tdi change at its
+  // start, tdo is strobed at 0.4 of the period, and tck rises at half the
+  // period and falls at three quarters. tdo changed on the last cycle's
+  // falling edge. trst_n and tck return to their constants at the end.
+  task automatic apply_tap(int pattern);
+    logic  observed;
+    string strobed;
+    logic  held_trst_n = trst_n;
+    logic  held_tck = tck;
+
+    core_clk = 1'b0;
+    lite_clk = 1'b0;
+    scan_in = '0;
+    foreach (input_codes[index])
+      set_input(input_codes[index] / 256, input_codes[index] % 256, 1'b0);
+    strobed = "";
+    for (int cycle = 0; cycle < tap_tdo.len(); cycle++) begin
+      trst_n = tap_trst_n[cycle] == "1";
+      tms = tap_tms[cycle] == "1";
+      tdi = tap_tdi[cycle] == "1";
+      #(tck_period * 0.4);
+      observed = tdo;
+      if (!stopped)
+        check_bit(pattern, TAP, tap_tdo[cycle], observed, -2, cycle);
+      if (responses != 0)
+        strobed = {strobed, observed_text(observed)};
+      #(tck_period * 0.1);
+      tck = 1'b1;
+      #(tck_period * 0.25);
+      tck = 1'b0;
+      #(tck_period * 0.25);
+    end
+    if (responses != 0)
+      $fdisplay(responses, "tdo %0d %s", pattern, strobed);
+    trst_n = held_trst_n;
+    tck = held_tck;
+    tms = 1'b0;
+    tdi = 1'b0;
+    #(tck_period);
+  endtask
+
   // Summary
   task automatic report();
     int total_compared = 0;
@@ -765,6 +870,17 @@ module lf_scan_pattern_tb;
       read_pattern(pattern);
       if (pattern < first || (sample > 0 && applied[kind] >= sample))
         continue;
+      if (kind == TAP) begin
+        // A TAP pattern leaves the chains as they are, so a response still
+        // to unload waits for the next load
+        if (tap_load) begin
+          shift_chains(0);
+          unload_pattern = -1;
+        end
+        apply_tap(pattern);
+        applied[kind]++;
+        continue;
+      end
       shift_chains(0);
       if (kind != CHAIN)
         capture(pattern);

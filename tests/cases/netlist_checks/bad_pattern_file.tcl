@@ -1,7 +1,8 @@
-# A pattern file with one compared bit of the first stuck pattern flipped, in its unload or its measure line
+# A pattern file with one compared bit flipped (an unload or measure bit of the first stuck pattern, or the
+# first expected tdo of 1 in a tap pattern), or with the first tap cycle record made unreadable
 
-if {[llength $argv] != 3 || [lindex $argv 0] ni {unload measure}} {
-    puts stderr "usage: tclsh bad_pattern_file.tcl unload|measure PATTERN_FILE OUTPUT"
+if {[llength $argv] != 3 || [lindex $argv 0] ni {unload measure tdo record}} {
+    puts stderr "usage: tclsh bad_pattern_file.tcl unload|measure|tdo|record PATTERN_FILE OUTPUT"
     exit 1
 }
 lassign $argv fault input output
@@ -21,6 +22,17 @@ while {[gets $source line] >= 0} {
     switch -- [lindex $fields 0] {
         pattern {
             lassign $fields - pattern kind
+            set cycle -1
+        }
+        cycle {
+            incr cycle
+            if {$where eq "" && $fault eq "tdo" && [lindex $fields 4] eq "1"} {
+                set line [join [lreplace $fields 4 4 0] " "]
+                set where "pattern $pattern tap cycle $cycle"
+            } elseif {$where eq "" && $fault eq "record"} {
+                set line [join [lreplace $fields 3 3 2] " "]
+                set where "pattern $pattern tap cycle $cycle"
+            }
         }
         unload {
             # The middle compared bit of the lowest chain that has one, so
@@ -53,7 +65,7 @@ while {[gets $source line] >= 0} {
 close $source
 close $target
 if {$where eq ""} {
-    puts stderr "FAIL no stuck pattern in $input has a compared $fault bit"
+    puts stderr "FAIL no pattern in $input has a $fault bit to change"
     exit 1
 }
 puts $where
