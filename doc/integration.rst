@@ -142,11 +142,12 @@ simulator and compares every bit that the file does not mask.
      - every stuck-at and transition fault with its class and the first
        pattern that detects it
 
-Each pattern is one of three kinds. A chain pattern only shifts data
+Each pattern is one of four kinds. A chain pattern only shifts data
 through, so it tests the chains themselves. A stuck-at pattern measures the
 outputs and captures once. A transition pattern launches on one edge and
 captures on the next ``core_clk`` edge at speed, and its outputs are not
-measured.
+measured. A TAP pattern tests the TAP, whose flops are not scanned, with
+IEEE 1149.1 cycles at its ports, and the TAP patterns come last.
 
 .. list-table:: Pattern kinds
    :header-rows: 1
@@ -164,6 +165,9 @@ measured.
      - ``core_clk`` and ``lite_clk`` together, then ``core_clk`` alone
        0.941 ns later
      - scan unload
+   * - TAP
+     - none; ``tck`` pulses once a TAP cycle
+     - ``tdo`` in each TAP cycle
 
 The test starts with ``test_mode`` at 1, ``trst_n`` and ``tck`` at 0,
 ``scan_en`` at 1, both clocks low and every listed input and ``scan_in``
@@ -171,6 +175,13 @@ at 0. Each pattern is a load of 587 shift cycles, which also unloads the
 previous pattern, followed by its capture. A chain pattern has no capture.
 After the last pattern, 587 more shift cycles with ``scan_in`` at 0 unload
 it. During the shift the inputs keep the values of the last capture.
+
+A TAP pattern may start with a load, which sets the BIST result registers
+that the TAP reads, and then runs its TAP cycles with both clocks low,
+``scan_en`` and ``test_mode`` at 1 and every listed input other than
+``tms`` and ``tdi`` at 0. One more TAP cycle returns ``trst_n`` and
+``tck`` to 0. It has no unload of its own, so a response still to unload
+waits for the next load.
 
 .. list-table:: Cycles (times from the start of the cycle)
    :header-rows: 1
@@ -196,6 +207,10 @@ it. During the shift the inputs keep the values of the last capture.
    * - scan enable
      - 10 ns
      - ``scan_en`` rises at 2.5 ns, before the next load.
+   * - TAP
+     - 20 ns
+     - ``trst_n``, ``tms`` and ``tdi`` change at 0, ``tdo`` is compared at
+       8 ns, ``tck`` rises at 10 ns and falls at 15 ns.
 
 ``scan_out`` is compared a quarter period after the falling edge because a
 lockup latch is open while its clock is low, and the data behind it must
@@ -209,7 +224,8 @@ toggles the whole datapath, and a pattern takes the simulator about 15 s,
 so those runs apply only the first patterns of each kind
 (``PATTERN_DELAY_SAMPLE``, four by default). The bench's plusargs
 ``+first=N +last=M`` apply a range of patterns, which is valid because
-every pattern loads the whole state.
+every scan pattern loads the whole state, and a TAP pattern without a load
+expects nothing that depends on the core.
 
 Memory BIST
 ===========

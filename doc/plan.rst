@@ -570,7 +570,8 @@ every pin outside the clock tree. Every fault gets one class:
      - meaning
    * - DT
      - detected by a capture pattern: a known and different value at a
-       scanned flop or, in a stuck-at pattern, at an output
+       scanned flop or, in a stuck-at pattern, at an output; or detected
+       by a TAP pattern at ``tdo``
    * - DC
      - detected by the chain test: a stuck link or clock stops a chain,
        or a scan enable held low makes a flop load its functional input
@@ -579,7 +580,8 @@ every pin outside the clock tree. Every fault gets one class:
      - undetectable: tied by the tie cells, blocked by the test constants,
        or redundant (no test exists with every constant and macro free)
    * - TAP
-     - testable only if the TAP were scanned
+     - testable only if the TAP were scanned, and not detected by the
+       TAP patterns (below)
    * - MACRO
      - testable only if the macros' inputs were observed or their outputs
        known
@@ -595,6 +597,108 @@ mode's timing assumes. ``lite_clk`` has no second edge inside that window,
 so a transition is observed only at ``core_clk`` flops, and the outputs are
 not measured. The pattern set starts with a chain test that shifts 0011
 through every chain.
+
+TAP patterns
+------------
+
+The TAP's 52 flops stay off the chains. ``trst_n`` clears the controller,
+the instruction register and the BIST request asynchronously, and the TAP
+has to work while the chains shift, so a scanned TAP would need a second
+reset path and a way to shift without losing its own state. We test it
+instead with IEEE 1149.1 sequences at its ports, and grade them with a
+sequential fault simulation in the generator (``atpg/tap_test.cpp``).
+
+The TAP patterns come after every scan pattern. Each one runs on its own:
+``trst_n`` is low and ``tck`` still before it, as in the scan patterns, so
+the controller starts in Test-Logic-Reset and the flops without a reset
+start unknown. During a TAP pattern ``core_clk`` and ``lite_clk`` stay low,
+``scan_en`` and ``test_mode`` stay at 1 as between two loads, and every
+other input is 0. A pattern may first load the chains, to give the BIST
+controller's result registers a known state for the TAP to read. Without a
+load the core's state is taken as unknown. Each TCK cycle of 20 ns runs as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - time in the cycle
+     - event
+   * - 0 ns
+     - ``trst_n``, ``tms`` and ``tdi`` take the cycle's values
+   * - 8 ns
+     - ``tdo`` strobed, as set by the previous cycle's falling edge
+   * - 10 ns
+     - ``tck`` rises
+   * - 15 ns
+     - ``tck`` falls
+
+The sequences cover the reset by ``trst_n`` (also in the middle of
+Shift-IR and Shift-DR) and by five cycles of ``tms`` high, every arc of
+the controller, the instruction register's capture value 0b0101 and its
+read-back, IDCODE, BYPASS and the one-bit registers of the other codes,
+every bit of the 32-bit register shifted, held in Pause-DR and read back
+at 0 and at 1, and each capture of IDCODE and BIST_STATUS landing once on
+a register of ones and once on zeros. Four patterns load the result
+registers so that each BIST_STATUS bit is read at 0 and at 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - status read
+   * - DONE, FAIL and every result bit set
+     - 0x01FFFFFB
+   * - DONE set, every result bit clear
+     - 0x00000001
+   * - DONE, RUNNING, the start acknowledge and every result bit set
+     - 0x00000004 (the acknowledge hides the results)
+   * - RUNNING and every result bit set, DONE clear
+     - 0x00000004
+
+The first of them also sets the BIST start request through BIST_START
+and clears it with ``trst_n``, and passes every other instruction through
+Update-DR, and BIST_START through the states next to Update-DR, with a 1
+in bit 0, none of which may start BIST. The request is seen at ``tdo``
+because it hides the results while it is set.
+
+The expected ``tdo`` comes from the generator's three-valued simulation of
+the netlist, with the flops' asynchronous clear and preset and each edge
+of ``tck`` as the flop's cell takes it. The same simulation runs the
+stuck-at faults of class TAP and every other undetected fault that can
+reach ``tdo``, 64 faults at a time. A known ``tdo`` that differs from a
+known expected bit detects a fault, which then counts as DT with its TAP
+pattern. The request enters the core through a ``core_clk`` synchronizer,
+and what only that flop would show is not observed: a capture and unload
+after the sequence could see it, but the patterns don't do that. Transition
+faults in the TAP are not graded, since a slow pin is no delay fault at a
+20 ns TCK.
+
+In the pattern file a TAP pattern has the kind ``tap``, and the header
+gives ``tck_period_ns 20``. Its records, one a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - meaning
+   * - ``pattern N tap``
+     - the pattern's number, after every scan pattern
+   * - ``load C BITS``
+     - optional, one for each chain as in a scan pattern. A response still
+       to unload from an earlier pattern is shifted out here, or at the
+       next load.
+   * - ``cycles K``
+     - the number of TCK cycles that follow
+   * - ``cycle T M D E``
+     - ``trst_n``, ``tms`` and ``tdi`` (0 or 1) and the expected ``tdo``
+       (0, 1 or X) of one cycle
+   * - ``end``
+     - end of the pattern
+
+The STIL file gives these cycles their own WaveformTable ``tap`` with the
+timing above, and a procedure ``tap`` that shifts the four columns of a
+pattern as parameters, one vector a cycle, then returns ``trst_n`` and
+``tck`` to 0 for one more cycle.
 
 Timing budget
 =============
