@@ -14,7 +14,9 @@ their timing are described in ``doc/plan.rst`` under TAP patterns.
 
 ``make atpg ATPG_THREADS=2`` ran on release 1.1's ``9_final.v`` with seed 1
 and the run 22 settings otherwise. It took 1,559 s, of which the TAP
-sequences took 3 s.
+sequences took 3 s. A second run with the committed generator, on a less
+loaded machine, wrote the same pattern file, fault list and report byte
+for byte, run times aside, in 985 s.
 
 Sequences
 =========
