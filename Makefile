@@ -716,10 +716,30 @@ check-patterns-bad:
 	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_measure,patterns_measure,FIRST MISMATCH pattern [0-9]+)
 	$(call flipped_bit_refused,patterns_measure)
 	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/none.pat CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_none,patterns_no_file,FAIL no input)
-	@echo "check-patterns-bad: the bench named both flipped bits"
+	tclsh $(CHECK_CASES)/bad_pattern_file.tcl lite_unload $(PATTERN_FILE) $(CHECKS_DIR)/bad/patterns_lite_unload.pat \
+	    > $(CHECKS_DIR)/bad/patterns_lite_unload.where
+	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_lite_unload.pat \
+	    PATTERN_OPTIONS="+stop_after_mismatches=1 +first=$$(cut -d' ' -f2 $(CHECKS_DIR)/bad/patterns_lite_unload.where)" \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_lite_unload,patterns_lite_unload,FIRST MISMATCH pattern [0-9]+)
+	$(call flipped_bit_refused,patterns_lite_unload)
+	tclsh $(CHECK_CASES)/bad_pattern_file.tcl lite_capture $(PATTERN_FILE) $(CHECKS_DIR)/bad/patterns_lite_capture.pat \
+	    > $(CHECKS_DIR)/bad/patterns_lite_capture.where
+	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_lite_capture.pat \
+	    PATTERN_OPTIONS=+first=$$(cut -d' ' -f2 $(CHECKS_DIR)/bad/patterns_lite_capture.where) \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_lite_capture,patterns_lite_capture,capture core.lite.core in a lite_transition pattern)
+	@echo "check-patterns-bad: the bench named every flipped bit and refused the core capture in a lite pattern"
+
+# $(call refused,COMMAND,NAME,PATTERN) runs a check on a bad input, which
+# it must refuse with a line that matches PATTERN
+define refused
+	@if $(1) > $(CHECKS_DIR)/bad/$(2).log 2>&1; then echo "FAIL $(2): the check passed a bad input"; exit 1; fi
+	@grep -E -m1 -- '$(3)' $(CHECKS_DIR)/bad/$(2).log || { cat $(CHECKS_DIR)/bad/$(2).log; echo "FAIL $(2): refused without naming the fault"; exit 1; }
+endef
 
 # STIL of the pattern file, read back and compared with it bit for bit. A
-# copy with one expected scan_out bit changed must be refused.
+# copy with one expected scan_out bit changed and one with the lite capture's
+# second lite_clk edge moved must be refused, and the writer must refuse a
+# lite_transition pattern with a core_clk capture.
 stil:
 	$(call need_files,$(PATTERN_FILE) $(CHAIN_FILE))
 	$(PYTHON_EXE) scripts/write_stil.py $(PATTERN_FILE) $(CHAIN_FILE) $(STIL_FILE)
@@ -727,11 +747,12 @@ stil:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@awk '!changed && /^ *"scan_out\[[0-9]+\]" = [LX]*H/ { sub(/H/, "L"); changed = 1 } { print }' $(STIL_FILE) \
 	    > $(CHECKS_DIR)/bad/$(DESIGN).stil
-	@if $(PYTHON_EXE) scripts/check_stil.py $(CHECKS_DIR)/bad/$(DESIGN).stil $(PATTERN_FILE) $(CHAIN_FILE) > $(CHECKS_DIR)/bad/stil.log 2>&1; then \
-	    echo "FAIL the STIL check passed a changed bit"; exit 1; \
-	fi
-	@grep -m1 "^FAIL .*scan_out" $(CHECKS_DIR)/bad/stil.log || { cat $(CHECKS_DIR)/bad/stil.log; echo "FAIL the STIL check refused the changed bit without naming it"; exit 1; }
-	@echo "stil: $(STIL_FILE) matches $(PATTERN_FILE), and a changed bit was refused"
+	$(call refused,$(PYTHON_EXE) scripts/check_stil.py $(CHECKS_DIR)/bad/$(DESIGN).stil $(PATTERN_FILE) $(CHAIN_FILE),stil,^FAIL .*scan_out)
+	@sed -E "/\"lite_clk\" \{ T \{/s/; '[0-9.]+ns' U;/; '1.5ns' U;/" $(STIL_FILE) > $(CHECKS_DIR)/bad/$(DESIGN)_lite_spacing.stil
+	$(call refused,$(PYTHON_EXE) scripts/check_stil.py $(CHECKS_DIR)/bad/$(DESIGN)_lite_spacing.stil $(PATTERN_FILE) $(CHAIN_FILE),stil_lite_spacing,^FAIL WaveformTable capture_lite: waveform T of lite_clk)
+	@tclsh $(CHECK_CASES)/bad_pattern_file.tcl lite_capture $(PATTERN_FILE) $(CHECKS_DIR)/bad/stil_lite_capture.pat > /dev/null
+	$(call refused,$(PYTHON_EXE) scripts/write_stil.py $(CHECKS_DIR)/bad/stil_lite_capture.pat $(CHAIN_FILE) $(CHECKS_DIR)/bad/stil_lite_capture.stil,stil_lite_capture,^FAIL .*capture core.lite.core in a lite_transition pattern)
+	@echo "stil: $(STIL_FILE) matches $(PATTERN_FILE); a changed bit, a moved lite_clk edge and a core capture in a lite pattern were refused"
 
 # Grader cross-check
 # Stuck-at faults drawn from the generator's fault list are put into a copy
@@ -780,7 +801,7 @@ check-atpg-grader-bad:
 # go through the bench, the STIL read-back and a small cross-check, and every
 # check of the scan patterns meets its bad input.
 QUICK_ATPG_DIR := $(BUILD)/atpg_quick
-QUICK_ATPG_OPTIONS := --random-batches 8 --stuck-calls 128 --classify-limit 64 --transition-batches 2 --transition-calls 32
+QUICK_ATPG_OPTIONS := --random-batches 8 --stuck-calls 128 --classify-limit 64 --transition-batches 2 --transition-calls 32 --lite-calls 32
 QUICK_CHECKS_DIR := $(CHECKS_DIR)/quick
 .PHONY: test-atpg test-patterns test-grader
 test-atpg:

@@ -261,6 +261,20 @@ struct TestGenerator::Impl {
     Pair observed(int observe_index, bool faulty_copy);
     void collect_support(const std::vector<int>& targets, std::vector<int>& flops, std::vector<int>& slots);
     Outcome generate(const SiteFault& site, int conflicts, Pattern& pattern);
+    Outcome launch(const SiteFault& site, int conflicts);
+
+    Outcome solve(int conflicts) {
+        solver.assume(active);
+        solver.limit("conflicts", conflicts);
+        int result = solver.solve();
+        return result == 10 ? Outcome::Test : result == 20 ? Outcome::Untestable : Outcome::Aborted;
+    }
+
+    // Retire the call's clauses
+    void retire() {
+        solver.add(-active);
+        solver.add(0);
+    }
 };
 
 TestGenerator::Impl::Impl(const Circuit& circuit_in, const SolverSetup& setup_in)
@@ -322,9 +336,9 @@ Pair TestGenerator::Impl::encode(int net, int frame, bool faulty_copy) {
     }
     case Driver::ClockRoot:
         if (net == circuit.clock_nets[0])
-            return constant(true);
+            return constant(frame == 0 || (setup.capture_clocks & CoreClock));
         if (net == circuit.clock_nets[1])
-            return constant(frame == 0);
+            return constant(frame == 0 || (setup.capture_clocks & LiteClock));
         return constant(false);
     case Driver::ClockPass:
     case Driver::Latch:
@@ -509,7 +523,7 @@ Outcome TestGenerator::Impl::generate(const SiteFault& site, int conflicts, Patt
         switch (observe.kind) {
         case ObserveKind::FlopNext:
             taken = circuit.flops[observe.flop].scanned &&
-                    (!setup.two_frames || circuit.flops[observe.flop].clock_root == 0);
+                    (!setup.two_frames || (setup.capture_clocks & (1u << circuit.flops[observe.flop].clock_root)));
             break;
         case ObserveKind::Output: taken = setup.observe_outputs; break;
         case ObserveKind::MacroInput: taken = options.open_macros; break;
@@ -560,10 +574,7 @@ Outcome TestGenerator::Impl::generate(const SiteFault& site, int conflicts, Patt
         solver.add(0);
     }
 
-    solver.assume(active);
-    solver.limit("conflicts", conflicts);
-    int result = solver.solve();
-    Outcome outcome = result == 10 ? Outcome::Test : result == 20 ? Outcome::Untestable : Outcome::Aborted;
+    Outcome outcome = solve(conflicts);
     if (outcome == Outcome::Test) {
         std::vector<int> flops;
         std::vector<int> slots;
@@ -575,9 +586,24 @@ Outcome TestGenerator::Impl::generate(const SiteFault& site, int conflicts, Patt
             if (input_var[slot])
                 pattern.inputs[slot] = solver.val(input_var[slot]) > 0 ? 1 : 0;
     }
-    // Retire the call's clauses
-    solver.add(-active);
-    solver.add(0);
+    retire();
+    return outcome;
+}
+
+Outcome TestGenerator::Impl::launch(const SiteFault& site, int conflicts) {
+    fault = &site;
+    ++stamp;
+    int net = site.net >= 0 ? site.net : site.input_net;
+    Pair before = good(net, 0);
+    Pair after = good(net, 1);
+    active = fresh();
+    for (int literal : {site.value ? before.h : before.l, site.value ? after.l : after.h}) {
+        solver.add(-active);
+        solver.add(literal);
+        solver.add(0);
+    }
+    Outcome outcome = solve(conflicts);
+    retire();
     return outcome;
 }
 
@@ -588,6 +614,10 @@ TestGenerator::~TestGenerator() = default;
 
 Outcome TestGenerator::generate(const SiteFault& fault, int conflicts, Pattern& pattern) {
     return impl_->generate(fault, conflicts, pattern);
+}
+
+Outcome TestGenerator::launch(const SiteFault& fault, int conflicts) {
+    return impl_->launch(fault, conflicts);
 }
 
 }  // namespace atpg

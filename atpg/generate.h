@@ -16,6 +16,7 @@ struct SolverSetup {
     Options options;
     bool observe_outputs = true;
     bool two_frames = false;   // launch on capture: the fault acts in the second frame
+    unsigned capture_clocks = CoreClock;   // clocks that pulse in the second frame
     std::vector<std::pair<std::string, int>> solver_options;
 };
 
@@ -28,6 +29,10 @@ public:
 
     // On Test, sets the pattern bits that the test needs and leaves the rest
     Outcome generate(const SiteFault& fault, int conflicts, Pattern& pattern);
+
+    // Two frames only: whether the good circuit can hold the fault's value
+    // at the site in the first frame and the other value in the second
+    Outcome launch(const SiteFault& fault, int conflicts);
 
 private:
     struct Impl;

@@ -22,19 +22,35 @@ using namespace atpg;
 
 namespace {
 
-enum Class { DT, DC, UT, UB, UR, TAP, MACRO, ND, AB, Unclassified };
-const char* const class_names[] = {"DT", "DC", "UT", "UB", "UR", "TAP", "MACRO", "ND", "AB", "-"};
+enum Class { DT, DC, UT, UB, UR, AU, TAP, MACRO, ND, AB, Unclassified };
+const int class_count = Unclassified + 1;
+const char* const class_names[] = {"DT", "DC", "UT", "UB", "UR", "AU", "TAP", "MACRO", "ND", "AB", "-"};
 const char* const class_text[] = {
     "detected by a capture pattern",
     "detected by the chain test",
     "undetectable: tied",
     "undetectable: blocked by the test constants",
     "undetectable: redundant",
+    "untestable by the capture procedures",
     "in the unscanned TAP",
     "not observed through an SRAM macro",
     "not detected",
     "aborted",
 };
+
+// Why an AU transition fault can't be tested
+enum Cause { NoCause, LiteOnly, OutputsOnly, NoLaunch, NoCapture };
+const char* const cause_names[] = {"-", "lite_only", "outputs_only", "no_launch", "no_capture"};
+const char* const cause_text[] = {
+    "",
+    "observed only by lite_clk flops, untestable by the lite capture too",
+    "observed only at outputs, which transition patterns don't measure",
+    "the launch frame can't make the transition (solver proof)",
+    "no launched transition reaches a capturing flop (solver proof)",
+};
+
+// Observers in a transition fault's cone
+enum Observer : uint8_t { CoreFlop = 1, LiteFlop = 2, OutputPort = 4 };
 
 struct Fault {
     int instance = -1;
@@ -48,6 +64,12 @@ struct Fault {
     bool implicit = false;    // chain test: a scan enable held low at a flop
     bool untestable = false;  // the SAT instance of the real test was unsatisfiable
     bool aborted = false;
+    // Transition faults only
+    uint8_t observers = 0;
+    bool lite = false;        // detected by a lite_clk capture
+    bool lite_untestable = false;
+    bool lite_aborted = false;
+    int cause = NoCause;
 };
 
 struct Settings {
@@ -63,6 +85,7 @@ struct Settings {
     int conflicts = 20000;
     int transition_conflicts = 2000;
     int transition_calls = 16384;
+    int lite_calls = -1;
     int stuck_calls = -1;
     int classify_limit = -1;
     std::vector<std::pair<std::string, int>> solver_options;
@@ -146,16 +169,25 @@ private:
     FrameInput frame_of(const std::vector<Pattern>& patterns, size_t begin, size_t count) const;
     void grade(std::vector<Fault>& faults, std::vector<int>& targets, const std::vector<Pattern>& patterns,
                size_t begin, size_t end, int index_base, bool transition, std::vector<int>* first_detections,
-               std::vector<int>* possible_targets = nullptr);
+               std::vector<int>* possible_targets = nullptr, unsigned capture_clocks = CoreClock);
+    void simulate_capture(const FrameInput& launch, const std::vector<V>& launch_observed, unsigned clocks,
+                          FrameInput& capture, std::vector<V>& values, std::vector<V>& observed) const;
     void stuck_patterns();
     void top_off(std::vector<Fault>& faults, std::vector<int>& targets, std::vector<Pattern>& kept, bool transition,
-                 size_t max_calls);
+                 size_t max_calls, unsigned capture_clocks = CoreClock);
     size_t untargeted_ = 0;
+    size_t lite_untargeted_ = 0;
     size_t unclassified_ = 0;
     double sat_seconds_[3] = {0, 0, 0};
     void transition_patterns();
-    void classify_unobserved_transitions();
-    std::vector<Pattern> compact(std::vector<Fault>& faults, const std::vector<Pattern>& patterns, bool transition);
+    void lite_transition_patterns();
+    std::vector<Pattern> transition_set(uint8_t observer, unsigned capture_clocks, int calls, const std::string& name);
+    void regrade_transitions(const std::vector<Pattern>& patterns, bool lite);
+    void find_observers();
+    void prove_no_launch(const std::vector<int>& targets);
+    std::vector<Pattern> lite_transition_patterns_;
+    std::vector<Pattern> compact(std::vector<Fault>& faults, const std::vector<Pattern>& patterns, bool transition,
+                                 unsigned capture_clocks = CoreClock);
     void classify_stuck();
     void classify_transition();
     void inherit_stuck_classes();
@@ -603,7 +635,8 @@ FrameInput Generator::frame_of(const std::vector<Pattern>& patterns, size_t begi
 // pattern makes.
 void Generator::grade(std::vector<Fault>& faults, std::vector<int>& targets, const std::vector<Pattern>& patterns,
                       size_t begin, size_t end, int index_base, bool transition,
-                      std::vector<int>* first_detections, std::vector<int>* possible_targets) {
+                      std::vector<int>* first_detections, std::vector<int>* possible_targets,
+                      unsigned capture_clocks) {
     for (size_t batch = begin; batch < end && (!targets.empty() || (possible_targets && !possible_targets->empty()));
          batch += 64) {
         size_t count = std::min<size_t>(64, end - batch);
@@ -615,14 +648,8 @@ void Generator::grade(std::vector<Fault>& faults, std::vector<int>& targets, con
         FrameInput capture;
         std::vector<V> capture_values;
         std::vector<V> capture_observed;
-        if (transition) {
-            capture = launch;
-            capture.clocks = CoreClock;
-            for (size_t flop = 0; flop < circuit_.flops.size(); ++flop)
-                if (circuit_.flops[flop].scanned)
-                    capture.state[flop] = observed[circuit_.flops[flop].observe];
-            simulate_frame(circuit_, capture, capture_values, capture_observed);
-        }
+        if (transition)
+            simulate_capture(launch, observed, capture_clocks, capture, capture_values, capture_observed);
         const FrameInput& frame = transition ? capture : launch;
         const std::vector<V>& good = transition ? capture_values : values;
         const std::vector<V>& good_observed = transition ? capture_observed : observed;
@@ -675,6 +702,7 @@ void Generator::grade(std::vector<Fault>& faults, std::vector<int>& targets, con
                 Fault& fault = faults[targets[item]];
                 fault.cls = DT;
                 fault.first = index_base + static_cast<int>(batch - begin) + bit;
+                fault.lite = capture_clocks == LiteClock;
                 if (first_detections)
                     ++(*first_detections)[batch - begin + bit];
             } else {
@@ -685,35 +713,52 @@ void Generator::grade(std::vector<Fault>& faults, std::vector<int>& targets, con
     }
 }
 
+// Second frame of a launch on capture: the loaded flops take what the
+// launch captured, and only the capture clocks pulse
+void Generator::simulate_capture(const FrameInput& launch, const std::vector<V>& launch_observed, unsigned clocks,
+                                 FrameInput& capture, std::vector<V>& values, std::vector<V>& observed) const {
+    capture = launch;
+    capture.clocks = clocks;
+    for (size_t flop = 0; flop < circuit_.flops.size(); ++flop)
+        if (circuit_.flops[flop].scanned)
+            capture.state[flop] = launch_observed[circuit_.flops[flop].observe];
+    simulate_frame(circuit_, capture, values, observed);
+}
+
 // SAT top-off, a round of faults at a time, each new pattern graded
 // against everything left
 void Generator::top_off(std::vector<Fault>& faults, std::vector<int>& targets, std::vector<Pattern>& kept,
-                        bool transition, size_t max_calls) {
+                        bool transition, size_t max_calls, unsigned capture_clocks) {
     std::vector<int> queue = targets;
     size_t next = 0;
     size_t untestable = 0;
     size_t aborted = 0;
     size_t calls = 0;
     const size_t round_size = 16 * static_cast<size_t>(settings_.threads);
-    const char* name = transition ? "transition" : "stuck-at";
+    const bool lite = capture_clocks == LiteClock;
+    const char* name = lite ? "lite transition" : transition ? "transition" : "stuck-at";
+    auto untestable_flag = [&](int id) -> bool& { return lite ? faults[id].lite_untestable : faults[id].untestable; };
+    auto aborted_flag = [&](int id) -> bool& { return lite ? faults[id].lite_aborted : faults[id].aborted; };
     double started = seconds();
     SolverSetup setup;
     setup.two_frames = transition;
+    setup.capture_clocks = capture_clocks;
     setup.observe_outputs = !transition;
     setup.solver_options = settings_.solver_options;
     while (next < queue.size()) {
         if (calls >= max_calls) {
+            size_t& untargeted = lite ? lite_untargeted_ : untargeted_;
             for (; next < queue.size(); ++next)
                 if (faults[queue[next]].cls == Unclassified)
-                    ++untargeted_;
+                    ++untargeted;
             log(std::string(name) + " SAT: call budget of " + std::to_string(max_calls) + " reached, " +
-                std::to_string(untargeted_) + " faults not targeted");
+                std::to_string(untargeted) + " faults not targeted");
             break;
         }
         std::vector<int> round;
         while (next < queue.size() && round.size() < round_size) {
             int id = queue[next++];
-            if (faults[id].cls == Unclassified && !faults[id].untestable && !faults[id].aborted)
+            if (faults[id].cls == Unclassified && !untestable_flag(id) && !aborted_flag(id))
                 round.push_back(id);
         }
         if (round.empty())
@@ -745,15 +790,16 @@ void Generator::top_off(std::vector<Fault>& faults, std::vector<int>& targets, s
                 fill(created[item]);
                 tests.push_back(created[item]);
             } else if (outcomes[item] == Outcome::Untestable) {
-                faults[round[item]].untestable = true;
+                untestable_flag(round[item]) = true;
                 ++untestable;
             } else {
-                faults[round[item]].aborted = true;
+                aborted_flag(round[item]) = true;
                 ++aborted;
             }
         }
         std::vector<int> first_detections(tests.size(), 0);
-        grade(faults, targets, tests, 0, tests.size(), static_cast<int>(kept.size()), transition, &first_detections);
+        grade(faults, targets, tests, 0, tests.size(), static_cast<int>(kept.size()), transition, &first_detections,
+              nullptr, capture_clocks);
         for (size_t index = 0; index < tests.size(); ++index)
             if (first_detections[index])
                 kept.push_back(tests[index]);
@@ -819,10 +865,11 @@ void Generator::stuck_patterns() {
 // Reverse-order fault simulation: a pattern stays if, simulated from the
 // last to the first, it is the first to detect some fault
 std::vector<Pattern> Generator::compact(std::vector<Fault>& faults, const std::vector<Pattern>& patterns,
-                                        bool transition) {
+                                        bool transition, unsigned capture_clocks) {
     std::vector<int> targets;
     for (size_t id = 0; id < faults.size(); ++id) {
-        if (faults[id].representative == static_cast<int>(id) && faults[id].cls == DT) {
+        if (faults[id].representative == static_cast<int>(id) && faults[id].cls == DT &&
+            faults[id].lite == (capture_clocks == LiteClock)) {
             faults[id].cls = Unclassified;
             targets.push_back(static_cast<int>(id));
         }
@@ -830,7 +877,7 @@ std::vector<Pattern> Generator::compact(std::vector<Fault>& faults, const std::v
     size_t detected = targets.size();
     std::vector<Pattern> reversed(patterns.rbegin(), patterns.rend());
     std::vector<int> first_detections(reversed.size(), 0);
-    grade(faults, targets, reversed, 0, reversed.size(), 0, transition, &first_detections);
+    grade(faults, targets, reversed, 0, reversed.size(), 0, transition, &first_detections, nullptr, capture_clocks);
     if (!targets.empty())
         throw Failure("compaction lost " + std::to_string(targets.size()) + " of " + std::to_string(detected) +
                       " detected faults");
@@ -841,18 +888,17 @@ std::vector<Pattern> Generator::compact(std::vector<Fault>& faults, const std::v
     return kept;
 }
 
-// A transition is captured at speed only by core_clk flops, since lite_clk
-// has no second edge and the outputs are not measured: a site whose cone
-// reaches none of them is blocked
-void Generator::classify_unobserved_transitions() {
+// What each transition fault's cone reaches: scanned flops by clock, and
+// outputs. A fault that reaches no scanned flop is seen only at outputs,
+// which no transition pattern measures.
+void Generator::find_observers() {
     std::vector<uint32_t> seen(circuit_.nodes.size(), 0);
     uint32_t stamp = 0;
-    size_t blocked = 0;
+    size_t outputs_only = 0;
     for (int id : pending(transition_)) {
         Fault& fault = transition_[id];
         ++stamp;
         std::vector<int> stack;
-        bool reaches = false;
         auto visit = [&](const Sink& sink) {
             if (sink.node >= 0) {
                 if (seen[sink.node] != stamp) {
@@ -862,9 +908,10 @@ void Generator::classify_unobserved_transitions() {
                 return;
             }
             const Observe& observe = circuit_.observes[-1 - sink.node];
-            if (observe.kind == ObserveKind::FlopNext && circuit_.flops[observe.flop].scanned &&
-                circuit_.flops[observe.flop].clock_root == 0)
-                reaches = true;
+            if (observe.kind == ObserveKind::Output)
+                fault.observers |= OutputPort;
+            if (observe.kind == ObserveKind::FlopNext && circuit_.flops[observe.flop].scanned)
+                fault.observers |= circuit_.flops[observe.flop].clock_root == 0 ? CoreFlop : LiteFlop;
         };
         if (fault.site.net >= 0) {
             seen[fault.site.net] = stamp;
@@ -873,65 +920,97 @@ void Generator::classify_unobserved_transitions() {
             for (const Sink& reader : fault.site.readers)
                 visit(reader);
         }
-        while (!stack.empty() && !reaches) {
+        while (!stack.empty() && (fault.observers & (CoreFlop | LiteFlop)) != (CoreFlop | LiteFlop)) {
             int net = stack.back();
             stack.pop_back();
             for (const Sink& sink : circuit_.sinks[net])
                 visit(sink);
         }
-        if (!reaches) {
-            fault.cls = UB;
-            ++blocked;
+        if (!(fault.observers & (CoreFlop | LiteFlop))) {
+            fault.cls = AU;
+            fault.cause = OutputsOnly;
+            ++outputs_only;
         }
     }
-    log("transition: " + std::to_string(blocked) + " collapsed faults reach no core_clk flop");
+    log("transition: " + std::to_string(outputs_only) + " collapsed faults reach no scanned flop");
 }
 
-void Generator::transition_patterns() {
-    classify_unobserved_transitions();
-    std::vector<int> targets = pending(transition_);
-    log("transition: " + std::to_string(targets.size()) + " collapsed faults to detect");
-
-    // The stuck-at patterns first, launched and captured at speed
+// Launch-on-capture patterns under one capture procedure, for the faults
+// left that reach its observer: the stuck-at loads first, then random loads
+// while they pay, then the solver, and the set compacted
+std::vector<Pattern> Generator::transition_set(uint8_t observer, unsigned capture_clocks, int calls,
+                                               const std::string& name) {
+    std::vector<int> targets;
+    for (int id : pending(transition_))
+        if (transition_[id].observers & observer)
+            targets.push_back(id);
+    log(name + ": " + std::to_string(targets.size()) + " collapsed faults to detect");
     std::vector<Pattern> kept;
     std::vector<int> first_detections(stuck_patterns_.size(), 0);
-    grade(transition_, targets, stuck_patterns_, 0, stuck_patterns_.size(), 0, true, &first_detections);
+    grade(transition_, targets, stuck_patterns_, 0, stuck_patterns_.size(), 0, true, &first_detections, nullptr,
+          capture_clocks);
     for (size_t index = 0; index < stuck_patterns_.size(); ++index)
         if (first_detections[index])
             kept.push_back(stuck_patterns_[index]);
-    log("transition: the stuck-at set detects " + std::to_string(pending(transition_).size()) + " left, " +
-        std::to_string(kept.size()) + " patterns used");
+    log(name + ": the stuck-at set leaves " + std::to_string(targets.size()) + ", " + std::to_string(kept.size()) +
+        " patterns used");
 
     int weak_batches = 0;
-    for (int round = 0; round < settings_.transition_batches && weak_batches < 3; ++round) {
+    for (int round = 0; round < settings_.transition_batches && weak_batches < 3 && !targets.empty(); ++round) {
         std::vector<Pattern> batch;
         for (int index = 0; index < 64; ++index)
             batch.push_back(random_pattern());
         std::vector<int> detections(64, 0);
         size_t before = targets.size();
-        grade(transition_, targets, batch, 0, batch.size(), 0, true, &detections);
+        grade(transition_, targets, batch, 0, batch.size(), 0, true, &detections, nullptr, capture_clocks);
         for (int index = 0; index < 64; ++index)
             if (detections[index])
                 kept.push_back(batch[index]);
         size_t detected = before - targets.size();
         weak_batches = detected < 32 ? weak_batches + 1 : 0;
-        log("transition random batch " + std::to_string(round) + ": " + std::to_string(detected) + " detected, " +
+        log(name + " random batch " + std::to_string(round) + ": " + std::to_string(detected) + " detected, " +
             std::to_string(targets.size()) + " left");
     }
-    times_.push_back({"transition random patterns", seconds()});
-    {
-        std::vector<int> sat_targets;
-        for (int id : targets)
-            if (!transition_[id].site.clock)
-                sat_targets.push_back(id);
-        top_off(transition_, sat_targets, kept, true, settings_.transition_calls);
-        targets = pending(transition_);
-    }
-    times_.push_back({"transition SAT top-off", seconds()});
-    transition_patterns_ = compact(transition_, kept, true);
-    times_.push_back({"transition compaction", seconds()});
-    log("transition: " + std::to_string(kept.size()) + " patterns compacted to " +
-        std::to_string(transition_patterns_.size()));
+    times_.push_back({name + " random patterns", seconds()});
+
+    top_off(transition_, targets, kept, true, calls < 0 ? SIZE_MAX : calls, capture_clocks);
+    times_.push_back({name + " SAT top-off", seconds()});
+
+    std::vector<Pattern> compacted = compact(transition_, kept, true, capture_clocks);
+    times_.push_back({name + " compaction", seconds()});
+    log(name + ": " + std::to_string(kept.size()) + " patterns compacted to " + std::to_string(compacted.size()));
+    return compacted;
+}
+
+void Generator::transition_patterns() {
+    find_observers();
+    transition_patterns_ = transition_set(CoreFlop, CoreClock, settings_.transition_calls, "transition");
+}
+
+// Final indexes: the compacted set graded again in order
+void Generator::regrade_transitions(const std::vector<Pattern>& patterns, bool lite) {
+    std::vector<int> targets;
+    for (size_t id = 0; id < transition_.size(); ++id)
+        if (transition_[id].representative == static_cast<int>(id) && transition_[id].cls == DT &&
+            transition_[id].lite == lite) {
+            transition_[id].cls = Unclassified;
+            targets.push_back(static_cast<int>(id));
+        }
+    grade(transition_, targets, patterns, 0, patterns.size(), 0, true, nullptr, nullptr,
+          lite ? LiteClock : CoreClock);
+    if (!targets.empty())
+        throw Failure(std::string("the final ") + (lite ? "lite " : "") +
+                      "transition set misses faults it detected before");
+}
+
+// Launch with both clocks as before, capture with lite_clk alone one lite
+// period later. The procedure adds no timing risk: core_clk to lite_clk
+// paths are timed at 0.941 ns by the capture mode's constraints and lite to
+// lite at 1.882 ns, so a lite capture 1.882 ns after the launch is no
+// tighter than what the timing checks already cover.
+void Generator::lite_transition_patterns() {
+    lite_transition_patterns_ = transition_set(LiteFlop, LiteClock, settings_.lite_calls, "lite transition");
+    regrade_transitions(lite_transition_patterns_, true);
 }
 
 // Classes of what no pattern detects
@@ -1035,27 +1114,63 @@ void Generator::inherit_stuck_classes() {
     log("transition: " + std::to_string(inherited) + " collapsed faults take their stuck-at class");
 }
 
+// A transition fault can be no better than the stuck-at fault it holds in
+// the capture frame, so UT, UB, UR, TAP and MACRO follow the stuck-at class.
+// One that the solver proved untestable by every procedure that captures
+// where its cone reaches is AU.
 void Generator::classify_transition() {
-    // A transition fault can be no better than the stuck-at fault it holds
-    // in the capture frame. One that is testable as a stuck-at fault but not
-    // by a launch from the functional response is blocked by scan_en held
-    // low through the launch.
     std::map<std::tuple<int, int, int>, int> stuck_class;
     for (const Fault& fault : stuck_)
         stuck_class[{fault.instance, fault.pin, fault.value}] = stuck_[fault.representative].cls;
+    std::vector<int> core_proven;
     for (int id : pending(transition_)) {
         Fault& fault = transition_[id];
         int cls = stuck_class.at({fault.instance, fault.pin, fault.value});
-        if (fault.aborted)
-            fault.cls = AB;
-        else if (cls == UT || cls == UB || cls == UR || cls == TAP || cls == MACRO)
+        bool core_done = !(fault.observers & CoreFlop) || fault.untestable;
+        bool lite_done = !(fault.observers & LiteFlop) || fault.lite_untestable;
+        if (cls == UT || cls == UB || cls == UR || cls == TAP || cls == MACRO) {
             fault.cls = cls;
-        else if (fault.untestable && (cls == DT || cls == DC))
-            fault.cls = UB;
-        else
+        } else if (core_done && lite_done) {
+            fault.cls = AU;
+            fault.cause = fault.observers & CoreFlop ? NoCapture : LiteOnly;
+            if (fault.observers & CoreFlop)
+                core_proven.push_back(id);
+        } else if (fault.aborted || fault.lite_aborted) {
+            fault.cls = AB;
+        } else {
             fault.cls = ND;
+        }
     }
+    prove_no_launch(core_proven);
     times_.push_back({"transition classification", seconds()});
+}
+
+// Of the AU faults that reach a core_clk flop, those whose transition the
+// launch frame can't make at all
+void Generator::prove_no_launch(const std::vector<int>& targets) {
+    SolverSetup setup;
+    setup.two_frames = true;
+    setup.solver_options = settings_.solver_options;
+    std::vector<Outcome> outcomes(targets.size(), Outcome::Aborted);
+    const size_t chunk = 16 * static_cast<size_t>(settings_.threads);
+    for (size_t begin = 0; begin < targets.size(); begin += chunk) {
+        std::vector<std::unique_ptr<TestGenerator>> generators;
+        for (int thread = 0; thread < settings_.threads; ++thread)
+            generators.push_back(std::make_unique<TestGenerator>(circuit_, setup));
+        size_t count = std::min(chunk, targets.size() - begin);
+        parallel_static(settings_.threads, count, [&](size_t offset, int thread) {
+            outcomes[begin + offset] =
+                generators[thread]->launch(transition_[targets[begin + offset]].site, settings_.transition_conflicts);
+        });
+    }
+    size_t no_launch = 0;
+    for (size_t item = 0; item < targets.size(); ++item)
+        if (outcomes[item] == Outcome::Untestable) {
+            transition_[targets[item]].cause = NoLaunch;
+            ++no_launch;
+        }
+    log("transition: " + std::to_string(no_launch) + " of " + std::to_string(targets.size()) +
+        " untestable faults at core_clk flops can't be launched");
 }
 
 // Every fault takes its representative's class and first pattern
@@ -1068,6 +1183,8 @@ void Generator::finish_classes(std::vector<Fault>& faults) {
         fault.first = representative.first;
         fault.first_possible = representative.first_possible;
         fault.implicit = representative.implicit;
+        fault.lite = representative.lite;
+        fault.cause = representative.cause;
     }
 }
 
@@ -1119,7 +1236,7 @@ void Generator::write_patterns() {
         file << "output " << index << " " << circuit_.net_names[circuit_.outputs[index]] << "\n";
     file << "constant test_mode 1\nconstant trst_n 0\nconstant tck 0\n";
     file << "shift_period_ns 10\ncore_period_ns 0.941\nlite_period_ns 1.882\n";
-    size_t total = 1 + stuck_patterns_.size() + transition_patterns_.size();
+    size_t total = 1 + stuck_patterns_.size() + transition_patterns_.size() + lite_transition_patterns_.size();
     file << "patterns " << total << "\n";
 
     // Chain test: a flush of 0011 through every chain, no capture
@@ -1138,36 +1255,41 @@ void Generator::write_patterns() {
     }
     file << "end\n";
 
+    // Kinds in file order: name, capture record, second-frame clocks
+    struct Kind {
+        const std::vector<Pattern>& patterns;
+        const char* name;
+        const char* capture;
+        unsigned clocks;
+    };
+    const Kind kinds[] = {{stuck_patterns_, "stuck", "core+lite", 0},
+                          {transition_patterns_, "transition", "core+lite,core", CoreClock},
+                          {lite_transition_patterns_, "lite_transition", "core+lite,lite", LiteClock}};
     int number = 1;
-    for (int kind = 0; kind < 2; ++kind) {
-        const std::vector<Pattern>& patterns = kind == 0 ? stuck_patterns_ : transition_patterns_;
+    for (const Kind& kind : kinds) {
+        const std::vector<Pattern>& patterns = kind.patterns;
         for (size_t batch = 0; batch < patterns.size(); batch += 64) {
             size_t count = std::min<size_t>(64, patterns.size() - batch);
             FrameInput launch = frame_of(patterns, batch, count);
             std::vector<V> values;
             std::vector<V> observed;
             simulate_frame(circuit_, launch, values, observed);
+            FrameInput capture;
             std::vector<V> capture_values;
             std::vector<V> capture_observed;
-            if (kind == 1) {
-                FrameInput capture = launch;
-                capture.clocks = CoreClock;
-                for (size_t flop = 0; flop < circuit_.flops.size(); ++flop)
-                    if (circuit_.flops[flop].scanned)
-                        capture.state[flop] = observed[circuit_.flops[flop].observe];
-                simulate_frame(circuit_, capture, capture_values, capture_observed);
-            }
-            const std::vector<V>& final_state = kind == 1 ? capture_observed : observed;
+            if (kind.clocks)
+                simulate_capture(launch, observed, kind.clocks, capture, capture_values, capture_observed);
+            const std::vector<V>& final_state = kind.clocks ? capture_observed : observed;
             for (size_t bit = 0; bit < count; ++bit) {
                 const Pattern& pattern = patterns[batch + bit];
-                file << "pattern " << number++ << (kind == 0 ? " stuck\n" : " transition\n");
+                file << "pattern " << number++ << " " << kind.name << "\n";
                 for (size_t chain = 0; chain < circuit_.chains.size(); ++chain)
                     file << "load " << chain << " " << load_bits(pattern, static_cast<int>(chain)) << "\n";
                 file << "force ";
                 for (int8_t value : pattern.inputs)
                     file << static_cast<char>('0' + value);
                 file << "\n";
-                if (kind == 0) {
+                if (!kind.clocks) {
                     file << "measure ";
                     for (int net : circuit_.outputs) {
                         V value = values[net];
@@ -1175,7 +1297,7 @@ void Generator::write_patterns() {
                     }
                     file << "\n";
                 }
-                file << (kind == 0 ? "capture core+lite\n" : "capture core+lite,core\n");
+                file << "capture " << kind.capture << "\n";
                 for (size_t chain = 0; chain < circuit_.chains.size(); ++chain)
                     file << "unload " << chain << " "
                          << unload_bits(final_state, static_cast<int>(bit), static_cast<int>(chain)) << "\n";
@@ -1191,10 +1313,11 @@ void Generator::write_faults() {
     std::ofstream file(settings_.out + "/faults.tsv");
     if (!file)
         throw Failure("cannot write " + settings_.out + "/faults.tsv");
-    file << "fault\tinstance\tpin\tmodel\tclass\tfirst_pattern\trepresentative\tfirst_possible\n";
+    file << "fault\tinstance\tpin\tmodel\tclass\tfirst_pattern\trepresentative\tfirst_possible\tcause\n";
     int id = 0;
     const int stuck_base = 1;
     const int transition_base = 1 + static_cast<int>(stuck_patterns_.size());
+    const int lite_base = transition_base + static_cast<int>(transition_patterns_.size());
     for (int kind = 0; kind < 2; ++kind) {
         const std::vector<Fault>& faults = kind == 0 ? stuck_ : transition_;
         int offset = id;
@@ -1202,12 +1325,13 @@ void Generator::write_faults() {
             const char* model = kind == 0 ? (fault.value ? "sa1" : "sa0") : (fault.value ? "stf" : "str");
             int first = fault.first;
             if (fault.cls == DT)
-                first += kind == 0 ? stuck_base : transition_base;
+                first += kind == 0 ? stuck_base : fault.lite ? lite_base : transition_base;
             file << id++ << "\t" << circuit_.instances[fault.instance].name << "\t"
                  << circuit_.instance_cells[fault.instance]->pins[fault.pin].name << "\t" << model << "\t"
                  << class_names[fault.cls] << "\t" << (fault.cls == DT || fault.cls == DC ? first : -1) << "\t"
                  << offset + fault.representative << "\t"
-                 << (kind == 0 && fault.first_possible >= 0 ? fault.first_possible + stuck_base : -1) << "\n";
+                 << (kind == 0 && fault.first_possible >= 0 ? fault.first_possible + stuck_base : -1) << "\t"
+                 << cause_names[fault.cause] << "\n";
         }
     }
     if (!file)
@@ -1261,17 +1385,8 @@ void Generator::run() {
     classify_stuck();
     inherit_stuck_classes();
     transition_patterns();
-    {
-        std::vector<int> targets;
-        for (size_t id = 0; id < transition_.size(); ++id)
-            if (transition_[id].representative == static_cast<int>(id) && transition_[id].cls == DT) {
-                transition_[id].cls = Unclassified;
-                targets.push_back(static_cast<int>(id));
-            }
-        grade(transition_, targets, transition_patterns_, 0, transition_patterns_.size(), 0, true, nullptr);
-        if (!targets.empty())
-            throw Failure("the final transition set misses faults it detected before");
-    }
+    regrade_transitions(transition_patterns_, false);
+    lite_transition_patterns();
     classify_transition();
     finish_classes(stuck_);
     finish_classes(transition_);
@@ -1280,14 +1395,26 @@ void Generator::run() {
 
     // Report
     auto table = [&](const std::vector<Fault>& faults, const char* title) {
-        std::array<size_t, 10> all{};
-        std::array<size_t, 10> collapsed{};
+        std::array<size_t, class_count> all{};
+        std::array<size_t, class_count> collapsed{};
+        std::array<size_t, std::size(cause_names)> causes{};
+        std::array<size_t, std::size(cause_names)> causes_collapsed{};
         size_t implicit = 0;
+        size_t lite = 0;
+        size_t lite_collapsed = 0;
         for (size_t id = 0; id < faults.size(); ++id) {
+            bool representative = faults[id].representative == static_cast<int>(id);
             ++all[faults[id].cls];
-            if (faults[id].representative == static_cast<int>(id))
-                ++collapsed[faults[id].cls];
+            collapsed[faults[id].cls] += representative;
             implicit += faults[id].cls == DC && faults[id].implicit;
+            if (faults[id].cls == AU) {
+                ++causes[faults[id].cause];
+                causes_collapsed[faults[id].cause] += representative;
+            }
+            if (faults[id].cls == DT && faults[id].lite) {
+                ++lite;
+                lite_collapsed += representative;
+            }
         }
         size_t total = faults.size();
         size_t total_collapsed = 0;
@@ -1303,10 +1430,23 @@ void Generator::run() {
                 << total_collapsed << "\n";
         if (implicit)
             report_ << "of DC, " << implicit << " faults hold a scan enable low at a flop\n";
+        if (lite)
+            report_ << "of DT, " << lite << " faults (" << lite_collapsed
+                    << " collapsed) detected by a lite_clk capture\n";
+        if (all[AU]) {
+            report_ << "of AU, by cause:\n";
+            for (int cause = LiteOnly; cause <= NoCapture; ++cause)
+                report_ << "  " << std::left << std::setw(14) << cause_names[cause] << std::right << std::setw(8)
+                        << causes[cause] << std::setw(8) << causes_collapsed[cause] << "  " << cause_text[cause]
+                        << "\n";
+        }
         double detected = all[DT] + all[DC];
         double undetectable = all[UT] + all[UB] + all[UR];
         report_ << std::fixed << std::setprecision(2);
         report_ << "test coverage  " << 100.0 * detected / (total - undetectable) << "%\n";
+        if (all[AU])
+            report_ << "test coverage with AU counted as UB, as before AU was split off: "
+                    << 100.0 * detected / (total - undetectable - all[AU]) << "%\n";
         report_ << "fault coverage " << 100.0 * detected / total << "%\n";
         for (int cls : {TAP, MACRO})
             report_ << "test coverage if class " << class_names[cls] << " were detected: "
@@ -1322,30 +1462,35 @@ void Generator::run() {
     report_ << "TAP: unscanned, held in reset by trst_n = 0, tck still\n";
     report_ << "chain test (DC): stuck links and clocks that stop a scanned flop, proven by the chain structure;\n"
             << "  a scan enable held low at a flop counted as detected by the chain test without simulation\n";
-    if (settings_.stuck_calls >= 0 || settings_.transition_calls >= 0 || settings_.classify_limit >= 0)
-        report_ << "budgets: stuck-at SAT calls " << settings_.stuck_calls << ", transition SAT calls "
-                << settings_.transition_calls << ", classified faults " << settings_.classify_limit
-                << " (-1: no limit)\n";
-    report_ << "not targeted for the call budget: " << untargeted_ << " transition faults (class ND)\n";
+    report_ << "budgets: stuck-at SAT calls " << settings_.stuck_calls << ", transition SAT calls "
+                << settings_.transition_calls << ", lite transition SAT calls " << settings_.lite_calls
+                << ", classified faults " << settings_.classify_limit << " (-1: no limit)\n";
+    report_ << "not targeted for the call budget: " << untargeted_ << " transition faults by the core_clk capture, "
+            << lite_untargeted_ << " by the lite_clk capture\n";
     report_ << "not classified for the limit: " << unclassified_ << " stuck-at faults (class ND)\n\n";
     table(stuck_, "Stuck-at faults");
     table(transition_, "Transition faults (launch on capture), clock pins left out");
     // A pattern costs the longest chain plus one in shift cycles; the tester
-    // spends 587 shift cycles, a force cycle, the capture (1.882 ns) and a
-    // scan enable cycle on it, and one more unload at the end
+    // spends 587 shift cycles, a force cycle, the capture and a scan enable
+    // cycle on it, and one more unload at the end. The capture lasts one
+    // lite_clk period (1.882 ns), or two for a lite_clk capture.
     size_t shift_cycles = circuit_.shift_length + 1;
-    double pattern_ns = circuit_.shift_length * 10.0 + 10.0 + 1.882 + 10.0;
-    auto time_line = [&](const char* name, size_t count) {
-        report_ << std::left << std::setw(14) << name << std::right << std::setw(8) << count << " patterns, "
+    double frame_ns = circuit_.shift_length * 10.0 + 10.0 + 10.0;
+    double capture_ns = 1.882;
+    auto time_line = [&](const char* name, size_t count, double captures_ns) {
+        report_ << std::left << std::setw(16) << name << std::right << std::setw(8) << count << " patterns, "
                 << count * shift_cycles << " cycles, " << std::setprecision(3)
                 << count * shift_cycles * 10e-9 * 1e3 << " ms at 100 MHz shift, "
-                << (count * pattern_ns + circuit_.shift_length * 10.0) * 1e-6 << " ms by the protocol\n";
+                << (count * frame_ns + captures_ns + circuit_.shift_length * 10.0) * 1e-6 << " ms by the protocol\n";
     };
+    size_t lite_count = lite_transition_patterns_.size();
+    size_t single_captures = 1 + stuck_patterns_.size() + transition_patterns_.size();
     report_ << "Patterns (shift cycles a pattern: " << shift_cycles << ", the longest chain plus one)\n\n";
-    time_line("chain test", 1);
-    time_line("stuck-at", stuck_patterns_.size());
-    time_line("transition", transition_patterns_.size());
-    time_line("all", 1 + stuck_patterns_.size() + transition_patterns_.size());
+    time_line("chain test", 1, capture_ns);
+    time_line("stuck-at", stuck_patterns_.size(), stuck_patterns_.size() * capture_ns);
+    time_line("transition", transition_patterns_.size(), transition_patterns_.size() * capture_ns);
+    time_line("lite transition", lite_count, lite_count * 2 * capture_ns);
+    time_line("all", single_captures + lite_count, (single_captures + 2 * lite_count) * capture_ns);
     report_ << "\nRun times (cumulative, s)\n\n";
     for (const auto& [step, time] : times_)
         report_ << std::left << std::setw(32) << step << std::right << std::setprecision(1) << time << "\n";
@@ -1392,6 +1537,8 @@ Settings parse(int argc, char** argv) {
             settings.solver_options.push_back({text.substr(0, equal), std::stoi(text.substr(equal + 1))});
         } else if (option == "--transition-calls")
             settings.transition_calls = std::stoi(value());
+        else if (option == "--lite-calls")
+            settings.lite_calls = std::stoi(value());
         else if (option == "--transition-conflicts")
             settings.transition_conflicts = std::stoi(value());
         else if (option == "--conflicts")

@@ -139,14 +139,16 @@ simulator and compares every bit that the file does not mask.
      - the same patterns with the chains' flops in shift order, written
        from the vector file and the chain table of the hand-off
    * - ``faults.tsv``
-     - every stuck-at and transition fault with its class and the first
-       pattern that detects it
+     - every stuck-at and transition fault with its class, the first
+       pattern that detects it and, for class AU, the cause
 
-Each pattern is one of three kinds. A chain pattern only shifts data
-through, so it tests the chains themselves. A stuck-at pattern measures the
-outputs and captures once. A transition pattern launches on one edge and
-captures on the next ``core_clk`` edge at speed, and its outputs are not
-measured.
+Each pattern is one of four kinds, and the file holds them in this order.
+A chain pattern only shifts data through, so it tests the chains
+themselves. A stuck-at pattern measures the outputs and captures once. A
+transition pattern launches on one edge and captures on the next
+``core_clk`` edge at speed, and its outputs are not measured. A lite
+transition pattern launches the same way but captures on the next
+``lite_clk`` edge, for faults that only ``lite_clk`` flops observe.
 
 .. list-table:: Pattern kinds
    :header-rows: 1
@@ -163,6 +165,10 @@ measured.
    * - transition
      - ``core_clk`` and ``lite_clk`` together, then ``core_clk`` alone
        0.941 ns later
+     - scan unload
+   * - lite transition
+     - ``core_clk`` and ``lite_clk`` together, then ``lite_clk`` alone
+       1.882 ns later
      - scan unload
 
 The test starts with ``test_mode`` at 1, ``trst_n`` and ``tck`` at 0,
@@ -193,9 +199,23 @@ it. During the shift the inputs keep the values of the last capture.
      - both clocks rise at 0. ``core_clk`` falls at 0.4705 ns and
        ``lite_clk`` at 0.941 ns. In a transition pattern ``core_clk``
        rises again at 0.941 ns and falls at 1.4115 ns.
+   * - lite capture
+     - 3.764 ns
+     - as the capture cycle, then ``lite_clk`` rises again at 1.882 ns
+       and falls at 2.823 ns while ``core_clk`` stays low.
    * - scan enable
      - 10 ns
      - ``scan_en`` rises at 2.5 ns, before the next load.
+
+The lite capture asks no more of the timing than the capture mode's
+constraints already check. Paths from ``core_clk`` to ``lite_clk`` flops
+are timed at 0.941 ns and paths between ``lite_clk`` flops at 1.882 ns,
+and the lite capture follows the launch by 1.882 ns.
+
+In the STIL file the procedures ``capture_stuck``, ``capture_transition``
+and ``capture_lite_transition`` apply the capture of each kind. The first
+two use the waveform table ``capture`` and the third ``capture_lite``,
+whose ``lite_clk`` waveform ``T`` holds both pulses.
 
 ``scan_out`` is compared a quarter period after the falling edge because a
 lockup latch is open while its clock is low, and the data behind it must

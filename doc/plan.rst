@@ -578,6 +578,9 @@ every pin outside the clock tree. Every fault gets one class:
    * - UT, UB, UR
      - undetectable: tied by the tie cells, blocked by the test constants,
        or redundant (no test exists with every constant and macro free)
+   * - AU
+     - transition faults only: untestable by the launch-on-capture
+       procedures, with the cause recorded
    * - TAP
      - testable only if the TAP were scanned
    * - MACRO
@@ -586,15 +589,37 @@ every pin outside the clock tree. Every fault gets one class:
    * - ND, AB
      - not detected, or given up at the solver's conflict limit
 
-Test coverage is detected over all faults less the undetectable ones, and
-fault coverage detected over all. A stuck-at pattern loads the chains,
-forces the inputs, measures the outputs and pulses ``core_clk`` and
-``lite_clk`` once together. A transition pattern launches on that pulse
-and captures on a second ``core_clk`` edge 0.941 ns later, as the capture
-mode's timing assumes. ``lite_clk`` has no second edge inside that window,
-so a transition is observed only at ``core_clk`` flops, and the outputs are
-not measured. The pattern set starts with a chain test that shifts 0011
-through every chain.
+Test coverage is detected over all faults less the undetectable ones (UT,
+UB and UR), and fault coverage detected over all. AU and ND faults count
+against test coverage. A stuck-at pattern loads the chains, forces the
+inputs, measures the outputs and pulses ``core_clk`` and ``lite_clk`` once
+together. A transition pattern launches on that pulse and captures on a
+second ``core_clk`` edge 0.941 ns later, as the capture mode's timing
+assumes. A lite transition pattern launches the same way and captures on a
+second ``lite_clk`` edge 1.882 ns after the first, with ``core_clk`` still.
+It targets the transition faults that the core capture leaves and that
+reach a ``lite_clk`` flop. The outputs are not measured in either. The
+pattern set starts with a chain test that shifts 0011 through every chain.
+
+A transition fault takes its stuck-at fault's class when that is UT, UB,
+UR, TAP or MACRO. It is AU when the solver proves that no capture
+procedure can test it, for one of these causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - meaning
+   * - ``lite_only``
+     - only ``lite_clk`` flops observe it, and the lite capture can't
+       test it either
+   * - ``outputs_only``
+     - only outputs observe it, and transition patterns don't measure them
+   * - ``no_launch``
+     - the launch frame can't make the transition from any loaded state
+   * - ``no_capture``
+     - the launch can make the transition, or was not proven unable to,
+       but no launched state carries it to a capturing flop
 
 Timing budget
 =============

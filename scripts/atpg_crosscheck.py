@@ -15,9 +15,10 @@ import sys
 import threading
 import time
 
-FAULT_COLUMNS = ["fault", "instance", "pin", "model", "class", "first_pattern", "representative", "first_possible"]
+FAULT_COLUMNS = ["fault", "instance", "pin", "model", "class", "first_pattern", "representative", "first_possible",
+                 "cause"]
 DETECTED_CLASSES = ["DT", "DC"]
-UNDETECTED_CLASSES = ["UT", "UB", "UR", "TAP", "MACRO", "ND", "AB"]
+UNDETECTED_CLASSES = ["UT", "UB", "UR", "AU", "TAP", "MACRO", "ND", "AB"]
 MODELS = ["sa0", "sa1", "str", "stf"]
 STUCK_VALUE = {"sa0": "1'b0", "sa1": "1'b1"}
 DETAIL_LINES = 12

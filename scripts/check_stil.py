@@ -6,7 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from write_stil import CHAINS, CLOCKS, SCAN_ENABLE, PatternFileError, PatternReader, read_chain_flops  # noqa: E402
+from write_stil import CAPTURES, CHAINS, CLOCKS, SCAN_ENABLE, PatternFileError, PatternReader, read_chain_flops  # noqa: E402
 
 REPORT_LIMIT = 10
 TOKEN = re.compile(r"""
@@ -330,9 +330,9 @@ def expected_runs(reader, header):
                 state.update(zip(outputs, compare(pattern["measure"])))
             yield run(f"pattern {number} force and measure", "force")
             state.update(dict.fromkeys(scan_outputs + outputs, "X"))
-            state["core_clk"] = "P" if pattern["kind"] == "stuck" else "T"
-            state["lite_clk"] = "P"
-            yield run(f"pattern {number} capture", "capture")
+            table, clocks = CAPTURES[pattern["kind"]]
+            state.update(zip(CLOCKS, clocks))
+            yield run(f"pattern {number} capture", table)
             state.update(dict.fromkeys(CLOCKS, "0"))
             state[SCAN_ENABLE] = "1"
             yield run(f"pattern {number} scan_en", "shift")
@@ -354,7 +354,8 @@ def expected_tables(header):
     tables = {}
     for table, period, strobe, drive in (("shift", shift, shift / 4, shift / 4),
                                          ("force", shift, shift * 3 / 4, shift / 4),
-                                         ("capture", lite, None, 0.0)):
+                                         ("capture", lite, None, 0.0),
+                                         ("capture_lite", 2 * lite, None, 0.0)):
         waves = {}
         for signal in driven:
             waves[(signal, "0")] = [(drive, "D")]
@@ -368,6 +369,9 @@ def expected_tables(header):
             waves[("core_clk", "P")] = [(0.0, "U"), (core / 2, "D")]
             waves[("core_clk", "T")] = [(0.0, "U"), (core / 2, "D"), (core, "U"), (core * 1.5, "D")]
             waves[("lite_clk", "P")] = [(0.0, "U"), (lite / 2, "D")]
+        elif table == "capture_lite":
+            waves[("core_clk", "P")] = [(0.0, "U"), (core / 2, "D")]
+            waves[("lite_clk", "T")] = [(0.0, "U"), (lite / 2, "D"), (lite, "U"), (lite * 1.5, "D")]
         else:
             for clock in CLOCKS:
                 waves[(clock, "0")] = [(0.0, "D")]

@@ -6,7 +6,10 @@ import re
 import sys
 
 CHAINS = 16
-KINDS = {"chain": "none", "stuck": "core+lite", "transition": "core+lite,core"}
+KINDS = {"chain": "none", "stuck": "core+lite", "transition": "core+lite,core",
+         "lite_transition": "core+lite,lite"}
+# Capture procedure of each kind: its WaveformTable and the clocks' waveform characters
+CAPTURES = {"stuck": ("capture", "PP"), "transition": ("capture", "TP"), "lite_transition": ("capture_lite", "PT")}
 CLOCKS = ["core_clk", "lite_clk"]
 SCAN_ENABLE = "scan_en"
 
@@ -302,6 +305,20 @@ def write_stil(pattern_path, chain_path, stil_path):
         write("            \"all_outputs\" { X { '0ns' X; } }\n")
         write("        }\n")
         write("    }\n")
+        # The lite capture takes two lite_clk periods: the launch pulses both
+        # clocks, and lite_clk alone captures one lite period later. Core to
+        # lite paths are timed at the core period and lite to lite at the lite
+        # period, so that spacing is no tighter than timing sign-off covers.
+        write('    WaveformTable "capture_lite" {\n')
+        write(f"        Period {ns(2 * lite)};\n")
+        write("        Waveforms {\n")
+        write(f"            \"core_clk\" {{ P {{ '0ns' U; {ns(core / 2)} D; }} }}\n")
+        write(f"            \"lite_clk\" {{ T {{ '0ns' U; {ns(lite / 2)} D; {ns(lite)} U; {ns(lite * 1.5)} D; }} }}\n")
+        for name in inputs_driven:
+            write(f"            \"{name}\" {{ 01 {{ '0ns' D/U; }} }}\n")
+        write("            \"all_outputs\" { X { '0ns' X; } }\n")
+        write("        }\n")
+        write("    }\n")
         write("}\n\n")
 
         write('PatternBurst "scan_burst" {\n    PatList { "scan_patterns"; }\n}\n\n')
@@ -325,14 +342,14 @@ def write_stil(pattern_path, chain_path, stil_path):
         write(f'        Shift {{ V {{ "clocks" = PP; "scan_inputs" = {"#" * CHAINS}; '
               f'"scan_outputs" = {"#" * CHAINS}; }} }}\n')
         write("    }\n")
-        for kind, clocks in (("stuck", "PP"), ("transition", "TP")):
+        for kind, (table, clocks) in CAPTURES.items():
             write(f'    "capture_{kind}" {{\n')
             write('        W "force";\n')
             write(f"        C {{ {setup(1, '0' * len(inputs))} }}\n")
             measure = f' "functional_outputs" = {"#" * len(outputs)};' if kind == "stuck" and outputs else ""
             force = f' "functional_inputs" = {parameters};' if inputs else ""
             write(f'        "force": V {{ "controls" = 0{constant_values};{force}{measure} }}\n')
-            write('        W "capture";\n')
+            write(f'        W "{table}";\n')
             write(f'        "capture": V {{ "clocks" = {clocks}; "all_outputs" = {idle_outputs}; }}\n')
             write('        W "shift";\n')
             write(f'        V {{ "clocks" = 00; "controls" = 1{constant_values}; }}\n')

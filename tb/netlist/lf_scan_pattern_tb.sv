@@ -10,9 +10,10 @@ module lf_scan_pattern_tb;
   localparam int CHAIN = 0;
   localparam int STUCK = 1;
   localparam int TRANSITION = 2;
-  localparam int KINDS = 3;
-  string kind_names [KINDS] = '{"chain", "stuck", "transition"};
-  string capture_names [KINDS] = '{"none", "core+lite", "core+lite,core"};
+  localparam int LITE_TRANSITION = 3;
+  localparam int KINDS = 4;
+  string kind_names [KINDS] = '{"chain", "stuck", "transition", "lite_transition"};
+  string capture_names [KINDS] = '{"none", "core+lite", "core+lite,core", "core+lite,lite"};
 
   // Clocks and scan controls, driven by the protocol
   logic        core_clk = 1'b0;
@@ -644,8 +645,10 @@ module lf_scan_pattern_tb;
   // in. The capture cycle lasts one lite_clk period: both clocks rise at its
   // start, core_clk falls after half its period and lite_clk after half of
   // its own. A transition pattern gives core_clk a second pulse one core
-  // period after the first, as lite_clk falls. scan_en returns a quarter
-  // shift period into the next cycle.
+  // period after the first, as lite_clk falls. A lite transition pattern
+  // instead gives lite_clk a second pulse one lite period after the first,
+  // with core_clk held low, and its capture cycle lasts two lite periods.
+  // scan_en returns a quarter shift period into the next cycle.
   task automatic capture(int pattern);
     string measured;
     logic  observed;
@@ -683,6 +686,12 @@ module lf_scan_pattern_tb;
       #(core_period / 2);
       core_clk = 1'b0;
       #(lite_period - 1.5 * core_period);
+    end else if (kind == LITE_TRANSITION) begin
+      #(lite_period - core_period);
+      lite_clk = 1'b1;
+      #(lite_period / 2);
+      lite_clk = 1'b0;
+      #(lite_period / 2);
     end else begin
       #(lite_period - core_period);
     end

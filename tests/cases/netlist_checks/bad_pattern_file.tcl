@@ -1,7 +1,9 @@
-# A pattern file with one compared bit of the first stuck pattern flipped, in its unload or its measure line
+# A pattern file with one compared bit of the first stuck pattern flipped, in its unload or its measure line,
+# one of the first lite_transition pattern's unload bits flipped, or that pattern given a core_clk capture
 
-if {[llength $argv] != 3 || [lindex $argv 0] ni {unload measure}} {
-    puts stderr "usage: tclsh bad_pattern_file.tcl unload|measure PATTERN_FILE OUTPUT"
+set modes {unload measure lite_unload lite_capture}
+if {[llength $argv] != 3 || [lindex $argv 0] ni $modes} {
+    puts stderr "usage: tclsh bad_pattern_file.tcl [join $modes |] PATTERN_FILE OUTPUT"
     exit 1
 }
 lassign $argv fault input output
@@ -16,6 +18,7 @@ proc flip {bits index} {
 set pattern -1
 set kind ""
 set where ""
+set unload_kind [expr {$fault eq "lite_unload" ? "lite_transition" : "stuck"}]
 while {[gets $source line] >= 0} {
     set fields [split $line " "]
     switch -- [lindex $fields 0] {
@@ -26,13 +29,19 @@ while {[gets $source line] >= 0} {
             # The middle compared bit of the lowest chain that has one, so
             # that it stands for a captured flop rather than a chain's end
             lassign $fields - chain bits
-            if {$where eq "" && $fault eq "unload" && $kind eq "stuck"} {
+            if {$where eq "" && $fault in {unload lite_unload} && $kind eq $unload_kind} {
                 set compared [regexp -all -indices -inline {[01]} $bits]
                 if {[llength $compared] > 0} {
                     set index [lindex $compared [expr {[llength $compared] / 2}] 0]
                     set line "unload $chain [flip $bits $index]"
                     set where "pattern $pattern unload chain $chain bit $index"
                 }
+            }
+        }
+        capture {
+            if {$where eq "" && $fault eq "lite_capture" && $kind eq "lite_transition"} {
+                set line "capture core+lite,core"
+                set where "pattern $pattern capture"
             }
         }
         measure {
@@ -53,7 +62,7 @@ while {[gets $source line] >= 0} {
 close $source
 close $target
 if {$where eq ""} {
-    puts stderr "FAIL no stuck pattern in $input has a compared $fault bit"
+    puts stderr "FAIL no pattern in $input can take the $fault fault"
     exit 1
 }
 puts $where
