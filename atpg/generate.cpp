@@ -210,7 +210,7 @@ struct TestGenerator::Impl {
 
     // State variable of a flop in a frame: loaded, or what the launch captured
     Pair state(int flop, int frame) {
-        if (frame == 0 || !circuit.flops[flop].scanned)
+        if (frame == 0 || !circuit.flops[flop].scanned || setup.free_capture_state)
             return loaded_state(flop, frame);
         if (!launch_done[flop]) {
             bool saved = gated;

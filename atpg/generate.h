@@ -17,6 +17,7 @@ struct SolverSetup {
     bool observe_outputs = true;
     bool two_frames = false;   // launch on capture: the fault acts in the second frame
     unsigned capture_clocks = CoreClock;   // clocks that pulse in the second frame
+    bool free_capture_state = false;       // second frame's flop states free rather than launched
     std::vector<std::pair<std::string, int>> solver_options;
 };
 

@@ -84,8 +84,10 @@ struct Settings {
     int transition_batches = 128;
     int conflicts = 20000;
     int transition_conflicts = 2000;
-    int transition_calls = 16384;
+    int transition_calls = -1;
     int lite_calls = -1;
+    int sample_undetected = 0;
+    int sample_conflicts = 200000;
     int stuck_calls = -1;
     int classify_limit = -1;
     std::vector<std::pair<std::string, int>> solver_options;
@@ -185,7 +187,9 @@ private:
     void regrade_transitions(const std::vector<Pattern>& patterns, bool lite);
     void find_observers();
     void prove_no_launch(const std::vector<int>& targets);
+    void sample_undetected();
     std::vector<Pattern> lite_transition_patterns_;
+    std::ostringstream sample_report_;
     std::vector<Pattern> compact(std::vector<Fault>& faults, const std::vector<Pattern>& patterns, bool transition,
                                  unsigned capture_clocks = CoreClock);
     void classify_stuck();
@@ -1173,6 +1177,169 @@ void Generator::prove_no_launch(const std::vector<int>& targets) {
         " untestable faults at core_clk flops can't be launched");
 }
 
+// Verdicts of the ND sample
+enum Verdict { Detected, Untestable, Redundant, Undecided };
+const char* const verdict_names[] = {"detected", "AU", "redundant", "undecided"};
+
+struct Retry {
+    int verdict = Undecided;
+    unsigned clocks = 0;  // capture clocks of the test found
+    int limit = -1;       // conflict limit at which the verdict came
+    double seconds = 0;
+    Pattern pattern;
+};
+
+// One ND fault through the solver at rising conflict limits: each capture
+// procedure that can see it, and once every one is proven untestable, the
+// two frames with their flop states free, both clocks capturing and the
+// outputs measured, which no test means redundant
+Retry retry_undetected(const Circuit& circuit, const Fault& fault, const std::vector<int>& limits,
+                       const Settings& settings) {
+    Retry retry;
+    double begin = seconds();
+    std::vector<unsigned> procedures;
+    if (fault.observers & CoreFlop)
+        procedures.push_back(CoreClock);
+    if (fault.observers & LiteFlop)
+        procedures.push_back(LiteClock);
+    std::vector<uint8_t> proven(procedures.size(), 0);
+    for (int limit : limits) {
+        bool open = false;
+        for (size_t index = 0; index < procedures.size() && retry.verdict == Undecided; ++index) {
+            if (proven[index])
+                continue;
+            SolverSetup setup;
+            setup.two_frames = true;
+            setup.observe_outputs = false;
+            setup.capture_clocks = procedures[index];
+            setup.solver_options = settings.solver_options;
+            TestGenerator generator(circuit, setup);
+            Pattern pattern;
+            pattern.state.assign(circuit.flops.size(), -1);
+            pattern.inputs.assign(circuit.data_inputs.size(), -1);
+            Outcome outcome = generator.generate(fault.site, limit, pattern);
+            if (outcome == Outcome::Test) {
+                retry.verdict = Detected;
+                retry.clocks = procedures[index];
+                retry.pattern = pattern;
+            }
+            proven[index] = outcome == Outcome::Untestable;
+            open |= outcome == Outcome::Aborted;
+        }
+        if (retry.verdict == Undecided && !open) {
+            SolverSetup setup;
+            setup.two_frames = true;
+            setup.capture_clocks = CoreClock | LiteClock;
+            setup.free_capture_state = true;
+            setup.solver_options = settings.solver_options;
+            TestGenerator generator(circuit, setup);
+            Pattern pattern;
+            pattern.state.assign(circuit.flops.size(), -1);
+            pattern.inputs.assign(circuit.data_inputs.size(), -1);
+            bool redundant = generator.generate(fault.site, limits.back(), pattern) == Outcome::Untestable;
+            retry.verdict = redundant ? Redundant : Untestable;
+        }
+        if (retry.verdict != Undecided) {
+            retry.limit = limit;
+            break;
+        }
+    }
+    retry.seconds = seconds() - begin;
+    return retry;
+}
+
+// ND transition faults drawn with the seed, each given the solver again
+// without a call budget and at conflict limits rising by ten up to the
+// sample's, to show what the budget and the limit leave undetected
+void Generator::sample_undetected() {
+    std::vector<int> undetected;
+    for (size_t id = 0; id < transition_.size(); ++id)
+        if (transition_[id].representative == static_cast<int>(id) && transition_[id].cls == ND)
+            undetected.push_back(static_cast<int>(id));
+    size_t population = undetected.size();
+    size_t count = std::min(population, static_cast<size_t>(settings_.sample_undetected));
+    std::mt19937_64 draw(settings_.seed);
+    for (size_t index = 0; index < count; ++index)
+        std::swap(undetected[index], undetected[index + draw() % (population - index)]);
+    undetected.resize(count);
+    std::sort(undetected.begin(), undetected.end());
+
+    std::vector<int> limits = {settings_.transition_conflicts};
+    while (limits.back() < settings_.sample_conflicts)
+        limits.push_back(std::min(limits.back() * 10, settings_.sample_conflicts));
+    log("ND sample: " + std::to_string(count) + " of " + std::to_string(population) + " faults");
+    double started = seconds();
+    std::vector<Retry> retries(count);
+    parallel_static(settings_.threads, count, [&](size_t item, int) {
+        retries[item] = retry_undetected(circuit_, transition_[undetected[item]], limits, settings_);
+    });
+    double wall = seconds() - started;
+
+    // Every test must detect its fault in simulation
+    for (size_t item = 0; item < count; ++item) {
+        Retry& retry = retries[item];
+        if (retry.verdict != Detected)
+            continue;
+        fill(retry.pattern);
+        std::vector<Fault> single = {transition_[undetected[item]]};
+        single[0].cls = Unclassified;
+        std::vector<int> target = {0};
+        grade(single, target, {retry.pattern}, 0, 1, 0, true, nullptr, nullptr, retry.clocks);
+        if (!target.empty())
+            throw Failure("the sample's test for " + circuit_.pin_name(single[0].instance, single[0].pin) +
+                          " does not detect it in simulation");
+    }
+
+    std::ofstream file(settings_.out + "/undetected_sample.tsv");
+    if (!file)
+        throw Failure("cannot write " + settings_.out + "/undetected_sample.tsv");
+    file << "fault\tinstance\tpin\tmodel\tverdict\tcapture\tconflict_limit\tseconds\n";
+    std::array<std::array<size_t, 8>, 4> counts{};
+    std::array<double, 4> total{};
+    std::array<double, 4> longest{};
+    for (size_t item = 0; item < count; ++item) {
+        const Fault& fault = transition_[undetected[item]];
+        const Retry& retry = retries[item];
+        size_t step = retry.limit < 0 ? limits.size() : std::find(limits.begin(), limits.end(), retry.limit) -
+                                                            limits.begin();
+        ++counts[retry.verdict][std::min<size_t>(step, 7)];
+        total[retry.verdict] += retry.seconds;
+        longest[retry.verdict] = std::max(longest[retry.verdict], retry.seconds);
+        const char* capture = retry.clocks == CoreClock ? "core" : retry.clocks == LiteClock ? "lite" : "-";
+        file << stuck_.size() + undetected[item] << "\t" << circuit_.instances[fault.instance].name << "\t"
+             << circuit_.instance_cells[fault.instance]->pins[fault.pin].name << "\t" << (fault.value ? "stf" : "str")
+             << "\t" << verdict_names[retry.verdict] << "\t" << capture << "\t" << retry.limit << "\t"
+             << std::fixed << std::setprecision(3) << retry.seconds << "\n";
+    }
+    if (!file)
+        throw Failure("writing the ND sample failed");
+
+    std::ostringstream& out = sample_report_;
+    if (count == 0) {
+        out << "\nND sample: no ND transition fault to draw\n";
+        return;
+    }
+    out << "\nND sample: " << count << " of " << population << " collapsed ND transition faults, drawn with seed "
+        << settings_.seed << ", no call budget, " << settings_.threads << " threads, " << std::fixed
+        << std::setprecision(1) << wall << " s\n\n";
+    out << std::left << std::setw(12) << "verdict" << std::right << std::setw(8) << "faults";
+    for (int limit : limits)
+        out << std::setw(12) << ("at " + std::to_string(limit));
+    out << std::setw(10) << "mean s" << std::setw(10) << "max s" << "\n";
+    for (int verdict = Detected; verdict <= Undecided; ++verdict) {
+        size_t faults = 0;
+        for (size_t step = 0; step <= limits.size(); ++step)
+            faults += counts[verdict][step];
+        out << std::left << std::setw(12) << verdict_names[verdict] << std::right << std::setw(8) << faults;
+        for (size_t step = 0; step < limits.size(); ++step)
+            out << std::setw(12) << counts[verdict][step];
+        out << std::setprecision(2) << std::setw(10) << (faults ? total[verdict] / faults : 0.0) << std::setw(10)
+            << longest[verdict] << "\n";
+    }
+    out << "(a column counts the verdicts reached at that conflict limit; undecided faults reached none)\n";
+    log("ND sample: done in " + std::to_string(static_cast<int>(wall)) + " s");
+}
+
 // Every fault takes its representative's class and first pattern
 void Generator::finish_classes(std::vector<Fault>& faults) {
     for (Fault& fault : faults) {
@@ -1388,6 +1555,8 @@ void Generator::run() {
     regrade_transitions(transition_patterns_, false);
     lite_transition_patterns();
     classify_transition();
+    if (settings_.sample_undetected > 0)
+        sample_undetected();
     finish_classes(stuck_);
     finish_classes(transition_);
     write_patterns();
@@ -1491,6 +1660,7 @@ void Generator::run() {
     time_line("transition", transition_patterns_.size(), transition_patterns_.size() * capture_ns);
     time_line("lite transition", lite_count, lite_count * 2 * capture_ns);
     time_line("all", single_captures + lite_count, (single_captures + 2 * lite_count) * capture_ns);
+    report_ << sample_report_.str();
     report_ << "\nRun times (cumulative, s)\n\n";
     for (const auto& [step, time] : times_)
         report_ << std::left << std::setw(32) << step << std::right << std::setprecision(1) << time << "\n";
@@ -1539,6 +1709,10 @@ Settings parse(int argc, char** argv) {
             settings.transition_calls = std::stoi(value());
         else if (option == "--lite-calls")
             settings.lite_calls = std::stoi(value());
+        else if (option == "--sample-undetected")
+            settings.sample_undetected = std::stoi(value());
+        else if (option == "--sample-conflicts")
+            settings.sample_conflicts = std::stoi(value());
         else if (option == "--transition-conflicts")
             settings.transition_conflicts = std::stoi(value());
         else if (option == "--conflicts")
