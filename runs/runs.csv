@@ -22,3 +22,4 @@ run,stage,rtl_commit,flow_commit,setup_wns_func_ps,setup_wns_capture_ps,setup_tn
 21,release 1.0 (make signoff and --release),5236f71,85a366d,39.6,39.6,0.0,not read,not read,0,0,18361,48830,not read,signoff equiv and rtl passed,30.7,10.0,1.74,"PASS (30 passed, record included) in make signoff and again with --release; netlist checks, delays, SRAM margin, views and bad inputs passed"
 22,scan patterns on the routed netlist (layout rebuilt with release 1.0's flow; same GDS),5236f71,85a366d (layout) and the generator of this record,not run,not run,not run,not read,not read,0,0,18361,48830,not read,not run,not run,not run,not measured,"not run; stuck-at test coverage 93.97%, transition 78.60%, 6732 patterns with no mismatch, 300 grader claims confirmed"
 23,release 1.1 (make signoff and --release),5236f71,cf6a181,39.6,39.6,0.0,not read,not read,0,0,18361,48830,not read,signoff equiv and rtl passed,30.7,10.0,1.74,"PASS (29 passed in make signoff, lock not applicable in that clone; 30 passed with --release); views as release 1.0; scan patterns, delays sample, STIL and grader cross-check passed; clean clone, 4345 s"
+24,"scan patterns: transition class AU, lite_clk capture and no call budget (run B, 3 threads)",5236f71,85a366d (layout) and the generator of this record,not run,not run,not run,not read,not read,0,0,18361,48830,not read,not run,not run,not run,not measured,"not run; transition test coverage 76.93% with AU counted (91.86% with AU as UB, release 1.1 75.54%), stuck-at 93.97%, 7822 patterns with no mismatch"
