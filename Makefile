@@ -690,9 +690,11 @@ check-patterns:
 	$(call simulate,lf_scan_pattern_tb,$(MACRO_MODELS) $(CHECKS_DIR)/patterns/netlist.v $(PATTERN_BENCH),+patterns=$(PATTERN_FILE) +chain_file=$(CHAIN_FILE) $(if $(DELAYS),+sample=$(PATTERN_DELAY_SAMPLE)) $(PATTERN_OPTIONS),$(CHECKS_DIR)/patterns/patterns.log,PATTERNS PASS,$(call delays_in,patterns))
 
 # A copy of the file with one expected unload bit of a stuck pattern flipped,
-# and one with a measure bit flipped. The run stops at the first mismatch,
+# one with a measure bit flipped and one with an unload bit of the first
+# lite transition pattern flipped. The run stops at the first mismatch,
 # which must be the flipped bit, so the clean file must pass on NETLIST up
-# to that pattern.
+# to that pattern. The lite case starts the bench at its pattern. A lite
+# transition pattern with a core_clk capture must be refused as it is read.
 # $(call flipped_bit_refused,NAME) checks the bench's log against the bit
 # that the case script flipped
 define flipped_bit_refused

@@ -123,8 +123,8 @@ untestable under launch on capture.
 So we removed the call budget (``--transition-calls`` and ``--lite-calls``
 now default to -1, no limit) and kept the conflict limit at 2,000. A
 higher limit would spend its time on the aborted calls, which took 1,619 s
-of run B's 2,252 s of solver thread time, and the sample shows no ND fault
-that it would gain. Run B made 64,188 core transition calls, and ND fell
+of run B's 2,252 s of solver thread time. In the sample a higher limit
+detected nothing and only decided two redundant faults. Run B made 64,188 core transition calls, and ND fell
 from 49,658 collapsed faults to 0. 3,006 more collapsed faults were
 detected, 45,919 more became AU, and 733 more were aborted.
 
@@ -153,6 +153,14 @@ be perfect scaling. Dividing run B's 905 s by 1.4 to 2.67 gives 340 to
 should take 10 to 15 minutes at 8 threads. That is inside the 25-minute
 aim. We made no run at 8 threads to confirm it.
 
+The generator as committed, run again with its defaults and no sample,
+wrote run B's pattern file and fault list byte for byte, in 1,038 s at 3
+threads.
+
+.. code-block:: text
+
+   make atpg ATPG_THREADS=3 ATPG_DIR=build/atpg_run2_repeat
+
 Results
 =======
 
@@ -168,11 +176,11 @@ Results
      - 240,083
      - 243,089
    * - UB
-     - 19,271
+     - 5,944 (19,271 by the old rule)
      - 5,944
      - 5,944
    * - AU
-     - (in UB)
+     - 13,327 (in UB by the old rule)
      - 12,131
      - 58,050
    * - ND
@@ -297,9 +305,13 @@ Not run
 =======
 
 No run was made at 8 threads, so the run time there is an estimate. The
-runs with SDF delays (``make checks-delays``) and the grader cross-check
-were not run on the new pattern set. The cross-check still draws only
-stuck-at faults, which the lite patterns don't change. The bad input that
+runs with SDF delays (``make checks-delays``) and the full grader
+cross-check were not run on the new pattern set. The short cross-check
+(``make test-grader``, 30 faults) passed on the short generator run and
+refused its planted bug. The cross-check still draws only stuck-at
+faults. ``make test-atpg test-patterns`` passed on ``9_final.v`` (19 lite
+transition patterns in the short run), not on the placed netlist that CI
+gives it. The bad input that
 flips a lite pattern's unload bit flips the middle compared bit of chain
 0, which belongs to a ``core_clk`` flop. The full bench run is what shows
 that the ``lite_clk`` flops capture as the generator expects. The 1,852
