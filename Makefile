@@ -739,10 +739,13 @@ pattern-job.%:
 	    PATTERN_OPTIONS="+first=$(call job_field,3) +last=$(call job_field,4) +stride=$(call job_field,5) $(PATTERN_OPTIONS)"
 
 # A copy of the file with one expected unload bit of a stuck pattern flipped,
-# and one with a measure bit flipped. The run stops at the first mismatch,
+# one with a measure bit flipped and one with an unload bit of the first
+# lite transition pattern flipped. The run stops at the first mismatch,
 # which must be the flipped bit, so the clean file must pass on NETLIST up
 # to that pattern. The flipped unload is in the first stuck pattern, which
-# the spread applies too, and its job must fail the spread.
+# the spread applies too, and its job must fail the spread. The lite and tap
+# cases start the bench at their pattern. A lite transition pattern with a
+# core_clk capture and an unreadable tap record must be refused as read.
 # $(call flipped_bit_refused,NAME) checks the bench's log against the bit
 # that the case script flipped
 define flipped_bit_refused
@@ -779,12 +782,31 @@ check-patterns-bad:
 	    PATTERN_OPTIONS="+first=$$(cut -d ' ' -f 2 $(CHECKS_DIR)/bad/patterns_record.where)" \
 	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_record,patterns_record,PATTERNS FAIL .*: tdi of cycle 0 is .2.)
 	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/none.pat CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_none,patterns_no_file,FAIL no input)
-	@echo "check-patterns-bad: the bench named the three flipped bits and refused the unreadable tap record"
+	tclsh $(CHECK_CASES)/bad_pattern_file.tcl lite_unload $(PATTERN_FILE) $(CHECKS_DIR)/bad/patterns_lite_unload.pat \
+	    > $(CHECKS_DIR)/bad/patterns_lite_unload.where
+	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_lite_unload.pat \
+	    PATTERN_OPTIONS="+stop_after_mismatches=1 +first=$$(cut -d' ' -f2 $(CHECKS_DIR)/bad/patterns_lite_unload.where)" \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_lite_unload,patterns_lite_unload,FIRST MISMATCH pattern [0-9]+)
+	$(call flipped_bit_refused,patterns_lite_unload)
+	tclsh $(CHECK_CASES)/bad_pattern_file.tcl lite_capture $(PATTERN_FILE) $(CHECKS_DIR)/bad/patterns_lite_capture.pat \
+	    > $(CHECKS_DIR)/bad/patterns_lite_capture.where
+	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_lite_capture.pat \
+	    PATTERN_OPTIONS=+first=$$(cut -d' ' -f2 $(CHECKS_DIR)/bad/patterns_lite_capture.where) \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_lite_capture,patterns_lite_capture,capture core.lite.core in a lite_transition pattern)
+	@echo "check-patterns-bad: the bench named every flipped bit and refused the core capture in a lite pattern and the unreadable tap record"
 
-# STIL of the pattern file, read back and compared with it bit for bit. A
-# copy with one expected scan_out bit changed and one whose TAP procedure
-# holds tck low must be refused, and the writer must refuse a pattern file
-# with an unreadable tap record.
+# $(call refused,COMMAND,NAME,PATTERN) runs a check on a bad input, which
+# it must refuse with a line that matches PATTERN
+define refused
+	@if $(1) > $(CHECKS_DIR)/bad/$(2).log 2>&1; then echo "FAIL $(2): the check passed a bad input"; exit 1; fi
+	@grep -E -m1 -- '$(3)' $(CHECKS_DIR)/bad/$(2).log || { cat $(CHECKS_DIR)/bad/$(2).log; echo "FAIL $(2): refused without naming the fault"; exit 1; }
+endef
+
+# STIL of the pattern file, read back and compared with it bit for bit.
+# Copies with one expected scan_out bit changed, with the lite capture's
+# second lite_clk edge moved and with a TAP procedure that holds tck low must
+# be refused, and the writer must refuse a lite_transition pattern with a
+# core_clk capture and an unreadable tap record.
 stil:
 	$(call need_files,$(PATTERN_FILE) $(CHAIN_FILE))
 	$(PYTHON_EXE) scripts/write_stil.py $(PATTERN_FILE) $(CHAIN_FILE) $(STIL_FILE)
@@ -792,21 +814,16 @@ stil:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@awk '!changed && /^ *"scan_out\[[0-9]+\]" = [LX]*H/ { sub(/H/, "L"); changed = 1 } { print }' $(STIL_FILE) \
 	    > $(CHECKS_DIR)/bad/$(DESIGN).stil
-	@if $(PYTHON_EXE) scripts/check_stil.py $(CHECKS_DIR)/bad/$(DESIGN).stil $(PATTERN_FILE) $(CHAIN_FILE) > $(CHECKS_DIR)/bad/stil.log 2>&1; then \
-	    echo "FAIL the STIL check passed a changed bit"; exit 1; \
-	fi
-	@grep -m1 "^FAIL .*scan_out" $(CHECKS_DIR)/bad/stil.log || { cat $(CHECKS_DIR)/bad/stil.log; echo "FAIL the STIL check refused the changed bit without naming it"; exit 1; }
+	$(call refused,$(PYTHON_EXE) scripts/check_stil.py $(CHECKS_DIR)/bad/$(DESIGN).stil $(PATTERN_FILE) $(CHAIN_FILE),stil,^FAIL .*scan_out)
+	@sed -E "/\"lite_clk\" \{ T \{/s/; '[0-9.]+ns' U;/; '1.5ns' U;/" $(STIL_FILE) > $(CHECKS_DIR)/bad/$(DESIGN)_lite_spacing.stil
+	$(call refused,$(PYTHON_EXE) scripts/check_stil.py $(CHECKS_DIR)/bad/$(DESIGN)_lite_spacing.stil $(PATTERN_FILE) $(CHAIN_FILE),stil_lite_spacing,^FAIL WaveformTable capture_lite: waveform T of lite_clk)
+	@tclsh $(CHECK_CASES)/bad_pattern_file.tcl lite_capture $(PATTERN_FILE) $(CHECKS_DIR)/bad/stil_lite_capture.pat > /dev/null
+	$(call refused,$(PYTHON_EXE) scripts/write_stil.py $(CHECKS_DIR)/bad/stil_lite_capture.pat $(CHAIN_FILE) $(CHECKS_DIR)/bad/stil_lite_capture.stil,stil_lite_capture,^FAIL .*capture core.lite.core in a lite_transition pattern)
 	@sed '0,/"tck" = P;/s//"tck" = 0;/' $(STIL_FILE) > $(CHECKS_DIR)/bad/$(DESIGN)_tck.stil
-	@if $(PYTHON_EXE) scripts/check_stil.py $(CHECKS_DIR)/bad/$(DESIGN)_tck.stil $(PATTERN_FILE) $(CHAIN_FILE) > $(CHECKS_DIR)/bad/stil_tck.log 2>&1; then \
-	    echo "FAIL the STIL check passed a TAP procedure without tck pulses"; exit 1; \
-	fi
-	@grep -m1 "^FAIL .*TCK cycles: tck bit 0: STIL 0, pattern file P" $(CHECKS_DIR)/bad/stil_tck.log || { cat $(CHECKS_DIR)/bad/stil_tck.log; echo "FAIL the STIL check refused the tck waveform without naming it"; exit 1; }
+	$(call refused,$(PYTHON_EXE) scripts/check_stil.py $(CHECKS_DIR)/bad/$(DESIGN)_tck.stil $(PATTERN_FILE) $(CHAIN_FILE),stil_tck,^FAIL .*TCK cycles: tck bit 0: STIL 0$(comma) pattern file P)
 	@tclsh $(CHECK_CASES)/bad_pattern_file.tcl record $(PATTERN_FILE) $(CHECKS_DIR)/bad/stil_record.pat > /dev/null
-	@if $(PYTHON_EXE) scripts/write_stil.py $(CHECKS_DIR)/bad/stil_record.pat $(CHAIN_FILE) $(CHECKS_DIR)/bad/stil_record.stil > $(CHECKS_DIR)/bad/stil_record.log 2>&1; then \
-	    echo "FAIL the STIL writer took an unreadable tap record"; exit 1; \
-	fi
-	@grep -m1 "^FAIL .*tdi of cycle 0: character 0 is '2'" $(CHECKS_DIR)/bad/stil_record.log || { cat $(CHECKS_DIR)/bad/stil_record.log; echo "FAIL the STIL writer refused the tap record without naming it"; exit 1; }
-	@echo "stil: $(STIL_FILE) matches $(PATTERN_FILE); a changed bit, a TAP procedure without tck pulses and an unreadable tap record were refused"
+	$(call refused,$(PYTHON_EXE) scripts/write_stil.py $(CHECKS_DIR)/bad/stil_record.pat $(CHAIN_FILE) $(CHECKS_DIR)/bad/stil_record.stil,stil_record,^FAIL .*tdi of cycle 0: character 0 is .2.)
+	@echo "stil: $(STIL_FILE) matches $(PATTERN_FILE); a changed bit, a moved lite_clk edge, a TAP procedure without tck pulses, a core capture in a lite pattern and an unreadable tap record were refused"
 
 # Grader cross-check
 # Stuck-at and transition faults drawn from the generator's fault list are
@@ -872,7 +889,7 @@ check-atpg-grader-bad:
 # go through the bench, the STIL read-back and a small cross-check, and every
 # check of the scan patterns meets its bad input.
 QUICK_ATPG_DIR := $(BUILD)/atpg_quick
-QUICK_ATPG_OPTIONS := --random-batches 8 --stuck-calls 128 --classify-limit 64 --transition-batches 2 --transition-calls 32
+QUICK_ATPG_OPTIONS := --random-batches 8 --stuck-calls 128 --classify-limit 64 --transition-batches 2 --transition-calls 32 --lite-calls 32
 QUICK_CHECKS_DIR := $(CHECKS_DIR)/quick
 .PHONY: test-atpg test-patterns test-grader
 test-atpg:

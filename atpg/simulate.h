@@ -26,6 +26,13 @@ V run_program(const Program& program, const V* inputs);
 
 enum Clock : unsigned { CoreClock = 1, LiteClock = 2 };
 
+// Clocks of a transition pattern's launch pulse. A lite_clk capture follows
+// a launch on lite_clk alone, since a core_clk launch two core periods ahead
+// would give core_clk to lite_clk paths twice their functional time.
+inline unsigned launch_clocks(unsigned capture_clocks) {
+    return capture_clocks == LiteClock ? LiteClock : CoreClock | LiteClock;
+}
+
 // Values a frame needs beyond the nets: the loaded state of every flop (its
 // state variable), the data inputs in Circuit::data_inputs order, the clocks
 // that pulse, and scan_en

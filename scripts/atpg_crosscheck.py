@@ -15,10 +15,11 @@ import sys
 import threading
 import time
 
-FAULT_COLUMNS = ["fault", "instance", "pin", "model", "class", "first_pattern", "representative", "first_possible"]
+FAULT_COLUMNS = ["fault", "instance", "pin", "model", "class", "first_pattern", "representative", "first_possible",
+                 "cause"]
 NUMBER_COLUMNS = ["fault", "first_pattern", "representative", "first_possible"]
 DETECTED_CLASSES = ["DT", "DC"]
-UNDETECTED_CLASSES = ["UT", "UB", "UR", "TAP", "MACRO", "ND", "AB", "AU"]
+UNDETECTED_CLASSES = ["UT", "UB", "UR", "AU", "TAP", "MACRO", "ND", "AB"]
 STUCK_VALUE = {"sa0": "1'b0", "sa1": "1'b1"}
 # A slow pin keeps this value through the at-speed window once it held it
 # before the launch

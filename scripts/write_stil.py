@@ -6,7 +6,10 @@ import re
 import sys
 
 CHAINS = 16
-KINDS = {"chain": "none", "stuck": "core+lite", "transition": "core+lite,core", "tap": None}
+KINDS = {"chain": "none", "stuck": "core+lite", "transition": "core+lite,core",
+         "lite_transition": "lite,lite", "tap": None}
+# Capture procedure of each kind: its WaveformTable and the clocks' waveform characters
+CAPTURES = {"stuck": ("capture", "PP"), "transition": ("capture", "TP"), "lite_transition": ("capture_lite", "0T")}
 CLOCKS = ["core_clk", "lite_clk"]
 SCAN_ENABLE = "scan_en"
 TAP_PORTS = ["tck", "trst_n", "tms", "tdi", "tdo"]
@@ -362,6 +365,20 @@ def write_stil(pattern_path, chain_path, stil_path):
         write(f"            \"tdo\" {{ LH {{ '0ns' X; {ns(tck * TAP_STROBE)} L/H; }} }}\n")
         write("        }\n")
         write("    }\n")
+
+        # The lite capture takes two lite_clk periods: lite_clk launches and
+        # captures one lite period apart, with core_clk still, so a lite to
+        # lite path gets its functional time and no core path is launched.
+        write('    WaveformTable "capture_lite" {\n')
+        write(f"        Period {ns(2 * lite)};\n")
+        write("        Waveforms {\n")
+        write("            \"core_clk\" { 0 { '0ns' D; } }\n")
+        write(f"            \"lite_clk\" {{ T {{ '0ns' U; {ns(lite / 2)} D; {ns(lite)} U; {ns(lite * 1.5)} D; }} }}\n")
+        for name in inputs_driven:
+            write(f"            \"{name}\" {{ 01 {{ '0ns' D/U; }} }}\n")
+        write("            \"all_outputs\" { X { '0ns' X; } }\n")
+        write("        }\n")
+        write("    }\n")
         write("}\n\n")
 
         write('PatternBurst "scan_burst" {\n    PatList { "scan_patterns"; }\n}\n\n')
@@ -385,14 +402,14 @@ def write_stil(pattern_path, chain_path, stil_path):
         write(f'        Shift {{ V {{ "clocks" = PP; "scan_inputs" = {"#" * CHAINS}; '
               f'"scan_outputs" = {"#" * CHAINS}; }} }}\n')
         write("    }\n")
-        for kind, clocks in (("stuck", "PP"), ("transition", "TP")):
+        for kind, (table, clocks) in CAPTURES.items():
             write(f'    "capture_{kind}" {{\n')
             write('        W "force";\n')
             write(f"        C {{ {setup(1, '0' * len(inputs))} }}\n")
             measure = f' "functional_outputs" = {"#" * len(outputs)};' if kind == "stuck" and outputs else ""
             force = f' "functional_inputs" = {parameters};' if inputs else ""
             write(f'        "force": V {{ "controls" = 0{constant_values};{force}{measure} }}\n')
-            write('        W "capture";\n')
+            write(f'        W "{table}";\n')
             write(f'        "capture": V {{ "clocks" = {clocks}; "all_outputs" = {idle_outputs}; }}\n')
             write('        W "shift";\n')
             write(f'        V {{ "clocks" = 00; "controls" = 1{constant_values}; }}\n')

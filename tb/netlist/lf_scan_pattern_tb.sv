@@ -10,12 +10,13 @@ module lf_scan_pattern_tb;
   localparam int CHAIN = 0;
   localparam int STUCK = 1;
   localparam int TRANSITION = 2;
-  localparam int TAP = 3;
-  localparam int KINDS = 4;
+  localparam int LITE_TRANSITION = 3;
+  localparam int TAP = 4;
+  localparam int KINDS = 5;
   localparam int MAX_TAP_CYCLES = 65536;
-  string kind_names [KINDS] = '{"chain", "stuck", "transition", "tap"};
-  string capture_names [KINDS] = '{"none", "core+lite", "core+lite,core", ""};
-  bit    launches [KINDS] = '{0, 0, 1, 0};
+  string kind_names [KINDS] = '{"chain", "stuck", "transition", "lite_transition", "tap"};
+  string capture_names [KINDS] = '{"none", "core+lite", "core+lite,core", "lite,lite", ""};
+  bit    launches [KINDS] = '{0, 0, 1, 1, 0};
 
   // Clocks and scan controls, driven by the protocol
   logic        core_clk = 1'b0;
@@ -712,8 +713,10 @@ module lf_scan_pattern_tb;
   // in. The capture cycle lasts one lite_clk period: both clocks rise at its
   // start, core_clk falls after half its period and lite_clk after half of
   // its own. A transition pattern gives core_clk a second pulse one core
-  // period after the first, as lite_clk falls. scan_en returns a quarter
-  // shift period into the next cycle.
+  // period after the first, as lite_clk falls. A lite transition pattern
+  // instead gives lite_clk a second pulse one lite period after the first,
+  // with core_clk held low, and its capture cycle lasts two lite periods.
+  // scan_en returns a quarter shift period into the next cycle.
   task automatic capture(int pattern);
     string measured;
     logic  observed;
@@ -740,8 +743,10 @@ module lf_scan_pattern_tb;
     end
     #(shift_period / 4);
 
+    // The lite transition launches on lite_clk alone, so that no core_clk
+    // path into a lite_clk flop gets two core periods
     at_speed = launches[kind];
-    core_clk = 1'b1;
+    core_clk = kind != LITE_TRANSITION;
     lite_clk = 1'b1;
     #(core_period / 2);
     core_clk = 1'b0;
@@ -752,6 +757,12 @@ module lf_scan_pattern_tb;
       #(core_period / 2);
       core_clk = 1'b0;
       #(lite_period - 1.5 * core_period);
+    end else if (kind == LITE_TRANSITION) begin
+      #(lite_period - core_period);
+      lite_clk = 1'b1;
+      #(lite_period / 2);
+      lite_clk = 1'b0;
+      #(lite_period / 2);
     end else begin
       #(lite_period - core_period);
     end
