@@ -755,6 +755,16 @@ define flipped_bit_refused
 	    || { echo "FAIL $(1): the first mismatch is not the flipped bit ($$where)"; exit 1; }
 endef
 
+# $(call bad_pattern_from,CASE,OPTIONS,MESSAGE) writes a bad case and runs
+# the bench on it from the pattern that the case changed
+define bad_pattern_from
+	tclsh $(CHECK_CASES)/bad_pattern_file.tcl $(1) $(PATTERN_FILE) $(CHECKS_DIR)/bad/patterns_$(1).pat \
+	    > $(CHECKS_DIR)/bad/patterns_$(1).where
+	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_$(1).pat \
+	    PATTERN_OPTIONS="$(2) +first=$$(cut -d ' ' -f 2 $(CHECKS_DIR)/bad/patterns_$(1).where)" \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_$(1),patterns_$(1),$(3))
+endef
+
 check-patterns-bad:
 	$(call need_files,$(NETLIST) $(PATTERN_FILE) $(CHAIN_FILE))
 	@mkdir -p $(CHECKS_DIR)/bad
@@ -770,29 +780,13 @@ check-patterns-bad:
 	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_measure.pat PATTERN_OPTIONS=+stop_after_mismatches=1 \
 	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_measure,patterns_measure,FIRST MISMATCH pattern [0-9]+)
 	$(call flipped_bit_refused,patterns_measure)
-	tclsh $(CHECK_CASES)/bad_pattern_file.tcl tdo $(PATTERN_FILE) $(CHECKS_DIR)/bad/patterns_tdo.pat \
-	    > $(CHECKS_DIR)/bad/patterns_tdo.where
-	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_tdo.pat \
-	    PATTERN_OPTIONS="+stop_after_mismatches=1 +first=$$(cut -d ' ' -f 2 $(CHECKS_DIR)/bad/patterns_tdo.where)" \
-	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_tdo,patterns_tdo,FIRST MISMATCH pattern [0-9]+)
+	$(call bad_pattern_from,tdo,+stop_after_mismatches=1,FIRST MISMATCH pattern [0-9]+)
 	$(call flipped_bit_refused,patterns_tdo)
-	tclsh $(CHECK_CASES)/bad_pattern_file.tcl record $(PATTERN_FILE) $(CHECKS_DIR)/bad/patterns_record.pat \
-	    > $(CHECKS_DIR)/bad/patterns_record.where
-	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_record.pat \
-	    PATTERN_OPTIONS="+first=$$(cut -d ' ' -f 2 $(CHECKS_DIR)/bad/patterns_record.where)" \
-	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_record,patterns_record,PATTERNS FAIL .*: tdi of cycle 0 is .2.)
+	$(call bad_pattern_from,record,,PATTERNS FAIL .*: tdi of cycle 0 is .2.)
 	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/none.pat CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_none,patterns_no_file,FAIL no input)
-	tclsh $(CHECK_CASES)/bad_pattern_file.tcl lite_unload $(PATTERN_FILE) $(CHECKS_DIR)/bad/patterns_lite_unload.pat \
-	    > $(CHECKS_DIR)/bad/patterns_lite_unload.where
-	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_lite_unload.pat \
-	    PATTERN_OPTIONS="+stop_after_mismatches=1 +first=$$(cut -d' ' -f2 $(CHECKS_DIR)/bad/patterns_lite_unload.where)" \
-	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_lite_unload,patterns_lite_unload,FIRST MISMATCH pattern [0-9]+)
+	$(call bad_pattern_from,lite_unload,+stop_after_mismatches=1,FIRST MISMATCH pattern [0-9]+)
 	$(call flipped_bit_refused,patterns_lite_unload)
-	tclsh $(CHECK_CASES)/bad_pattern_file.tcl lite_capture $(PATTERN_FILE) $(CHECKS_DIR)/bad/patterns_lite_capture.pat \
-	    > $(CHECKS_DIR)/bad/patterns_lite_capture.where
-	$(call expect_failure,check-patterns PATTERN_FILE=$(CHECKS_DIR)/bad/patterns_lite_capture.pat \
-	    PATTERN_OPTIONS=+first=$$(cut -d' ' -f2 $(CHECKS_DIR)/bad/patterns_lite_capture.where) \
-	    CHECKS_DIR=$(CHECKS_DIR)/bad/patterns_lite_capture,patterns_lite_capture,capture core.lite.core in a lite_transition pattern)
+	$(call bad_pattern_from,lite_capture,,capture core.lite.core in a lite_transition pattern)
 	@echo "check-patterns-bad: the bench named every flipped bit and refused the core capture in a lite pattern and the unreadable tap record"
 
 # $(call refused,COMMAND,NAME,PATTERN) runs a check on a bad input, which
