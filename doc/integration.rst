@@ -28,7 +28,8 @@ Clocks
    * - ``lite_clk``
      - 531.25 MHz, ``core_clk`` divided by two, rising edges aligned
      - the same 100 MHz shift clock as ``core_clk``
-     - ``core_clk`` divided by two, aligned
+     - ``core_clk`` divided by two, aligned; two pulses 1.882 ns apart
+       with ``core_clk`` low in a lite transition pattern
      - as mission mode
    * - ``tck``
      - up to 50 MHz, asynchronous to both
@@ -213,8 +214,8 @@ waits for the next load.
        rises again at 0.941 ns and falls at 1.4115 ns.
    * - lite capture
      - 3.764 ns
-     - as the capture cycle, then ``lite_clk`` rises again at 1.882 ns
-       and falls at 2.823 ns while ``core_clk`` stays low.
+     - ``core_clk`` stays low throughout. ``lite_clk`` rises at 0, falls
+       at 0.941 ns, rises again at 1.882 ns and falls at 2.823 ns.
    * - scan enable
      - 10 ns
      - ``scan_en`` rises at 2.5 ns, before the next load.
@@ -224,14 +225,23 @@ waits for the next load.
        8 ns, ``tck`` rises at 10 ns and falls at 15 ns.
 
 The lite capture asks no more of the timing than the capture mode's
-constraints already check. Paths from ``core_clk`` to ``lite_clk`` flops
-are timed at 0.941 ns and paths between ``lite_clk`` flops at 1.882 ns,
-and the lite capture follows the launch by 1.882 ns.
+constraints already check, and no less: paths between ``lite_clk`` flops
+are timed at 1.882 ns, and the lite capture follows its launch by 1.882 ns.
+No ``core_clk`` flop launches in it, so no path from ``core_clk`` is given
+more than its functional time.
+
+The capture clocks are therefore not always the aligned 2:1 pair of
+mission mode. The lite capture needs two ``lite_clk`` pulses with
+``core_clk`` held low, so the tester or the SoC's test clock controller
+must gate the ``core_clk`` and ``lite_clk`` pulses separately, after the
+divider. A divider that takes its input from a gated ``core_clk`` cannot
+give this waveform.
 
 In the STIL file the procedures ``capture_stuck``, ``capture_transition``
 and ``capture_lite_transition`` apply the capture of each kind. The first
 two use the waveform table ``capture`` and the third ``capture_lite``,
-whose ``lite_clk`` waveform ``T`` holds both pulses.
+whose ``lite_clk`` waveform ``T`` holds both pulses and whose
+``core_clk`` waveform ``0`` holds that clock low.
 
 ``scan_out`` is compared a quarter period after the falling edge because a
 lockup latch is open while its clock is low, and the data behind it must

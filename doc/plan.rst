@@ -619,9 +619,7 @@ every pin outside the clock tree. Every fault gets one class:
        or redundant (no test exists with every constant and macro free)
    * - AU
      - transition faults only: untestable under the launch-on-capture
-       procedures, because the fault is observed only at outputs, which
-       transition patterns don't measure, or no loaded state launches the
-       transition
+       procedures, with the cause recorded (table below)
    * - TAP
      - in the TAP, and not detected by its sequences
    * - MACRO
@@ -632,7 +630,32 @@ every pin outside the clock tree. Every fault gets one class:
 
 Test coverage is detected over all faults less UT, UB and UR, so AU, TAP,
 MACRO, ND and AB count against it, and fault coverage is detected over
-all. A stuck-at pattern loads the chains, forces the inputs, measures the
+all.
+
+A transition fault takes its stuck-at fault's class when that is UT, UB,
+UR, TAP or MACRO. It is also UB when the test constants hold its site in
+both frames (the ``scan_en`` tree, the scan enable pins and logic behind
+``test_mode``), or when it is seen only through scan inputs, which
+``scan_en`` at 0 deselects. That is the stuck-at rule: the fault is
+blocked by the constants, and with them free it would be tested. What
+remains untestable is AU, with one of these causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - meaning
+   * - ``lite_only``
+     - seen only at ``lite_clk`` flops, and the ``lite_clk`` procedure
+       proven unable to test it
+   * - ``outputs_only``
+     - seen only at outputs, which transition patterns don't measure
+   * - ``no_launch``
+     - the launch frame can't make the transition (solver proof)
+   * - ``no_capture``
+     - launched, but proven never to reach a capturing flop
+
+ A stuck-at pattern loads the chains, forces the inputs, measures the
 outputs and pulses ``core_clk`` and ``lite_clk`` once together. Transition
 patterns launch on a first pulse and capture on a second, in one of two
 procedures:
@@ -659,16 +682,8 @@ capture mode's static timing checks, so a good die passes it and a slow
 path fails it. The ``lite_clk`` procedure launches on ``lite_clk`` alone
 because a ``core_clk`` launch 1.882 ns ahead of a ``lite_clk`` capture
 would test ``core_clk`` to ``lite_clk`` paths at twice their functional
-time. The pattern set starts with a chain test
-that shifts 0011 through every chain, and ends with the TAP sequences.
-
-The TAP's flops stay off the chains, because ``trst_n`` clears them
-without a clock and the TAP must work while the chains shift. It is tested
-by its own IEEE 1149.1 sequences at 50 MHz: test-logic reset, the IDCODE
-and instruction capture values, BYPASS, every data register written and
-read back, and the BIST status read with the result registers in scanned
-states. Expected values at ``tdo`` come from the generator's simulation of
-the netlist, and every fault in the TAP's cone is graded over them.
+time. The pattern set starts with a chain test that shifts 0011 through
+every chain, and ends with the TAP sequences.
 
 TAP patterns
 ------------
