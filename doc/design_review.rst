@@ -293,7 +293,116 @@ needs raised one more finding, after the final layout.
        unchanged. The coverage aims are not reached, and the run record
        names the classes that stop them and the design change each needs.
      - ``make atpg``, ``make check-patterns`` with and without delays,
-       ``make check-atpg-grader`` and their bad inputs; run 22.
+       ``make check-atpg-grader`` and their bad inputs; runs 22 and 24.
 
 Test point round
-=========
+================
+
+Run 22's record named the design change that its coverage needs, and the
+change to the collars, the transition classes and procedures, and the TAP
+test was reviewed in the same way before layout: readers given only the
+requirements and the plan worked the cases through it. T2 and T3 come
+from run 22, T4 to T10 from that reading. Case F4 of the reading (the last
+BIST read with ``test_mode`` high) was not a fault, since the controller
+keeps ``bist_select`` high until its last compare has been checked, and
+the run ``test_mode_frame`` shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T2
+     - Scan holds every SRAM output unknown and observes no SRAM input, so
+       23,804 stuck-at faults on the macros' address, enable and write
+       pins and in the BIST comparators are seen by no pattern (class
+       MACRO, run 22), and stuck-at test coverage stops at 93.97%.
+     - high
+     - Each collar folds the macro's address, chip enable and write enable
+       after the BIST mux into a scan flop by XOR, takes the bypass after
+       the BIST mux, and lets the comparator read the bypass in scan.
+       Function is unchanged.
+     - ``make atpg`` (run 27: MACRO 10,935, stuck-at test coverage
+       97.50%); ``make eq-release`` (the final netlist with ``test_mode``
+       and ``scan_en`` at 0 against release 1.0's RTL);
+       ``make check-floorplan`` counts the parity flops.
+   * - T3
+     - A BIST run started while ``test_mode`` is high would compare the
+       bypass, which returns the BIST's own write data, so a bad macro
+       passes.
+     - high
+     - The bypass is taken only while ``bist_select`` is low. Whenever the
+       BIST drives a collar, the comparator reads the macro, in every
+       mode.
+     - ``make check-bist``: runs ``test_mode_clean``,
+       ``test_mode_survivor`` and ``test_mode_frame`` on the final
+       netlist, with and without delays (run 27).
+   * - T4
+     - The five survivor banks share one write bus, so their bypasses
+       return the same word, and a select fault in the 5:1 read select
+       behind them (a wrong or second bank enabled) changes no value. The
+       same holds for the two alternative stores.
+     - medium
+     - Each wrapper rotates its bypass by its own number of bits
+       (``BYPASS_ROTATE``), which costs no cell.
+     - ``make atpg``: the read selects' faults in the class table.
+   * - T5
+     - The collar mux's macro leg is selected only when ``test_mode`` is
+       low, and the comparator read the macro directly, so a stuck pin on
+       that leg was seen by neither scan nor BIST, and its faults counted
+       as blocked by the test constants (UB), outside the coverage
+       denominator.
+     - medium
+     - The collar mux selects the macro whenever the BIST drives the
+       collar, and the comparator reads the collar's output, so every
+       BIST read passes the functional leg. The leg's faults are class
+       MACRO in scan. This also saves a 2:1 mux per data bit (1,504) that
+       a separate comparator input would have needed.
+     - ``make check-bist``; ``make atpg`` (class table).
+   * - T6
+     - The parity flops have no reader until the chains are stitched, so
+       synthesis would remove them with their XOR trees, and nothing
+       would notice.
+     - medium
+     - The flops carry a keep attribute, and the floorplan check counts
+       ten of them on the chains.
+     - ``make check-floorplan`` and its bad layout.
+   * - T7
+     - Transition class UB mixed faults held by the test constants with
+       faults that only the launch-on-capture procedure cannot reach, and
+       left both out of the denominator, which flatters the coverage.
+     - medium
+     - A new class AU takes the second kind, with its cause, and stays in
+       the denominator. Run 22's figure is restated on that basis.
+     - ``make atpg`` (class table); run 27 restates release 1.1's
+       transition coverage on this basis (84.97%).
+   * - T8
+     - A ``lite_clk`` procedure that launches on both clocks and captures
+       on ``lite_clk`` 1.882 ns later tests ``core_clk`` to ``lite_clk``
+       paths at twice their functional time, and counts them detected.
+     - low
+     - The procedure launches on ``lite_clk`` alone, with ``core_clk``
+       still, so each path it measures gets its functional time.
+     - ``make atpg``, ``make check-patterns`` with and without delays.
+   * - T9
+     - No transition claim of the fault list was ever held to a
+       simulation.
+     - medium
+     - The grader cross-check injects drawn transition faults as pins
+       that keep their old value through the at-speed cycle, and holds
+       every claim to the simulator's result.
+     - ``make check-atpg-grader`` and its bad input (a generator that
+       skips the launch frame).
+   * - T10
+     - The integration notes asked for the aligned 2:1 clock pair in
+       capture, which cannot give a ``lite_clk`` pulse pair with
+       ``core_clk`` still if the pulses are gated before the divider.
+     - low
+     - The integration notes require ``core_clk`` and ``lite_clk``
+       pulses to be gated separately after the divider, and give both
+       procedures' waveforms.
+     - ``doc/integration.rst``; the pattern bench drives the waveforms.

@@ -133,8 +133,9 @@ boundary.
      - in
      - 1
      - static
-     - 1 in scan shift and capture; bypasses reset synchronizers and the
-       SRAM read data
+     - 1 in scan shift and capture; bypasses reset synchronizers and,
+       while BIST is not running, the SRAM read data. A BIST run reads
+       the macros with ``test_mode`` at either value
    * - ``scan_en``
      - in
      - 1
