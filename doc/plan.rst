@@ -979,8 +979,8 @@ core have their M4 pins on track.
    * - utilization at the floorplan (synthesized cells and macros)
      - 54.0%
    * - utilization after layout, with scan flops, the clock tree, taps and
-       buffers (run 20)
-     - 58.0%
+       buffers
+     - 58.0% (run 20), 58.7% with the SRAM test points (run 27)
 
 The south row holds 191.3 um of macros and four channels of 14 um, which
 is 247.3 um of the 251.586 um core. The 4.3 um left over is shared by the
@@ -1237,15 +1237,15 @@ the macros. The M7 straps of each rail are now 7.5 um apart, which puts
 one of each rail over every channel and doubles the vias from M6 to M8.
 They take 15% of the M7 tracks, which carry little signal wire.
 
-Over the peak window the final layout (run 20) draws 76.0 mW, and the
-drop reads 1.14% (8.0 mV) on VDD and 1.74% (12.2 mV) on VSS, against
+Over the peak window the final layout (run 27) draws 76.97 mW, and the
+drop reads 1.13% (7.9 mV) on VDD and 1.75% (12.3 mV) on VSS, against
 2.4%. The worst VSS point is at frame buffer 1's own supply pins, where
 its current enters through the macro's M4 pins and the M5 straps of its
 grid.
 
 .. figure:: drop_VSS.png
 
-   Static drop on VSS at the peak window (run 20), from white (none)
+   Static drop on VSS at the peak window (run 27), from white (none)
    through yellow to red at the 2.4% limit, with the macros outlined in
    blue. ``make drop-maps`` draws both rails; ``drop_VDD.png`` is VDD.
 
