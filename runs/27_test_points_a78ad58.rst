@@ -135,7 +135,9 @@ figures against release 1.0:
      -
 
 The added load on the macros' address nets shows in the timing reports.
-The worst parity path, from the frame store's ``store_fill_pointer`` into
+At placement (``make place``, capture mode, worst +41.2 ps) no parity flop
+is among the 40 worst ``core_clk`` endpoints, which reach +56.2 ps. After
+routing, the worst parity path, from the frame store's ``store_fill_pointer`` into
 ``u_alt_store1.input_parity``, meets with +24.8 ps at the ECO's extraction
 (the fourth worst ``core_clk`` endpoint there) and +43.4 ps at sign-off in
 func and capture. In the bist mode the worst parity path has +167 ps.
@@ -252,14 +254,16 @@ simulation and credited. Neither was done here.
 
 Every pattern ran through the bench without delays: 10,291 patterns,
 96,621,279 bits compared, no mismatch (279 s). The STIL file was read back
-bit for bit against the pattern file.
+bit for bit against the pattern file. With SS and with FF SDF, ``make
+check-patterns-spread`` ran ten jobs side by side (four at once, 698 s):
+the chain test, 17 stuck-at patterns, 16 transition patterns spread over
+their sets, and all 28 lite transition and 7 TAP patterns, with no
+mismatch and no timing check failed.
 
 What was not run
 ================
 
-The runs with SDF apply 16 patterns of each kind spread over the set
-(``make check-patterns-spread``), not all of them. The grader cross-check
-and the pattern spread with delays of this netlist are recorded with the
-release. The 10,604 stuck-at faults that hold a scan enable low at a flop
+The runs with SDF apply a spread of each kind, not every pattern. The
+grader cross-check of this netlist is recorded with the release. The 10,604 stuck-at faults that hold a scan enable low at a flop
 are counted as detected by the chain test without a simulation of the
 shift. Transition faults in the TAP are not graded by its sequences.
