@@ -829,12 +829,17 @@ stil:
 # detected costs a run of every pattern of its kind, so those runs take most
 # of the time. A transition fault runs from the first at-speed pattern on, and
 # GRADER_TRANSITION_STRIDE above 1 runs an undetected one on every Nth.
+# With release 1.2's 10,291 patterns the draws of release 1.1 (200 and 100
+# stuck-at faults, every at-speed pattern for an undetected transition
+# fault) ran 106 of 451 runs in 45 minutes on 12 jobs, so the stuck-at
+# draws are halved and an undetected transition fault takes one at-speed
+# pattern in four.
 GRADER_SEED ?= 1
-GRADER_DETECTED ?= 200
-GRADER_UNDETECTED ?= 100
+GRADER_DETECTED ?= 100
+GRADER_UNDETECTED ?= 50
 GRADER_TRANSITION_DETECTED ?= 100
 GRADER_TRANSITION_UNDETECTED ?= 50
-GRADER_TRANSITION_STRIDE ?= 1
+GRADER_TRANSITION_STRIDE ?= 4
 GRADER_JOBS ?= 12
 GRADER_CPUS ?=
 GRADER_TIMEOUT_S ?= 900
