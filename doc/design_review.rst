@@ -396,7 +396,8 @@ the run ``test_mode_frame`` shows it.
        that keep their old value through the at-speed cycle, and holds
        every claim to the simulator's result.
      - ``make check-atpg-grader`` and its bad input (a generator that
-       skips the launch frame).
+       skips the launch frame); runs 24 and 28 (150 transition claims
+       each, all confirmed).
    * - T10
      - The integration notes asked for the aligned 2:1 clock pair in
        capture, which cannot give a ``lite_clk`` pulse pair with
