@@ -35,6 +35,7 @@
     "rtl/lf_rs_path.sv",
     "rtl/lf_regs.sv",
     "rtl/lf_counters.sv",
+    "rtl/lf_id_bit.sv",
     "rtl/lf_tap.sv",
     "rtl/lf_bist.sv",
     "rtl/limpkin_fec.sv"

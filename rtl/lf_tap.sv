@@ -47,7 +47,9 @@ module lf_tap (
   localparam logic [3:0]  IR_BIST_START  = 4'b1000;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_CAPTURE     = 4'b0101;
-  localparam logic [31:0] IDCODE         = 32'h14C4_6001;
+  localparam logic [3:0]  ID_VERSION      = 4'h1;
+  localparam logic [15:0] ID_PART         = 16'h4C46;
+  localparam logic [10:0] ID_MANUFACTURER = 11'h000;
 
   tap_state_t  state;
   tap_state_t  next_state;
@@ -60,6 +62,9 @@ module lf_tap (
   logic        running_sync;
   logic        results_valid;
   logic [31:0] status_word;
+  logic [3:0]  id_version;
+  logic [10:0] id_manufacturer;
+  logic [31:0] idcode;
 
   // Controller
   always_comb begin
@@ -120,6 +125,23 @@ module lf_tap (
                        ? {7'd0, bist_first_address, bist_first_index, bist_fail_flags, 1'b0, bist_failed, 1'b1}
                        : {29'd0, running_sync, 2'b00};
 
+  // IDCODE
+  // The version and manufacturer fields come from tie cell pairs, so that a
+  // metal revision or the integrator can set them without new base layers.
+  for (genvar index = 0; index < 4; index++) begin : g_version
+    lf_id_bit #(.VALUE(ID_VERSION[index])) u_bit (
+      .value (id_version[index])
+    );
+  end
+
+  for (genvar index = 0; index < 11; index++) begin : g_manufacturer
+    lf_id_bit #(.VALUE(ID_MANUFACTURER[index])) u_bit (
+      .value (id_manufacturer[index])
+    );
+  end
+
+  assign idcode = {id_version, ID_PART, id_manufacturer, 1'b1};
+
   // Data registers
   // IDCODE and BIST_STATUS shift 32 bits, every other instruction one bit
   assign wide_register = (instruction == IR_IDCODE) | (instruction == IR_BIST_STATUS);
@@ -127,7 +149,7 @@ module lf_tap (
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
       if (instruction == IR_IDCODE)
-        data_shift <= IDCODE;
+        data_shift <= idcode;
       else if (instruction == IR_BIST_STATUS)
         data_shift <= status_word;
       else
