@@ -33,6 +33,13 @@ set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
+# The IDCODE bits' tie cells are kept in pairs, one of each with its output
+# open, so that a bit can be changed in metal.
+set id_cells [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $id_cells] != 30} {
+    error "expected 30 IDCODE tie cells, found [llength $id_cells]"
+}
+set_dont_touch $id_cells
 
 synthesize -stages $::env(STAGES_DIR)
 report_results
