@@ -86,7 +86,7 @@ $(BUILD)/place.stamp: $(BUILD)/3_scan_swap.odb FORCE
 $(BUILD)/scan_stitch.stamp: $(BUILD)/4_place.odb FORCE
 	$(call stamp,,$< $(FLOW_COMMON) flow/scan_stitch.tcl flow/netlist.tcl flow/pin_order.tcl)
 $(BUILD)/detail_place.stamp: $(BUILD)/5_scan_stitch.odb FORCE
-	$(call stamp,$(FLOW_MODE),$< $(FLOW_COMMON) flow/detail_place.tcl)
+	$(call stamp,$(FLOW_MODE),$< $(FLOW_COMMON) flow/detail_place.tcl flow/spares.tcl)
 $(BUILD)/report_%.stamp: $(BUILD)/6_detail_place.odb FORCE
 	$(call stamp,$*,$< $(FLOW_COMMON) flow/report.tcl)
 
@@ -288,12 +288,14 @@ check-floorplan: $(BUILD)/6_detail_place.def $(BUILD)/synth.v
 	LAYOUT_DEF=$< SYNTH_NETLIST=$(BUILD)/synth.v $(CHECK_FLOORPLAN)
 
 # A layout with a turned macro, a pin off the north edge, two pins swapped, a
-# lockup latch missing, a flop off its rails and a collar's parity flop gone,
-# and a synthesized netlist without its macros, must fail, and each fault
-# must be named.
+# lockup latch missing, a flop off its rails, a collar's parity flop gone, a
+# spare input off its tie net and an IDCODE pair pulled apart, and a
+# synthesized netlist without its macros, must fail, and each fault must be
+# named.
 BAD_FLOORPLAN := tests/cases/check_floorplan_bad.tcl
 BAD_FAULTS := "is R0 or MY" "every port is on the north edge" "ports follow the written order" "a lockup latch stands" \
-    "pin reaches the grid" "legally placed" "utilization at RTL freeze" "input parity flop on a chain"
+    "pin reaches the grid" "legally placed" "utilization at RTL freeze" "input parity flop on a chain" \
+    "spare groups, each whole" "IDCODE pairs is abutted"
 check-floorplan-bad: $(BUILD)/6_detail_place.def $(BUILD)/synth.v
 	@mkdir -p $(BUILD)/bad
 	@grep -v "^ *fakeram" $(BUILD)/synth.v > $(BUILD)/bad/synth.v

@@ -7,6 +7,7 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/spares.tcl
 
 estimate_parasitics -placement
 repair_design

@@ -31,8 +31,11 @@ proc clock_root {iterm} {
             return ""
         }
         set inst [$driver getInst]
-        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-        set net [[$inst findITerm $input] getNet]
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
     }
     return ""
 }

@@ -51,8 +51,9 @@ foreach inst [$block getInsts] {
 puts "Scan swap: $gates clock gates take scan_en"
 
 # Tie cells left without loads
+# The IDCODE bits' pairs keep their open cell.
 foreach inst [$block getInsts] {
-    if {[string match TIE* [[$inst getMaster] getName]]} {
+    if {[string match TIE* [[$inst getMaster] getName]] && ![string match u_tap.g_*.u_bit.u_* [$inst getName]]} {
         set net [[lindex [$inst getITerms] 0] getNet]
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} {

@@ -30,6 +30,12 @@ set read_select_registers {u_trellis.u_survivor.decode_* u_trellis.u_survivor.co
 set select_band 10.8
 set select_width 42.0
 set tap_distance 25
+# Spare groups stand on a square grid of this pitch, so that no cell is more
+# than about 14 um from one
+set spare_pitch 20.0
+set spare_reach 30.0
+# The IDCODE tie cells stand this close to the centre of the TAP's flops
+set id_reach 15.0
 
 # Power grid
 set strap_pitch 7.5

@@ -361,6 +361,172 @@ foreach inst [$block getInsts] {
 }
 result [expr {$unscanned == 0}] "every core_clk and lite_clk flop is a scan flop ($unscanned are not)"
 
+# Spare cells
+# Groups named spare_COLUMN_LINE_KIND, each whole and fixed, with every input
+# on one of the group's own tie nets and every other output open.
+set spare_kinds {inv_a inv_b buf buf_x4 nand2 nor2 and2 ao21 oa21 ao22 ao32 xor2 dff dff_reset tie_low tie_high}
+set groups [dict create]
+set logic_cells 0
+set logic_area 0.0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[regexp {^(spare_\d+_\d+)_(.+)$} [$inst getName] -> prefix kind]} {
+        dict lappend groups $prefix [list $kind $inst]
+        set spare_area [expr {$spare_area + $area}]
+    } else {
+        incr logic_cells
+        set logic_area [expr {$logic_area + $area}]
+    }
+}
+set groups_whole 1
+set spare_logic 0
+dict for {prefix members} $groups {
+    set kinds [lsort [lmap member $members { lindex $member 0 }]]
+    if {$kinds ne [lsort $spare_kinds]} {
+        set groups_whole 0
+        puts "  $prefix holds [join $kinds]"
+        continue
+    }
+    set rows {}
+    foreach member $members {
+        lassign $member kind inst
+        if {![string match tie_* $kind]} {
+            incr spare_logic
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            set groups_whole 0
+            puts "  [$inst getName] is not fixed"
+        }
+        lappend rows [[$inst getBBox] yMin]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+            if {[$iterm isInputSignal] && $net_name ni [list ${prefix}_tie_low ${prefix}_tie_high]} {
+                set groups_whole 0
+                puts "  [$inst getName]/[[$iterm getMTerm] getName] is on '$net_name', not a tie net of its group"
+            }
+            if {[$iterm isOutputSignal] && ![string match tie_* $kind] && $net ne "NULL"} {
+                set groups_whole 0
+                puts "  [$inst getName]/[[$iterm getMTerm] getName] drives $net_name"
+            }
+        }
+    }
+    if {[llength [lsort -unique $rows]] != 1} {
+        set groups_whole 0
+        puts "  $prefix spans [llength [lsort -unique $rows]] rows"
+    }
+}
+set spare_share [expr {$logic_cells ? 100.0 * $spare_logic / $logic_cells : 0}]
+result [expr {[dict size $groups] > 0 && $groups_whole}] \
+    "[dict size $groups] spare groups, each whole, fixed in one row, inputs tied within the group and outputs open"
+result [expr {$spare_share >= 1.0 && $spare_share <= 2.0}] \
+    [format "spare logic cells %d are %.2f%% of %d logic cells, 1%% to 2%%" $spare_logic $spare_share $logic_cells]
+set spare_core [expr {$core_width * $core_height}]
+puts [format "utilization: cells and macros %.1f%% of the core with spares, %.1f%% without (spares %.0f um2)" \
+    [expr {100 * $utilization}] [expr {100 * ($cell_area - $spare_area) / $spare_core}] $spare_area]
+
+# Every cell has a group within reach: the Manhattan distance from its
+# centre to the nearest group's centre.
+set centres {}
+dict for {prefix members} $groups {
+    set xs {}
+    set ys {}
+    foreach member $members {
+        set box [[lindex $member 1] getBBox]
+        lappend xs [x_center $box]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    lappend centres [list [expr {[tcl::mathfunc::min {*}$xs] / 2.0 + [tcl::mathfunc::max {*}$xs] / 2.0}] \
+        [expr {[tcl::mathfunc::min {*}$ys] / 2.0 + [tcl::mathfunc::max {*}$ys] / 2.0}]]
+}
+set farthest 0.0
+set farthest_name ""
+if {[llength $centres]} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [x_center $box]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest {}
+        foreach centre $centres {
+            set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+            if {$nearest eq {} || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_name [$inst getName]
+        }
+    }
+}
+set farthest [um $farthest]
+result [expr {[llength $centres] && $farthest <= $spare_reach}] \
+    [format "every cell has a spare group within %.0f um, Manhattan (farthest %.1f um, %s)" $spare_reach $farthest $farthest_name]
+
+# IDCODE tie cells
+# Each version and manufacturer bit has a TIEHI and a TIELO cell abutted in
+# one row, fixed near the TAP, and exactly one of them drives the bit.
+set tap_x 0.0
+set tap_y 0.0
+set tap_flops 0
+foreach inst [$block getInsts] {
+    if {[string match u_tap.* [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        set tap_x [expr {$tap_x + [x_center $box]}]
+        set tap_y [expr {$tap_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr tap_flops
+    }
+}
+set pairs_right 0
+set pairs_found 0
+foreach field {version manufacturer} width {4 11} {
+    for {set index 0} {$index < $width} {incr index} {
+        # A DEF keeps the brackets of a name escaped
+        set high [$block findInst "u_tap.g_$field\\\[$index\\\].u_bit.u_high"]
+        set low [$block findInst "u_tap.g_$field\\\[$index\\\].u_bit.u_low"]
+        if {$high eq "NULL" || $low eq "NULL"} {
+            puts "  IDCODE $field bit $index lacks a tie cell"
+            continue
+        }
+        incr pairs_found
+        set high_box [$high getBBox]
+        set low_box [$low getBBox]
+        set abutted [expr {[$high_box yMin] == [$low_box yMin] &&
+                           ([$high_box xMax] == [$low_box xMin] || [$low_box xMax] == [$high_box xMin])}]
+        set fixed [expr {[$high getPlacementStatus] in {FIRM LOCKED} && [$low getPlacementStatus] in {FIRM LOCKED}}]
+        set drivers 0
+        foreach inst [list $high $low] {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+                    incr drivers
+                }
+            }
+        }
+        set near [expr {$tap_flops && abs([um [x_center $high_box]] - [um [expr {$tap_x / $tap_flops}]]) +
+                        abs([um [$high_box yMin]] - [um [expr {$tap_y / $tap_flops}]]) <= $id_reach}]
+        if {$abutted && $fixed && $drivers == 1 && $near} {
+            incr pairs_right
+        } else {
+            puts "  IDCODE $field bit $index: abutted $abutted, fixed $fixed, drivers $drivers, near the TAP $near"
+        }
+    }
+}
+result [expr {$pairs_found == 15 && $pairs_right == 15}] \
+    [format "each of the 15 IDCODE pairs is abutted, fixed within %.0f um of the TAP, one cell driving the bit (%d of %d)" \
+        $id_reach $pairs_right $pairs_found]
+
 # Routing layers
 proc top_layer {range} {
     return [lindex [split $range -] end]

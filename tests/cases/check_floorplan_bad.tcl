@@ -1,8 +1,9 @@
 # A placed layout with six floorplan and scan faults, which check_floorplan must refuse:
 # survivor bank 1 turned R180, tdo on the south edge, m_axis_tdata[0] and [1]
 # swapped, the first lockup latch taken out of its chain, one flop moved
-# half a row off its rails, and one collar's parity flop renamed as if it
-# were gone.
+# half a row off its rails, one collar's parity flop renamed as if it
+# were gone, a spare gate's input moved off its group's tie net and one
+# IDCODE bit's tie cells pulled apart.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES)] {
@@ -73,6 +74,26 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
     if {[string match *input_parity* [$inst getName]]} {
         $inst rename u_parity_renamed
+        break
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[string match spare_*_nand2 [$inst getName]]} {
+        set input [$inst findITerm A]
+        set other [odb::dbNet_create $block bad_spare_input]
+        $input disconnect
+        $input connect $other
+        break
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[string match {u_tap.g_version*0*.u_bit.u_high} [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + 2160}] $y
+        $inst setPlacementStatus FIRM
         break
     }
 }
