@@ -205,8 +205,8 @@ for {set column 0} {[$core xMin] + $pitch / 2 + $column * $pitch < [$core xMax]}
         }
         lassign $place row x
         set prefix [format "spare_%02d_%02d" $column $line]
-        set low_net [odb::dbNet_create $block ${prefix}_tie_low]
-        set high_net [odb::dbNet_create $block ${prefix}_tie_high]
+        set low_net [odb::dbNet_create $block ${prefix}_low]
+        set high_net [odb::dbNet_create $block ${prefix}_high]
         dict for {kind cell} $group_cells {
             set inst [odb::dbInst_create $block [master ${cell}_ASAP7_75t_R] ${prefix}_$kind]
             place_fixed $inst $row $x

@@ -409,7 +409,7 @@ dict for {prefix members} $groups {
             }
             set net [$iterm getNet]
             set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
-            if {[$iterm isInputSignal] && $net_name ni [list ${prefix}_tie_low ${prefix}_tie_high]} {
+            if {[$iterm isInputSignal] && $net_name ni [list ${prefix}_low ${prefix}_high]} {
                 set groups_whole 0
                 puts "  [$inst getName]/[[$iterm getMTerm] getName] is on '$net_name', not a tie net of its group"
             }
