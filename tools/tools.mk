@@ -86,6 +86,25 @@ $(BAD_ECO)/%.log: $(BUILD)/8_route.odb tests/cases/eco/%.tcl FORCE
 	    echo "FAIL the ECO stage passed the bad edit $*"; exit 1; \
 	fi
 
+# Trial metal change of one IDCODE bit
+# The bit's net is moved to the other cell of its pair in a copy of the
+# final layout and routed again, and the two layouts are compared: no cell
+# may change, and the bit's net must. The bad input also swaps the new cell
+# for its LVT twin, a change of implant, which the comparison must refuse.
+ID_TRIAL := $(BUILD)/id_trial
+ID_TRIAL_BIT ?= version 1
+.PHONY: id-bit-trial id-bit-trial-bad
+id-bit-trial: $(BUILD)/9_final.odb
+	@rm -rf $(ID_TRIAL)
+	@mkdir -p $(ID_TRIAL)
+	$(call logged,$(ID_TRIAL)/trial.log,env TRIAL_DIR=$(ID_TRIAL) TRIAL_FIELD=$(word 1,$(ID_TRIAL_BIT)) \
+	    TRIAL_INDEX=$(word 2,$(ID_TRIAL_BIT)) $(TRIAL_OPTIONS) $(LAYPNR) -exit scripts/id_bit_trial.tcl)
+	@grep "^Trial" $(ID_TRIAL)/trial.log
+	$(PYTHON_EXE) scripts/compare_wiring.py $(ID_TRIAL)/before.def $(ID_TRIAL)/after.def \
+	    "$$(sed -n 's/^Trial bit net: //p' $(ID_TRIAL)/trial.log)"
+id-bit-trial-bad:
+	$(call expect_failure,id-bit-trial ID_TRIAL=$(BUILD)/id_trial_bad TRIAL_OPTIONS=TRIAL_SWAP_CELL=1,id_bit_trial,FAIL the bit change is not in metal alone: 1 cells changed)
+
 # Placed timing, one mode a session
 $(BUILD)/timing_%.txt: $(BUILD)/report_%.stamp
 	$(call logged,$(REPORTS)/report_$*.log,env SIGNOFF_MODE=$* TIMING_REPORT=$@ $(LAYPNR) -exit flow/report.tcl)
