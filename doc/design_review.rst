@@ -407,3 +407,95 @@ the run ``test_mode_frame`` shows it.
        pulses to be gated separately after the divider, and give both
        procedures' waveforms.
      - ``doc/integration.rst``; the pattern bench drives the waveforms.
+
+Spare and IDCODE round
+======================
+
+Release 1.3 adds spare cells, the IDCODE cells and a BIST pattern graded
+by fault simulation. Before layout, a reader given only the specification
+and a description of the change worked concrete cases through it. Cases
+that held include the clock tree (a flop clocked from a tie net is no
+sink), timing repair and legalization (dont_touch and fixed cells are
+passed by), scan stitching (done before the spares exist), the fault
+classes of tied inputs and open outputs, and an IDCODE read right after a
+TMS reset and after ``trst_n`` with ``tck`` stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The open cell of each IDCODE pair is swept as dead logic by
+       synthesis or by the flow's removal of unloaded tie cells, and a
+       tie-fanout repair puts a lone tie cell next to the load. Changing
+       the bit then needs a new cell in the base layers, and function,
+       equivalence and the TAP bench still pass.
+     - high
+     - Synthesis keeps all 30 cells dont_touch and fails on any other
+       count. The scan swap stage, which removes unloaded tie cells,
+       passes the pairs by. The layout fixes the pairs abutted by the TAP
+       and marks cells and bit nets dont_touch. The flow runs no
+       tie-fanout repair.
+     - ``make check-floorplan`` (15 pairs abutted, fixed, one cell
+       driving each bit) and its bad input (a pair pulled apart); the same
+       script on run 29's routed DEF found all 15 pairs whole. No trial
+       change of a bit was routed.
+   * - S2
+     - Other nets may run over the open cell's pin, so moving a bit's
+       connection can move their wires too.
+     - low
+     - None in this release. Those wires are in the routing layers as
+       well, so the change stays in metal. The specification names the
+       layers that a change rewrites.
+     - Not covered by a run. The metal ECO that sets the manufacturer
+       field will show which wires move.
+   * - S3
+     - A grid of 20 um leaves the bank channels, where the collars and
+       tracers sit, 40 um or more from any group.
+     - medium
+     - A grid point on a macro takes the nearest free span within half a
+       pitch, so the channels get groups. The floorplan check holds every
+       cell within 30 um (Manhattan) of a group's centre.
+     - ``make check-floorplan``: run 29, farthest cell 25.6 um.
+   * - S4
+     - One x1 RVT spare put into a path costs about 50 to 70 ps at SS,
+       mostly for its drive, so a spare fix can't go into a path with the
+       block's tightest slack (+31 ps).
+     - medium
+     - Each group also has a ``BUFx4``. The specification states the
+       slack that a spare stage needs and that the ACS recursion can't
+       take one. Faster or SLVT spares were not added, since the groups
+       are kept to small RVT cells.
+     - The specification (`Spare cells` in the plan); no ECO with spares
+       was routed.
+   * - S5
+     - A spare flop put into use is unscanned, and its output is unknown
+       in capture.
+     - medium
+     - None in this release. The spares stay off the chains, and a fix
+       that uses a spare flop must add it to the generator's X sources or
+       stitch it into a chain in metal.
+     - Not covered.
+   * - S6
+     - The spare flops' clock pins are on a tie net, which a check for
+       unclocked registers could report.
+     - low
+     - None needed: sign-off's ``constrained`` check passed with the
+       spares in place, and the floorplan check counts only flops on
+       ``core_clk`` and ``lite_clk``.
+     - ``signoff run --early`` on run 29's placement; run 29's sign-off.
+   * - S10
+     - Equivalence with release 1.0's RTL holds ``test_mode`` at 0, so it
+       never sees release 1.2's test logic, and the integration notes still
+       told the integrator to change the IDCODE constant in the RTL.
+     - low
+     - ``make eq`` proves the placed netlist equal to the current RTL with
+       ``test_mode`` free, and ``make eq-release`` keeps release 1.0's RTL
+       as a second reference for function. The integration notes give the
+       metal change and the ``VALUE`` to set with it.
+     - ``make eq`` and ``make eq-release`` on run 29 (both equivalent).

@@ -300,8 +300,20 @@ scan, or selected through a TAP linking module.
      - the block drives no pad, and BIST is started by BIST_START
 
 The IDCODE reads 0x14C46001 (version 1, part 0x4C46). Its manufacturer
-field is 0 and must be set at integration, in the IDCODE constant of the
-TAP.
+field is 0 and must be set at integration, and the version field counts
+metal revisions. Both are set in metal alone. Bit i of the manufacturer
+field (IDCODE bit i + 1) comes from the pair ``u_tap.g_manufacturer[i]``
+and bit i of the version (IDCODE bit 28 + i) from ``u_tap.g_version[i]``.
+Each pair is a ``TIEHIx1`` (``u_bit.u_high``) and a ``TIELOx1``
+(``u_bit.u_low``) side by side near the TAP, and the bit's net leaves
+from one of them while the other's output is open. To set a bit to 1, the
+integrator moves that net from the ``L`` pin of ``u_low`` to the ``H`` pin
+of ``u_high`` in the block's routed database, routes it again, and sets
+the bit in ``ID_VERSION`` or ``ID_MANUFACTURER`` of ``rtl/lf_tap.sv`` so
+that equivalence still holds. For example, a manufacturer field of 0x2A5
+moves the nets of pairs 0, 2, 5, 7 and 9. The change rewrites M1 to M3
+and their vias near the pair, and every other mask stays as it is
+(``make id-bit-trial`` shows it on a copy of the layout).
 
 The BIST sequence through the TAP is:
 

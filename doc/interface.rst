@@ -334,7 +334,9 @@ IEEE 1149.1 controller with a 4-bit instruction register, which captures
    * - 0b0001
      - IDCODE
      - 32 bits, 0x14C46001: version 1, part 0x4C46, manufacturer field 0
-       (assigned at integration), bit 0 set
+       (assigned at integration), bit 0 set. Bits 31:28 (version) and
+       11:1 (manufacturer) can be changed in metal alone, bits 27:12 and
+       bit 0 only in the base layers
    * - 0b1000
      - BIST_START
      - 1 bit; Update-DR with 1 starts BIST

@@ -1135,6 +1135,98 @@ first through its ``core_clk`` flops and then through its ``lite_clk``
 flops, so that a chain needs one lockup latch at most. The scan pins are
 then moved to the free slots over the middle of their stripes.
 
+Spare cells
+-----------
+
+A late fix after the base layers are committed can only be made in metal,
+from cells that are already in the layout. We place groups of spare cells
+on a 20 um grid over the whole standard-cell area. A grid point that falls
+on a macro or its halo takes the nearest free span within 10 um of it, so
+the bank channels and the channel between the alternative stores get
+groups too. Each group has 16 RVT cells of small drive, chosen from the
+kinds that the netlist uses most:
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cells
+     - use
+   * - ``INVx1`` (2), ``BUFx2``, ``BUFx4``
+     - inverters and buffers, ``BUFx4`` for a longer wire
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``XOR2x2``
+     - simple gates
+   * - ``AO21x1``, ``OA21x2``, ``AO32x1``
+     - AND-OR and OR-AND
+   * - ``AO22x1``
+     - a 2:1 mux with one of the inverters (ASAP7 has no mux cell)
+   * - ``DFFHQNx1``, ``DFFASRHQNx1``
+     - flops without and with an asynchronous reset
+   * - ``TIELOx1``, ``TIEHIx1``
+     - the group's ties
+
+The cells are named ``spare_COLUMN_LINE_KIND`` and the hand-off table
+``limpkin_fec_spares.tsv`` lists each with its cell and location, so an
+ECO script finds them by query. Each choice below keeps a spare as it was
+placed:
+
+* The groups are created after global placement and scan stitching, at
+  their grid points, and set fixed before detailed placement, so the
+  legalizer moves other cells around them and never moves a spare.
+* Every input is tied within its group: the set and reset of
+  ``DFFASRHQNx1`` to ``TIEHIx1``, every other input to ``TIELOx1``. A
+  floating input would draw crossover current, and a tie cell keeps the
+  gate off the supply rails, which ESD rules ask for.
+* Outputs stay open, so no spare is on a timing path or a fault's
+  observation path.
+* The spare flops' clock pins are on the low tie, so the clock tree never
+  counts them as sinks and no clock buffer is spent on them.
+* Cells and tie nets are marked dont_touch, so no later repair sizes,
+  buffers, clones or removes them.
+* The flops are plain flops off the chains, because the chains are
+  stitched before the spares exist and a spare has nothing to test. A fix
+  that puts one into use adds an unscanned flop (review finding S5).
+
+.. list-table:: Spare cells (run 29)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - groups
+     - 60 (18 of the 78 grid points have no free span within reach)
+   * - spare cells
+     - 960, of which 840 logic cells and 120 ties
+   * - share of the logic cells
+     - 1.54% of 54,379 placed logic cells (taps and spares left out)
+   * - farthest cell from a group's centre
+     - 25.6 um, Manhattan
+   * - utilization at placement, cells and macros
+     - 58.3% with spares, 57.9% without (113 um2 of spares)
+
+The pitch sets the wire of a fix: a spare gate at 25 um, Manhattan, adds
+about 4 to 5 fF of M2 to M4 wire to its driver and its own output. Read
+from the SS Liberty tables, one spare stage put into a path costs about
+50 ps at 10 um and 70 ps at 20 um, and most of that is the x1 drive, not
+the wire, so a shorter pitch would buy little. A fix of a few gates
+therefore fits a path with about 70 ps of slack or more for each added
+stage. That holds for most of the block, but not for the ACS recursion,
+whose slack is about 30 ps at SS: a fix there needs new base layers.
+
+IDCODE cells
+------------
+
+Each bit of the IDCODE's version and manufacturer fields comes from an
+``lf_id_bit`` wrapper: a ``TIEHIx1`` and a ``TIELOx1`` cell, with the bit's
+net joined to one of them and the other's output open. Synthesis keeps
+both cells, and the layout places the 15 pairs abutted, five a row, at the
+centre of the TAP's flops, fixed and dont_touch. To change a bit, the net
+is taken off one cell's output pin and put on its neighbour's. The pins
+are on M1 inside the cells, and the router reaches them from M2 through
+V1. ``make id-bit-trial`` makes such a change on a copy of the final
+layout (version bit 1 from 0 to 1) and routes it again: on run 29's
+layout it changed no cell and only the bit's net, on M1, V1, M2, V2 and
+M3. A route that had to move another net's wire off the new pin would
+change that wire too, which is still metal.
+
 Peak power
 ----------
 
@@ -1319,3 +1411,8 @@ The one change since is the SRAM test points of release 1.2, made because
 run 22 left 23,804 stuck-at faults seen only at the macros. Synthesis then
 gives 50,613 cells with 6,964 um2 of standard cells by their LEF outlines,
 which fill the frozen core to 54.3% with the macros.
+
+Release 1.3 adds the IDCODE cells (`IDCODE cells`_), 30 tie cells in
+place of the field's constants. Synthesis then gives 51,008 cells, which
+fill the frozen core to 54.4%. The spare cells are added in the layout
+and are not part of the synthesized netlist.
