@@ -231,6 +231,19 @@ module lf_reset_tb;
     tap.read_register(tap.IDCODE, 32, data);
     if (data !== IDCODE_VALUE)
       fail($sformatf("IDCODE read 0x%08h", data));
+
+    // IDCODE as the instruction that a reset leaves, by trst_n and by TMS
+    tap.reset(30.0);
+    tap.step(1'b0);
+    tap.shift_dr(32, 32'd0, data);
+    if (data !== IDCODE_VALUE)
+      fail($sformatf("IDCODE read 0x%08h right after trst_n", data));
+    for (int count = 0; count < 5; count++)
+      tap.step(1'b1);
+    tap.step(1'b0);
+    tap.shift_dr(32, 32'd0, data);
+    if (data !== IDCODE_VALUE)
+      fail($sformatf("IDCODE read 0x%08h right after a TMS reset", data));
     core_edges(IDLE_CYCLES);
 
     // Data outputs are reported, not judged
