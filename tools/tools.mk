@@ -60,12 +60,17 @@ $(HANDOFF)/$(DESIGN)_$(1)_$(2).lib: $(BUILD)/views_model_$(1)_$(2).stamp $(HANDO
 endef
 $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
 
-$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/views_constraints_%.stamp $(HANDOFF)/$(DESIGN)_SS.spef
-	$(call logged,$(REPORTS)/views_constraints_$*.log,env VIEW=constraints VIEW_CORNER=SS SIGNOFF_MODE=$* $(LAYPNR) -exit flow/views.tcl)
+$(HANDOFF)/$(DESIGN)_spares.tsv: $(BUILD)/views_spares.stamp
+	@mkdir -p $(HANDOFF)
+	$(call logged,$(REPORTS)/views_spares.log,env VIEW=spares VIEW_CORNER=SS SIGNOFF_MODE=func $(LAYPNR) -exit flow/views.tcl)
 
 $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_scan_chains.tsv $(HANDOFF)/$(DESIGN)_scan.def &: $(BUILD)/views_abstract.stamp
 	@mkdir -p $(HANDOFF)
 	$(call logged,$(REPORTS)/views_abstract.log,env VIEW=abstract VIEW_CORNER=SS SIGNOFF_MODE=func $(LAYPNR) -exit flow/views.tcl)
+
+# A session of the layout tool on its own database, for the read-backs that
+# need what only that database holds (placement status, dont_touch)
+layout_session = $(LAYPNR) -exit
 
 # A view session on a chain file with two flops swapped, which must fail
 $(BAD_LAYOUT)/views.log: $(BUILD)/9_final.odb $(BUILD)/scan_chains.tsv FORCE
