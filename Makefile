@@ -104,6 +104,8 @@ $(BUILD)/gds.stamp: $(BUILD)/9_final.def FORCE
 	$(call stamp,$(CELL_GDS),$< flow/gds.py)
 $(BUILD)/views_%.stamp: $(BUILD)/9_final.odb FORCE
 	$(call stamp,$* $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$< $(BUILD)/scan_chains.tsv flow/settings.tcl flow/netlist.tcl flow/views.tcl $(SDC_FILE))
+$(BUILD)/views_constraints_%.stamp: $(BUILD)/9_final.def FORCE
+	$(call stamp,$* $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$< flow/constraints_view.tcl $(SDC_FILE))
 
 include tools/tools.mk
 
@@ -140,8 +142,8 @@ layout-bad: $(BAD_LAYOUT)/views.log
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
     $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
     $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib)) \
-    $(foreach mode,$(SDC_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
-    $(HANDOFF)/$(DESIGN)_scan_chains.tsv $(HANDOFF)/$(DESIGN)_scan.def
+    $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc)) \
+    $(HANDOFF)/$(DESIGN)_scan_chains.tsv $(HANDOFF)/$(DESIGN)_scan.def $(HANDOFF)/$(DESIGN)_spares.tsv
 handoff: $(HANDOFF_VIEWS)
 
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
@@ -157,6 +159,35 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/9_final.def flow/extract.tcl
 	SPEF_FILE=$@ openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(REPORTS)/extract_$*.log 2>&1 || \
 	    { tail -20 $(REPORTS)/extract_$*.log; rm -f $@; exit 1; }
 	sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
+
+# Clock gates as sign-off reads them
+# The kit's clock gate passes its rising edge only under a condition on ENA
+# and SE, so OpenSTA takes the registers behind a gate whose SE is held at 1
+# (shift mode) off their clock. Sign-off reads the gates without that
+# condition, and so do the constraint views and their check, from copies
+# here.
+GATE_LIB_DIR := $(BUILD)/liberty
+export GATE_LIB_DIR
+GATE_LIBS := $(foreach lib,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(lib)),$(GATE_LIB_DIR)/$(notdir $(lib))))
+$(GATE_LIBS): $(GATE_LIB_DIR)/%: $(LIB_DIR)/%
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new
+	@if cmp -s $< $@.new; then echo "FAIL no clock gate condition in $<"; rm $@.new; exit 1; fi
+	@mv $@.new $@
+
+# Constraints, one view a mode and corner
+# The port budgets count from the register nearest the mean clock arrival,
+# which differs by corner. Each view is written in OpenROAD with that
+# corner alone, since the layout tool's session picked another register
+# than sign-off's at every corner of release 1.2 (run 29).
+CORNER_GATE_LIBS = $(filter %_$(1)_nldm_220123.lib,$(GATE_LIBS))
+define constraints_rule
+$(HANDOFF)/$(DESIGN)_$(1)_$(2).sdc: $(BUILD)/views_constraints_$(1)_$(2).stamp $(HANDOFF)/$(DESIGN)_$(2).spef $(call CORNER_GATE_LIBS,$(2))
+	@mkdir -p $$(@D)
+	$$(call logged,$(REPORTS)/views_constraints_$(1)_$(2).log,env SIGNOFF_MODE=$(1) VIEW_CORNER=$(2) \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/constraints_view.tcl)
+endef
+$(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call constraints_rule,$(mode),$(corner)))))
 
 # Test views: the scan patterns as STIL and as the vector file, the fault
 # list with its classes and the coverage report, with a manifest of their
@@ -194,19 +225,30 @@ handoff-manifest: handoff
 # Read-back of the views
 # Each Liberty model and the LEF go into OpenROAD and each model into OpenSTA
 # under a small top, the scan DEF into OpenROAD on the routed DEF, and the
-# netlist with each corner's SPEF and the func and shift SDC into OpenSTA,
-# whose worst slack must lie within SLACK_TOLERANCE_PS of sign-off's.
+# spare table into a session on the final database. The netlist with each
+# corner's SPEF and the SDC of each mode at that corner go into OpenSTA,
+# whose worst setup and hold slack must lie within SLACK_TOLERANCE_PS of
+# sign-off's. Every step runs whatever the others give, and the check fails
+# at the end if any of them failed.
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 SLACK_TOLERANCE_PS ?= 5
 HANDOFF_CHECK := $(BUILD)/handoff_check
+SPARE_DB ?= $(BUILD)/9_final.odb
 MODEL_NAMES := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
-SLACK_RUNS := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),slack_$(mode)_$(corner)))
-.PHONY: handoff-models handoff-scan-def handoff-slack $(addprefix model_,$(MODEL_NAMES)) $(SLACK_RUNS)
+MODEL_READS := $(foreach name,$(MODEL_NAMES),model_openroad_$(name) model_sta_$(name))
+SLACK_RUNS := $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),slack_$(mode)_$(corner)))
+HANDOFF_STEPS := $(MODEL_READS) handoff-scan-def handoff-spares $(SLACK_RUNS)
+.PHONY: handoff-models handoff-scan-def handoff-spares handoff-slack $(addprefix model_,$(MODEL_NAMES)) $(MODEL_READS) $(SLACK_RUNS)
 
 handoff-check:
-	$(call run_each,handoff-models handoff-scan-def handoff-slack)
+	$(call run_each,$(HANDOFF_STEPS))
+	@echo "handoff-check: all $(words $(HANDOFF_STEPS)) steps passed"
 
-handoff-models: $(addprefix model_,$(MODEL_NAMES))
+handoff-models:
+	$(call run_each,$(MODEL_READS))
+
+handoff-slack:
+	$(call run_each,$(SLACK_RUNS))
 
 # $(call read_back,TOOL,SCRIPT,LOG) runs a read-back script and fails unless
 # it ends cleanly with its PASS line and no FAIL line
@@ -222,9 +264,15 @@ define read_back
 endef
 
 $(addprefix model_,$(MODEL_NAMES)): model_%:
+	$(call run_each,model_openroad_$* model_sta_$*)
+
+$(addprefix model_openroad_,$(MODEL_NAMES)): model_openroad_%:
 	$(call need_files,$(HANDOFF)/$(DESIGN)_$*.lib $(HANDOFF)/$(DESIGN).lef)
 	$(call read_back,env MODEL_LIB=$(HANDOFF)/$(DESIGN)_$*.lib BLOCK_LEF=$(HANDOFF)/$(DESIGN).lef CHECK_DIR=$(HANDOFF_CHECK)/openroad_$* \
 	    openroad -no_init -no_splash -exit,scripts/handoff_model.tcl,$(HANDOFF_CHECK)/openroad_$*.log)
+
+$(addprefix model_sta_,$(MODEL_NAMES)): model_sta_%:
+	$(call need_files,$(HANDOFF)/$(DESIGN)_$*.lib)
 	$(call read_back,env MODEL_LIB=$(HANDOFF)/$(DESIGN)_$*.lib CHECK_DIR=$(HANDOFF_CHECK)/sta_$* \
 	    sta -no_init -no_splash -exit,scripts/handoff_model.tcl,$(HANDOFF_CHECK)/sta_$*.log)
 
@@ -236,38 +284,61 @@ handoff-scan-def:
 	$(call read_back,env LAYOUT_DEF=$(HANDOFF_CHECK)/with_scan.def CHAIN_TABLE=$(HANDOFF)/$(DESIGN)_scan_chains.tsv \
 	    openroad -no_init -no_splash -exit,scripts/handoff_scan_def.tcl,$(HANDOFF_CHECK)/scan_def.log)
 
-handoff-slack: $(SLACK_RUNS)
+# Placement status and dont_touch are kept in the final database alone, so
+# the spare table is read back there.
+handoff-spares:
+	$(call need_files,$(HANDOFF)/$(DESIGN)_spares.tsv $(SPARE_DB))
+	$(call read_back,env LAYOUT_DB=$(SPARE_DB) SPARE_TABLE=$(HANDOFF)/$(DESIGN)_spares.tsv $(layout_session),scripts/handoff_spares.tcl,$(HANDOFF_CHECK)/spares.log)
 
-$(SLACK_RUNS): slack_%:
+$(SLACK_RUNS): slack_%: $(GATE_LIBS)
 	$(call need_files,$(SIGNOFF_REPORT) $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_$(lastword $(subst _, ,$*)).spef \
-	    $(HANDOFF)/$(DESIGN)_$(firstword $(subst _, ,$*)).sdc)
+	    $(HANDOFF)/$(DESIGN)_$*.sdc)
 	$(call read_back,env VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
 	    SIGNOFF_REPORT=$(SIGNOFF_REPORT) SLACK_TOLERANCE_PS=$(SLACK_TOLERANCE_PS) \
 	    sta -no_init -no_splash -threads $(THREADS) -exit,scripts/handoff_slack.tcl,$(HANDOFF_CHECK)/slack_$*.log)
 
 # Bad hand-off views
 # A model with a pin renamed, a scan DEF with two flops swapped, constraints
-# with 10 ps more setup uncertainty, and a manifest whose SPEF hash differs must
-# each be refused, by name.
+# with 10 ps more setup uncertainty (func at SS) or none for hold (capture at
+# FF), and a manifest whose SPEF hash differs must each be refused, by name.
+# The spare table is tried on a copy of the final database with ten spare
+# cells added: the table that the view session writes for it must pass, and
+# one with a cell moved, a row dropped or no rows must be refused.
 HANDOFF_BAD := $(BUILD)/handoff_bad
+BAD_SPARES := $(HANDOFF_BAD)/spares
 handoff-check-bad:
 	$(call need_files,$(HANDOFF_VIEWS) $(HANDOFF)/MANIFEST.tsv)
 	@rm -rf $(HANDOFF_BAD)
 	@mkdir -p $(HANDOFF_BAD)
 	@for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(realpath $(HANDOFF))/$$view $(HANDOFF_BAD)/$$view; done
-	@rm $(HANDOFF_BAD)/$(DESIGN)_func_SS.lib $(HANDOFF_BAD)/$(DESIGN)_scan.def $(HANDOFF_BAD)/$(DESIGN)_func.sdc
+	@rm $(HANDOFF_BAD)/$(DESIGN)_func_SS.lib $(HANDOFF_BAD)/$(DESIGN)_scan.def $(HANDOFF_BAD)/$(DESIGN)_func_SS.sdc $(HANDOFF_BAD)/$(DESIGN)_capture_FF.sdc
 	sed 's/pin("s_axis_tlast")/pin("s_axis_tlast_open")/' $(HANDOFF)/$(DESIGN)_func_SS.lib > $(HANDOFF_BAD)/$(DESIGN)_func_SS.lib
 	$(call expect_failure,model_func_SS HANDOFF=$(HANDOFF_BAD) HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_model_pin,FAIL pin s_axis_tlast is in one view only)
 	awk '/^- chain3$$/ { chain = 1 } chain && /\( IN SI \)/ && ++flops == 10 { held = $$0; next } { print } held != "" && chain { print held; held = ""; chain = 0 }' \
 	    $(HANDOFF)/$(DESIGN)_scan.def > $(HANDOFF_BAD)/$(DESIGN)_scan.def
 	$(call expect_failure,handoff-scan-def HANDOFF=$(HANDOFF_BAD) HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_scan_def,FAIL chain3: .* differ from the table)
-	sed 's/uncertainty -setup 28.000000 /uncertainty -setup 38.000000 /' $(HANDOFF)/$(DESIGN)_func.sdc > $(HANDOFF_BAD)/$(DESIGN)_func.sdc
+	sed 's/uncertainty -setup 28.000 /uncertainty -setup 38.000 /' $(HANDOFF)/$(DESIGN)_func_SS.sdc > $(HANDOFF_BAD)/$(DESIGN)_func_SS.sdc
 	$(call expect_failure,slack_func_SS HANDOFF=$(HANDOFF_BAD) HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_slack,FAIL func SS setup: .* over $(SLACK_TOLERANCE_PS) ps)
+	sed 's/uncertainty -hold 8.000 /uncertainty -hold 0.000 /' $(HANDOFF)/$(DESIGN)_capture_FF.sdc > $(HANDOFF_BAD)/$(DESIGN)_capture_FF.sdc
+	$(call expect_failure,slack_capture_FF HANDOFF=$(HANDOFF_BAD) HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_slack_corner,FAIL capture FF hold: .* over $(SLACK_TOLERANCE_PS) ps)
 	awk -F '\t' -v OFS='\t' '$$1 == "$(DESIGN)_SS.spef" { $$3 = sprintf("%064d", 0) } { print }' $(HANDOFF)/MANIFEST.tsv > $(HANDOFF_BAD)/MANIFEST.tsv
 	@if $(PYTHON_EXE) scripts/handoff_manifest.py --compare $(HANDOFF)/MANIFEST.tsv $(HANDOFF_BAD)/MANIFEST.tsv > $(HANDOFF_BAD)/manifest.log; then \
 	    echo "FAIL the manifest comparison passed a changed hash"; exit 1; \
 	fi
 	@grep -m1 "^DIFFERS $(DESIGN)_SS.spef" $(HANDOFF_BAD)/manifest.log
+	@mkdir -p $(BAD_SPARES) $(HANDOFF_BAD)/spares_moved $(HANDOFF_BAD)/spares_dropped $(HANDOFF_BAD)/spares_empty
+	$(call logged,$(BAD_SPARES)/add_spares.log,env FINAL_ODB=$(BUILD)/9_final.odb RESULTS_DIR=$(BAD_SPARES) \
+	    $(layout_session) tests/cases/spares/add_spares.tcl)
+	$(call logged,$(BAD_SPARES)/views_spares.log,env RESULTS_DIR=$(BAD_SPARES) HANDOFF_DIR=$(BAD_SPARES) VIEW=spares VIEW_CORNER=SS \
+	    SIGNOFF_MODE=func $(layout_session) flow/views.tcl)
+	$(MAKE) --no-print-directory handoff-spares HANDOFF=$(BAD_SPARES) SPARE_DB=$(BAD_SPARES)/9_final.odb HANDOFF_CHECK=$(HANDOFF_BAD)/check
+	awk -F '\t' -v OFS='\t' '$$1 == "spare_00_01_nand2" { $$3 = sprintf("%.3f", $$3 + 0.216) } { print }' \
+	    $(BAD_SPARES)/$(DESIGN)_spares.tsv > $(HANDOFF_BAD)/spares_moved/$(DESIGN)_spares.tsv
+	$(call expect_failure,handoff-spares HANDOFF=$(HANDOFF_BAD)/spares_moved SPARE_DB=$(BAD_SPARES)/9_final.odb HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_spares_moved,FAIL spare_00_01_nand2 is at .* in the table)
+	awk -F '\t' '$$1 != "spare_00_01_nand2"' $(BAD_SPARES)/$(DESIGN)_spares.tsv > $(HANDOFF_BAD)/spares_dropped/$(DESIGN)_spares.tsv
+	$(call expect_failure,handoff-spares HANDOFF=$(HANDOFF_BAD)/spares_dropped SPARE_DB=$(BAD_SPARES)/9_final.odb HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_spares_dropped,FAIL spare_00_01_nand2 .* is in the database but not in the table)
+	grep -v '^spare_' $(BAD_SPARES)/$(DESIGN)_spares.tsv > $(HANDOFF_BAD)/spares_empty/$(DESIGN)_spares.tsv
+	$(call expect_failure,handoff-spares HANDOFF=$(HANDOFF_BAD)/spares_empty SPARE_DB=$(BAD_SPARES)/9_final.odb HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_spares_empty,FAIL the table lists no spare cell while the database holds 10)
 	@echo "handoff-check-bad: every bad view was refused"
 
 # The ECO stage must stop on a hand edit that slows the worst setup path at

@@ -320,6 +320,48 @@ The BIST sequence through the TAP is:
 The datapath then restarts as after a core reset. The field layout is in
 the interface document.
 
+Timing views
+============
+
+The constraints come as one SDC file for each mode and corner,
+``limpkin_fec_MODE_CORNER.sdc`` (modes func, shift, capture and bist,
+corners SS, TT and FF). The stream, register, TAP and scan budgets count
+from the clock arrival at one register near the mean of the block's tree.
+That register is picked again at each corner, and at release 1.2's layout
+it differs between SS, TT and FF, so each file names its own corner's
+register in ``-reference_pin``. The files are plain SDC and need no script
+of ours. Read with the netlist, the SPEF of its corner and that corner's
+libraries alone, with the clock gates as below, each gives sign-off's
+worst setup and hold slack (``make handoff-check``, run 30).
+
+The kit's clock gate (``ICGx*``) passes its rising edge only under a
+condition on ``ENA`` and ``SE``. Both clock gates of the block have
+``scan_en`` on ``SE``, which is held at 1 in shift mode, and OpenSTA then
+passes no edge through them. The registers behind them go untimed,
+sign-off's worst shift hold among them (``scan_in[9]`` into a syndrome
+accumulator, 33.5 ps at SS), and the shift hold at SS reads 41.4 ps. We
+time the block as sign-off does, with copies of the kit's sequential
+libraries that leave that condition out, and a top-level run should do the
+same.
+
+The Liberty models of the func and shift modes are written one corner a
+session, since with several corners loaded the fast model would take the
+slow corner's clock-to-output. They are written without the input drivers,
+which the model writer would otherwise count into every arc, so the top
+drives the pins with its own cells.
+
+Spare cells
+===========
+
+``limpkin_fec_spares.tsv`` lists every spare cell of the layout, the gates
+and the tie cells that hold their inputs, all named ``spare_*`` (for
+example ``spare_03_02_nand2``). Each row gives the instance, its cell, the
+origin in um, the orientation and the net on each signal pin. A spare is
+placed FIRM with dont_touch set, and a gate's output is left open, so a
+metal-only change can take it. ``make handoff-check`` holds the table to
+the final database. Release 1.2's layout has no spare cells, and its
+table holds the header alone.
+
 Power
 =====
 

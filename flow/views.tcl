@@ -1,5 +1,4 @@
-# Hand-off views of the routed block, one kind of view a session, on the
-# parasitics of flow/extract.tcl
+# Hand-off views of the routed block, one kind of view a session
 
 source flow/settings.tcl
 source flow/netlist.tcl
@@ -36,13 +35,40 @@ if {$view eq "model"} {
     exit
 }
 
-# Constraints of one mode
-# The parasitics come first, as at sign-off, so that each port delay takes
-# the same reference pin at the mean clock arrival.
-if {$view eq "constraints"} {
-    read_spef $handoff/${top}_$corner.spef
-    read_sdc $::env(SDC_FILE)
-    write_sdc -digits 6 $handoff/${top}_$mode.sdc
+# Spare cells
+# Every spare_* instance, gates and their tie cells alike, with the net on
+# each signal pin ("-" where none is connected)
+if {$view eq "spares"} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set rows {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            lappend pins [$mterm getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]
+        }
+        lassign [$inst getLocation] x y
+        lappend rows [format "%s\t%s\t%.3f\t%.3f\t%s\t%s" $name [[$inst getMaster] getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] [join [lsort $pins] " "]]
+    }
+    set file [open $handoff/${top}_spares.tsv w]
+    puts $file "# Spare cells of $top as routed, gates and tie cells, written by flow/views.tcl from the routed database."
+    puts $file "# pins gives the net on each signal pin, - where none is connected."
+    puts $file "instance\tcell\tx_um\ty_um\torientation\tpins"
+    foreach row [lsort $rows] {
+        puts $file $row
+    }
+    close $file
+    puts "Spare cells: [llength $rows]"
     exit
 }
 

@@ -12,15 +12,19 @@ set channel [open $::env(SIGNOFF_REPORT)]
 set figures [dict get [json::json2dict [read $channel]] figures]
 close $channel
 
-# Libraries of one corner, the SRAMs by their typical views
+# Libraries of one corner, the SRAMs by their typical views and the clock
+# gates as sign-off reads them
 set libs [dict get [list SS $::env(SLOW_LIB_FILES) TT $::env(TYPICAL_LIB_FILES) FF $::env(FAST_LIB_FILES)] $corner]
 foreach lib [concat $libs $::env(MACRO_LIB_FILES)] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+        set lib $::env(GATE_LIB_DIR)/[file tail $lib]
+    }
     read_liberty $lib
 }
 read_verilog $handoff/$top.v
 link_design $top
 read_spef $handoff/${top}_$corner.spef
-read_sdc $handoff/${top}_$mode.sdc
+read_sdc $handoff/${top}_${mode}_$corner.sdc
 
 # Setup and hold
 set failed 0
