@@ -27,3 +27,5 @@ run,stage,rtl_commit,flow_commit,setup_wns_func_ps,setup_wns_capture_ps,setup_tn
 26,"scan patterns: transition class AU, lite_clk capture and no call budget (run B, 3 threads)",5236f71,85a366d (layout) and the generator of this record,not run,not run,not run,not read,not read,0,0,18361,48830,not read,not run,not run,not run,not run,not run,not measured,"not run; transition test coverage 76.93% with AU counted (91.86% with AU as UB, release 1.1 75.54%), stuck-at 93.97%, 7822 patterns with no mismatch"
 27,"routed with GDS, SRAM test points (release 1.2 layout) and patterns on it",a78ad58,a16d8a1,31.2,31.2,0.0,not read,not read,0,0,18584,50613,56922,eq and eq-release (release 1.0's RTL) equivalent,22.8,15.9,31.2,7.8,1.75,"PASS (29 passed, faults and goals included; record written); stuck-at test coverage 97.50%, transition 89.18%, 10291 patterns with no mismatch"
 28,release 1.2 (make signoff and --release),a78ad58,fccb54e (built) and 5825bfd (release),31.2,31.2,0.0,not read,not read,0,0,18584,50613,56922,eq-release equivalent,22.8,15.9,31.2,7.8,1.75,"PASS (30 passed, lock and record included) in make signoff and with --release; layout and patterns as run 27; grader 300 faults confirmed (new draws); handoff-check failed on shift SS hold (listed); atpg-repeat not run"
+29,"routed with GDS, spare cells and IDCODE cells (release 1.3 layout)",1f51283,560bef3,36.0,36.0,0.0,not read,not read,0,0,18688,51008,58043,"eq (RTL, test_mode free) and eq-release (release 1.0's RTL) equivalent",25.9,15.6,36.0,14.1,1.76,"PASS (29 passed, faults and goals included; record written); 60 spare groups, 840 logic spares (1.54%); IDCODE bit trial moved no cell"
+30,"hand-off views of release 1.2's database: constraints for each mode and corner, check of every step, spare table",a78ad58,"uncommitted, on a4e63ec",not run,not run,not run,not read,not read,not run,not run,18584,50613,56922,not run,not run,not run,not run,not run,not measured,"not run (layout and constraints unchanged); handoff-check 26 steps passed, every mode and corner within 0.05 ps of sign-off; handoff-check-bad refused every bad view; handoff-manifest 27 views, the repeat equal"
