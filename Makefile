@@ -443,12 +443,13 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory check-atpg-grader NETLIST=$(BUILD)/9_final.v CHECKS_DIR=build/checks_final
 	$(MAKE) --no-print-directory sram-margin
 	$(MAKE) --no-print-directory handoff handoff-check handoff-manifest handoff-test
+	$(MAKE) --no-print-directory id-bit-trial
 	$(MAKE) --no-print-directory signoff-bad
 
 # The bad inputs of the checks that need a routed layout, which the test
 # can't run
 signoff-bad:
-	$(call run_each,layout-bad eco-bad checks-delays-bad sram-margin-bad handoff-check-bad atpg-bad check-patterns-bad check-atpg-grader-bad eq-release-bad)
+	$(call run_each,layout-bad eco-bad checks-delays-bad sram-margin-bad handoff-check-bad atpg-bad check-patterns-bad check-atpg-grader-bad eq-release-bad id-bit-trial-bad)
 
 clean:
 	rm -rf $(BUILD)
