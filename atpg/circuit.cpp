@@ -158,7 +158,16 @@ void Circuit::build(const Netlist& netlist) {
         };
 
         switch (cell->kind) {
-        case CellKind::Combinational:
+        case CellKind::Combinational: {
+            // A spare cell leaves every output open; its first output then
+            // drives a net of its own, which nothing reads
+            bool open = true;
+            for (const auto& function : cell->functions)
+                open &= pin_net[function.first] < 0;
+            if (open && !cell->functions.empty()) {
+                int pin = cell->functions.begin()->first;
+                pin_net[pin] = add_net(instance.name + "/" + cell->pins[pin].name);
+            }
             for (const auto& [pin, program] : cell->functions) {
                 Node* node = drive(pin, Driver::Gate);
                 if (!node)
@@ -170,6 +179,7 @@ void Circuit::build(const Netlist& netlist) {
                 }
             }
             break;
+        }
         case CellKind::Flop: {
             int flop = static_cast<int>(flops.size());
             flops.emplace_back();
@@ -198,6 +208,24 @@ void Circuit::build(const Netlist& netlist) {
                     node->fanin_pin.push_back(input);
                 }
                 flops[flop].state_net = pin_net[pin];
+                ++outputs_driven;
+            }
+            // A spare flop leaves its output open. Its state still gets a
+            // net of its own, which nothing reads.
+            if (outputs_driven == 0) {
+                const auto& [pin, inverts] = *cell->output_inverts_state.begin();
+                int net = add_net(instance.name + "/" + cell->pins[pin].name);
+                Node& node = nodes[net];
+                node.driver = Driver::State;
+                node.instance = index;
+                node.out_pin = pin;
+                node.flop = flop;
+                node.invert_state = inverts;
+                for (int input : cell->next_state_inputs) {
+                    node.fanin.push_back(input_net(input));
+                    node.fanin_pin.push_back(input);
+                }
+                flops[flop].state_net = net;
                 ++outputs_driven;
             }
             if (outputs_driven != 1)

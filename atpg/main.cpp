@@ -1,5 +1,6 @@
 // Scan pattern generation and fault grading
 #include "generate.h"
+#include "bist_test.h"
 #include "tap_test.h"
 
 #include <algorithm>
@@ -69,6 +70,8 @@ struct Fault {
     bool untestable = false;  // the SAT instance of the real test was unsatisfiable
     bool aborted = false;
     bool tap = false;         // first is a TAP pattern
+    bool bist = false;        // first is the BIST pattern
+    bool bist_possible = false;  // the BIST pattern's tdo is unknown under the fault where it is known without
     // Transition faults only
     uint8_t observers = 0;
     bool lite = false;        // detected by a lite_clk capture
@@ -95,6 +98,7 @@ struct Settings {
     int sample_conflicts = 200000;
     int stuck_calls = -1;
     int classify_limit = -1;
+    int bist_limit = -1;
     std::vector<std::pair<std::string, int>> solver_options;
     std::string plant_bug;
     bool plant_skip_launch = false;
@@ -171,6 +175,7 @@ private:
     void classify_chain();
     void classify_tied();
     void classify_local();
+    void classify_unobservable();
     std::vector<int> pending(const std::vector<Fault>& faults) const;
     Pattern random_pattern();
     void fill(Pattern& pattern);
@@ -206,6 +211,10 @@ private:
     std::string tap_summary_;
     void tap_sequences();
     void write_tap_patterns(std::ofstream& file, int number);
+    std::unique_ptr<BistTest> bist_test_;
+    std::string bist_summary_;
+    void bist_pattern();
+    void write_bist_pattern(std::ofstream& file, int number);
     void write_patterns();
     void write_faults();
     void write_report();
@@ -610,6 +619,72 @@ void Generator::classify_local() {
         }
     }
     log("redundant at the cell: " + std::to_string(redundant) + " stuck-at faults on pins that share a net");
+}
+
+// Redundant by structure: no path from the site to an output, a scanned
+// flop, or an unscanned flop or macro that in turn reaches one. Spare cells
+// and the unused outputs of full adders are the usual cases.
+void Generator::classify_unobservable() {
+    std::vector<uint8_t> live(circuit_.nodes.size(), 0);
+    std::vector<int> work;
+    auto visit = [&](int net) {
+        if (!live[net]) {
+            live[net] = 1;
+            work.push_back(net);
+        }
+    };
+    std::map<int, std::vector<int>> macro_inputs;
+    for (const Observe& observe : circuit_.observes) {
+        if (observe.kind == ObserveKind::FlopNext || observe.kind == ObserveKind::Output)
+            for (int net : observe.fanin)
+                visit(net);
+        else if (observe.kind == ObserveKind::MacroInput)
+            macro_inputs[observe.instance].push_back(observe.net);
+    }
+    std::vector<int> flop_of(circuit_.nodes.size(), -1);
+    for (size_t flop = 0; flop < circuit_.flops.size(); ++flop)
+        flop_of[circuit_.flops[flop].state_net] = static_cast<int>(flop);
+    std::set<int> macros_done;
+    while (!work.empty()) {
+        int net = work.back();
+        work.pop_back();
+        const Node& node = circuit_.nodes[net];
+        for (int input : node.fanin)
+            visit(input);
+        if (node.driver == Driver::TapState)
+            for (int input : circuit_.observes[circuit_.flops[flop_of[net]].observe].fanin)
+                visit(input);
+        if (node.driver == Driver::MacroOutput && macros_done.insert(node.instance).second)
+            for (int input : macro_inputs[node.instance])
+                visit(input);
+    }
+    auto reader_live = [&](const Sink& reader) {
+        if (reader.node >= 0)
+            return live[reader.node] != 0;
+        const Observe& observe = circuit_.observes[-1 - reader.node];
+        switch (observe.kind) {
+        case ObserveKind::FlopNext:
+        case ObserveKind::Output:
+            return true;
+        case ObserveKind::TapNext:
+            return live[circuit_.flops[observe.flop].state_net] != 0;
+        case ObserveKind::MacroInput:
+            return macros_done.count(observe.instance) != 0;
+        }
+        return true;
+    };
+    size_t redundant = 0;
+    for (int id : pending(stuck_)) {
+        Fault& fault = stuck_[id];
+        bool observable = fault.site.net >= 0 ? live[fault.site.net] != 0 : false;
+        for (const Sink& reader : fault.site.readers)
+            observable |= reader_live(reader);
+        if (!observable) {
+            fault.cls = UR;
+            ++redundant;
+        }
+    }
+    log("redundant by structure: " + std::to_string(redundant) + " collapsed stuck-at faults reach no observed point");
 }
 
 std::vector<int> Generator::pending(const std::vector<Fault>& faults) const {
@@ -1066,8 +1141,10 @@ void Generator::lite_transition_patterns() {
     regrade_transitions(lite_transition_patterns_, true);
 }
 
-// Classes of what no pattern detects
+// Classes of what no pattern detects. The faults that reach no observed
+// point are redundant without a solver call and count against no limit.
 void Generator::classify_stuck() {
+    classify_unobservable();
     std::vector<int> targets;
     for (int id : pending(stuck_))
         if (!stuck_[id].site.clock)
@@ -1470,6 +1547,108 @@ void Generator::tap_sequences() {
         std::to_string(tally.detected()) + " of " + std::to_string(sites.size()) + " collapsed faults detected");
 }
 
+// The BIST pattern for every fault that scan and the TAP sequences leave
+// undetected in classes MACRO, TAP, ND and AB and that reaches tdo. A fault
+// it detects becomes DT with the BIST pattern, numbered last.
+void Generator::bist_pattern() {
+    bist_test_ = std::make_unique<BistTest>(circuit_, settings_.threads, settings_.plant_bug.empty());
+    if (!bist_test_->problem().empty())
+        log("BIST pattern kept for the planted bug: " + bist_test_->problem());
+    log("BIST pattern: " + std::to_string(bist_test_->pattern().cycles.size()) + " TCK cycles, DONE after " +
+        std::to_string(bist_test_->pattern().done_cycles) + " core cycles, " + std::to_string(bist_test_->cone_nets()) +
+        " nets reach tdo");
+    auto coverage = [&]() {
+        size_t detected = 0;
+        size_t undetectable = 0;
+        for (const Fault& fault : stuck_) {
+            detected += fault.cls == DT || fault.cls == DC;
+            undetectable += fault.cls == UT || fault.cls == UB || fault.cls == UR;
+        }
+        return 100.0 * detected / (stuck_.size() - undetectable);
+    };
+    double before = coverage();
+    // Under a fault limit the sites that the macro outputs feed go first,
+    // since the pattern sees little else that scan missed
+    std::vector<uint8_t> behind_macro(circuit_.nodes.size(), 0);
+    {
+        std::vector<int> pending;
+        for (size_t net = 0; net < circuit_.nodes.size(); ++net)
+            if (circuit_.nodes[net].driver == Driver::MacroOutput) {
+                behind_macro[net] = 1;
+                pending.push_back(static_cast<int>(net));
+            }
+        while (!pending.empty()) {
+            int net = pending.back();
+            pending.pop_back();
+            for (const Sink& sink : circuit_.sinks[net])
+                if (sink.node >= 0 && circuit_.nodes[sink.node].driver == Driver::Gate && !behind_macro[sink.node]) {
+                    behind_macro[sink.node] = 1;
+                    pending.push_back(sink.node);
+                }
+        }
+    }
+    std::map<int, size_t> graded;
+    std::vector<SiteFault> sites;
+    size_t limited = 0;
+    for (bool first_round : {true, false})
+        for (int cls : {MACRO, TAP, ND, AB})
+            for (int id = 0; id < static_cast<int>(stuck_.size()); ++id) {
+                const Fault& fault = stuck_[id];
+                if (fault.representative != id || fault.cls != cls || !bist_test_->in_cone(fault.site))
+                    continue;
+                int net = fault.site.net >= 0 ? fault.site.net : fault.site.input_net;
+                if (behind_macro[net] != first_round)
+                    continue;
+                if (settings_.bist_limit >= 0 && sites.size() >= static_cast<size_t>(settings_.bist_limit)) {
+                    ++limited;
+                    continue;
+                }
+                graded[id] = sites.size();
+                sites.push_back(fault.site);
+            }
+    std::vector<BistGrade> grades = bist_test_->grade(sites);
+    BistTally tally(std::vector<std::string>(class_names, class_names + AB + 1), MACRO);
+    for (size_t id = 0; id < stuck_.size(); ++id) {
+        Fault& fault = stuck_[id];
+        auto found = graded.find(fault.representative);
+        if (found == graded.end()) {
+            if (fault.cls == MACRO && !bist_test_->in_cone(stuck_[fault.representative].site))
+                tally.add(fault.cls, BistGrade{-1, false, false}, fault.representative == static_cast<int>(id));
+            continue;
+        }
+        const BistGrade& grade = grades[found->second];
+        tally.add(fault.cls, grade, fault.representative == static_cast<int>(id));
+        if (grade.first >= 0) {
+            fault.cls = DT;
+            fault.first = grade.first;
+            fault.bist = true;
+        } else {
+            fault.bist_possible = grade.possible;
+        }
+    }
+    std::ostringstream text;
+    text << tally.report(*bist_test_, limited) << std::fixed << std::setprecision(2)
+         << "stuck-at test coverage " << before << "% without the BIST pattern, " << coverage() << "% with it\n\n";
+    bist_summary_ = text.str();
+    times_.push_back({"BIST pattern", seconds()});
+    log("BIST pattern: " + std::to_string(tally.detected()) + " of " + std::to_string(sites.size()) +
+        " collapsed faults detected");
+}
+
+// The BIST pattern: one record a TCK cycle with trst_n, tms, tdi, the
+// resets and the expected tdo
+void Generator::write_bist_pattern(std::ofstream& file, int number) {
+    const BistPattern& bist = bist_test_->pattern();
+    file << "pattern " << number << " bist\n";
+    file << "tck_ratio " << BistTest::tck_ratio << "\n";
+    file << "cycles " << bist.cycles.size() << "\n";
+    for (size_t cycle = 0; cycle < bist.cycles.size(); ++cycle)
+        file << "cycle " << bist.cycles[cycle].trst_n << " " << bist.cycles[cycle].tms << " " << bist.cycles[cycle].tdi
+             << " " << bist.cycles[cycle].reset_n << " "
+             << (bist.tdo[cycle] < 0 ? 'X' : static_cast<char>('0' + bist.tdo[cycle])) << "\n";
+    file << "end\n";
+}
+
 // A TAP pattern: the optional chain load, then one record a TCK cycle with
 // trst_n, tms, tdi and the expected tdo
 void Generator::write_tap_patterns(std::ofstream& file, int number) {
@@ -1510,7 +1689,7 @@ void Generator::write_patterns() {
     file << "constant test_mode 1\nconstant trst_n 0\nconstant tck 0\n";
     file << "shift_period_ns 10\ncore_period_ns 0.941\nlite_period_ns 1.882\ntck_period_ns 20\n";
     size_t total = 1 + stuck_patterns_.size() + transition_patterns_.size() + lite_transition_patterns_.size() +
-                   tap_test_->patterns().size();
+                   tap_test_->patterns().size() + 1;
     file << "patterns " << total << "\n";
 
     // Chain test: a flush of 0011 through every chain, no capture
@@ -1582,6 +1761,7 @@ void Generator::write_patterns() {
         }
     }
     write_tap_patterns(file, number);
+    write_bist_pattern(file, number + static_cast<int>(tap_test_->patterns().size()));
     if (!file)
         throw Failure("writing the pattern file failed");
 }
@@ -1596,6 +1776,7 @@ void Generator::write_faults() {
     const int transition_base = 1 + static_cast<int>(stuck_patterns_.size());
     const int lite_base = transition_base + static_cast<int>(transition_patterns_.size());
     const int tap_base = lite_base + static_cast<int>(lite_transition_patterns_.size());
+    const int bist_base = tap_base + static_cast<int>(tap_test_->patterns().size());
     for (int kind = 0; kind < 2; ++kind) {
         const std::vector<Fault>& faults = kind == 0 ? stuck_ : transition_;
         int offset = id;
@@ -1603,12 +1784,15 @@ void Generator::write_faults() {
             const char* model = kind == 0 ? (fault.value ? "sa1" : "sa0") : (fault.value ? "stf" : "str");
             int first = fault.first;
             if (fault.cls == DT)
-                first += fault.tap ? tap_base : kind == 0 ? stuck_base : fault.lite ? lite_base : transition_base;
+                first += fault.bist ? bist_base : fault.tap ? tap_base : kind == 0 ? stuck_base : fault.lite ? lite_base : transition_base;
+            int possible = kind == 0 && fault.first_possible >= 0 ? fault.first_possible + stuck_base
+                           : kind == 0 && fault.bist_possible  ? bist_base
+                                                               : -1;
             file << id++ << "\t" << circuit_.instances[fault.instance].name << "\t"
                  << circuit_.instance_cells[fault.instance]->pins[fault.pin].name << "\t" << model << "\t"
                  << class_names[fault.cls] << "\t" << (fault.cls == DT || fault.cls == DC ? first : -1) << "\t"
                  << offset + fault.representative << "\t"
-                 << (kind == 0 && fault.first_possible >= 0 ? fault.first_possible + stuck_base : -1) << "\t"
+                 << possible << "\t"
                  << cause_names[fault.cause] << "\n";
         }
     }
@@ -1671,6 +1855,7 @@ void Generator::run() {
     finish_classes(stuck_);
     finish_classes(transition_);
     tap_sequences();
+    bist_pattern();
     write_patterns();
     write_faults();
 
@@ -1746,19 +1931,22 @@ void Generator::run() {
             << settings_.conflicts << " (transition " << settings_.transition_conflicts << ")\n";
     report_ << "cells with faults: every connected pin of every standard cell; " << open_pins_
             << " open pins left out\n";
-    report_ << "SRAM macros: outputs unknown, inputs not observed (class MACRO counts what they alone would show)\n";
+    report_ << "SRAM macros: outputs unknown, inputs not observed (class MACRO counts what they alone would show);\n"
+            << "  modelled as memories for the BIST pattern alone\n";
     report_ << "TAP: unscanned, held in reset by trst_n = 0, tck still\n";
     report_ << "chain test (DC): stuck links and clocks that stop a scanned flop, proven by the chain structure;\n"
             << "  a scan enable held low at a flop counted as detected by the chain test without simulation\n";
     report_ << "budgets: stuck-at SAT calls " << settings_.stuck_calls << ", transition SAT calls "
                 << settings_.transition_calls << ", lite transition SAT calls " << settings_.lite_calls
-                << ", classified faults " << settings_.classify_limit << " (-1: no limit)\n";
+                << ", classified faults " << settings_.classify_limit << ", BIST pattern faults " << settings_.bist_limit
+                << " (-1: no limit)\n";
     report_ << "not targeted for the call budget: " << untargeted_ << " transition faults by the core_clk capture, "
             << lite_untargeted_ << " by the lite_clk capture\n";
     report_ << "not classified for the limit: " << unclassified_ << " stuck-at faults (class ND)\n\n";
     table(stuck_, "Stuck-at faults");
     table(transition_, "Transition faults (launch on capture), clock pins left out");
     report_ << tap_summary_;
+    report_ << bist_summary_;
     // A pattern costs the longest chain plus one in shift cycles; the tester
     // spends 587 shift cycles, a force cycle, the capture and a scan enable
     // cycle on it, and one more unload at the end. The capture lasts one
@@ -1817,6 +2005,8 @@ Settings parse(int argc, char** argv) {
             settings.transition_batches = std::stoi(value());
         else if (option == "--classify-limit")
             settings.classify_limit = std::stoi(value());
+        else if (option == "--bist-limit")
+            settings.bist_limit = std::stoi(value());
         else if (option == "--stuck-calls")
             settings.stuck_calls = std::stoi(value());
         else if (option == "--solver") {
