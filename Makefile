@@ -787,6 +787,8 @@ check-patterns-bad:
 	$(call bad_pattern_from,lite_unload,+stop_after_mismatches=1,FIRST MISMATCH pattern [0-9]+)
 	$(call flipped_bit_refused,patterns_lite_unload)
 	$(call bad_pattern_from,lite_capture,,capture core.lite.core in a lite_transition pattern)
+	$(call bad_pattern_from,bist_tdo,+stop_after_mismatches=1,FIRST MISMATCH pattern [0-9]+)
+	$(call flipped_bit_refused,patterns_bist_tdo)
 	@echo "check-patterns-bad: the bench named every flipped bit and refused the core capture in a lite pattern and the unreadable tap record"
 
 # $(call refused,COMMAND,NAME,PATTERN) runs a check on a bad input, which
@@ -798,9 +800,10 @@ endef
 
 # STIL of the pattern file, read back and compared with it bit for bit.
 # Copies with one expected scan_out bit changed, with the lite capture's
-# second lite_clk edge moved and with a TAP procedure that holds tck low must
-# be refused, and the writer must refuse a lite_transition pattern with a
-# core_clk capture and an unreadable tap record.
+# second lite_clk edge moved, with a TAP procedure that holds tck low and
+# with the expected DONE bit of the bist pattern cleared must be refused,
+# and the writer must refuse a lite_transition pattern with a core_clk
+# capture and an unreadable tap record.
 stil:
 	$(call need_files,$(PATTERN_FILE) $(CHAIN_FILE))
 	$(PYTHON_EXE) scripts/write_stil.py $(PATTERN_FILE) $(CHAIN_FILE) $(STIL_FILE)
@@ -817,7 +820,9 @@ stil:
 	$(call refused,$(PYTHON_EXE) scripts/check_stil.py $(CHECKS_DIR)/bad/$(DESIGN)_tck.stil $(PATTERN_FILE) $(CHAIN_FILE),stil_tck,^FAIL .*TCK cycles: tck bit 0: STIL 0$(comma) pattern file P)
 	@tclsh $(CHECK_CASES)/bad_pattern_file.tcl record $(PATTERN_FILE) $(CHECKS_DIR)/bad/stil_record.pat > /dev/null
 	$(call refused,$(PYTHON_EXE) scripts/write_stil.py $(CHECKS_DIR)/bad/stil_record.pat $(CHAIN_FILE) $(CHECKS_DIR)/bad/stil_record.stil,stil_record,^FAIL .*tdi of cycle 0: character 0 is .2.)
-	@echo "stil: $(STIL_FILE) matches $(PATTERN_FILE); a changed bit, a moved lite_clk edge, a TAP procedure without tck pulses, a core capture in a lite pattern and an unreadable tap record were refused"
+	@sed -E '/^ +"tdo" = [LHX]+;$$/s/H([LX]*;)$$/L\1/' $(STIL_FILE) > $(CHECKS_DIR)/bad/$(DESIGN)_bist_tdo.stil
+	$(call refused,$(PYTHON_EXE) scripts/check_stil.py $(CHECKS_DIR)/bad/$(DESIGN)_bist_tdo.stil $(PATTERN_FILE) $(CHAIN_FILE),stil_bist_tdo,^FAIL pattern [0-9]+ core_clk cycles: tdo bit [0-9]+: STIL L$(comma) pattern file H)
+	@echo "stil: $(STIL_FILE) matches $(PATTERN_FILE); a changed bit, a moved lite_clk edge, a TAP procedure without tck pulses, a core capture in a lite pattern, an unreadable tap record and a flipped tdo bit of the bist pattern were refused"
 
 # Grader cross-check
 # Stuck-at and transition faults drawn from the generator's fault list are
@@ -833,13 +838,18 @@ stil:
 # stuck-at faults, every at-speed pattern for an undetected transition
 # fault) ran 106 of 451 runs in 45 minutes on 12 jobs, so the stuck-at
 # draws are halved and an undetected transition fault takes one at-speed
-# pattern in four.
+# pattern in four. A third draw takes GRADER_BIST_DETECTED faults that the
+# bist pattern detects, which must first mismatch there, and
+# GRADER_BIST_UNDETECTED left in class MACRO, which must not mismatch there
+# with a known value. Those runs apply the bist pattern alone.
 GRADER_SEED ?= 1
 GRADER_DETECTED ?= 100
 GRADER_UNDETECTED ?= 50
 GRADER_TRANSITION_DETECTED ?= 100
 GRADER_TRANSITION_UNDETECTED ?= 50
 GRADER_TRANSITION_STRIDE ?= 4
+GRADER_BIST_DETECTED ?= 30
+GRADER_BIST_UNDETECTED ?= 5
 GRADER_JOBS ?= 12
 GRADER_CPUS ?=
 GRADER_TIMEOUT_S ?= 900
@@ -856,6 +866,7 @@ check-atpg-grader:
 	    --models $(CELL_MODELS) $(MACRO_MODELS) --out $(GRADER_DIR) --seed $(GRADER_SEED) \
 	    --detected $(GRADER_DETECTED) --undetected $(GRADER_UNDETECTED) --transition-detected $(GRADER_TRANSITION_DETECTED) \
 	    --transition-undetected $(GRADER_TRANSITION_UNDETECTED) --transition-stride $(GRADER_TRANSITION_STRIDE) \
+	    --bist-detected $(GRADER_BIST_DETECTED) --bist-undetected $(GRADER_BIST_UNDETECTED) \
 	    --window lf_scan_pattern_tb.at_speed --jobs $(GRADER_JOBS) \
 	    $(if $(GRADER_CPUS),--cpus $(GRADER_CPUS)) --timeout $(GRADER_TIMEOUT_S) \
 	    --simulate "$(call fault_simulate,$(MACRO_MODELS) $(GRADER_DIR)/injected.v $(PATTERN_BENCH),lf_scan_pattern_tb,$(GRADER_DIR)/cache)"
@@ -875,11 +886,11 @@ check-atpg-grader-bad:
 	@rm -rf $(GRADER_BAD_ATPG) $(GRADER_LAUNCH_ATPG)
 	$(MAKE) --no-print-directory atpg ATPG_DIR=$(GRADER_BAD_ATPG) ATPG_OPTIONS='--plant-bug $(PLANTED_BUG_CELL) $(QUICK_ATPG_OPTIONS)'
 	$(call expect_failure,check-atpg-grader ATPG_DIR=$(GRADER_BAD_ATPG) GRADER_DETECTED=20 GRADER_UNDETECTED=10 \
-	    GRADER_TRANSITION_DETECTED=0 GRADER_TRANSITION_UNDETECTED=0 \
+	    GRADER_TRANSITION_DETECTED=0 GRADER_TRANSITION_UNDETECTED=0 GRADER_BIST_DETECTED=0 GRADER_BIST_UNDETECTED=0 \
 	    CHECKS_DIR=$(CHECKS_DIR)/bad/grader,atpg_grader_planted_bug,GRADER FAIL .*[0-9]+ disagreements)
 	$(MAKE) --no-print-directory atpg ATPG_DIR=$(GRADER_LAUNCH_ATPG) ATPG_OPTIONS='--plant-skip-launch $(QUICK_ATPG_OPTIONS)'
 	$(call expect_failure,check-atpg-grader ATPG_DIR=$(GRADER_LAUNCH_ATPG) GRADER_DETECTED=0 GRADER_UNDETECTED=0 \
-	    GRADER_TRANSITION_DETECTED=20 GRADER_TRANSITION_UNDETECTED=0 \
+	    GRADER_TRANSITION_DETECTED=20 GRADER_TRANSITION_UNDETECTED=0 GRADER_BIST_DETECTED=0 GRADER_BIST_UNDETECTED=0 \
 	    CHECKS_DIR=$(CHECKS_DIR)/bad/grader_launch,atpg_grader_skipped_launch,$(GRADER_LAUNCH_FAILURE))
 	@echo "check-atpg-grader-bad: the cross-check found the planted $(PLANTED_BUG_CELL) bug and the skipped launch"
 
@@ -888,7 +899,7 @@ check-atpg-grader-bad:
 # go through the bench, the STIL read-back and a small cross-check, and every
 # check of the scan patterns meets its bad input.
 QUICK_ATPG_DIR := $(BUILD)/atpg_quick
-QUICK_ATPG_OPTIONS := --random-batches 8 --stuck-calls 128 --classify-limit 64 --transition-batches 2 --transition-calls 32 --lite-calls 32
+QUICK_ATPG_OPTIONS := --random-batches 8 --stuck-calls 128 --classify-limit 64 --transition-batches 2 --transition-calls 32 --lite-calls 32 --bist-limit 256
 QUICK_CHECKS_DIR := $(CHECKS_DIR)/quick
 .PHONY: test-atpg test-patterns test-grader
 test-atpg:
@@ -898,7 +909,7 @@ test-patterns:
 	$(call run_each,check-patterns check-patterns-bad,ATPG_DIR=$(QUICK_ATPG_DIR) CHECKS_DIR=$(QUICK_CHECKS_DIR))
 test-grader:
 	$(call run_each,check-atpg-grader check-atpg-grader-bad,ATPG_NETLIST=$(NETLIST) ATPG_DIR=$(QUICK_ATPG_DIR) GRADER_DETECTED=20 GRADER_UNDETECTED=10 \
-	    GRADER_TRANSITION_DETECTED=6 GRADER_TRANSITION_UNDETECTED=4 CHECKS_DIR=$(QUICK_CHECKS_DIR))
+	    GRADER_TRANSITION_DETECTED=6 GRADER_TRANSITION_UNDETECTED=4 GRADER_BIST_UNDETECTED=0 CHECKS_DIR=$(QUICK_CHECKS_DIR))
 TEST_STEPS += test-atpg test-patterns test-grader
 
 # SRAM margin

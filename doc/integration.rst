@@ -143,7 +143,7 @@ simulator and compares every bit that the file does not mask.
      - every stuck-at and transition fault with its class, the first
        pattern that detects it and, for class AU, the cause
 
-Each pattern is one of five kinds, and the file holds them in this order.
+Each pattern is one of six kinds, and the file holds them in this order.
 A chain pattern only shifts data through, so it tests the chains
 themselves. A stuck-at pattern measures the outputs and captures once. A
 transition pattern launches on one edge and captures on the next
@@ -151,7 +151,10 @@ transition pattern launches on one edge and captures on the next
 transition pattern launches on ``lite_clk`` alone and captures on the
 next ``lite_clk`` edge, for faults that only ``lite_clk`` flops observe.
 A TAP pattern tests the TAP, whose flops are not scanned, with IEEE
-1149.1 cycles at its ports.
+1149.1 cycles at its ports. The BIST pattern, the last in the file, runs
+the memory BIST through the TAP in mission mode and reads BIST_STATUS at
+``tdo``. It tests the SRAM collars' read path, which scan can't see
+because the collars return their bypass data while ``test_mode`` is high.
 
 .. list-table:: Pattern kinds
    :header-rows: 1
@@ -176,6 +179,10 @@ A TAP pattern tests the TAP, whose flops are not scanned, with IEEE
    * - TAP
      - none; ``tck`` pulses once a TAP cycle
      - ``tdo`` in each TAP cycle
+   * - BIST
+     - ``core_clk`` and ``lite_clk`` as in mission mode throughout,
+       ``tck`` once every 24 ``core_clk`` cycles
+     - ``tdo`` in each TAP cycle
 
 The test starts with ``test_mode`` at 1, ``trst_n`` and ``tck`` at 0,
 ``scan_en`` at 1, both clocks low and every listed input and ``scan_in``
@@ -190,6 +197,21 @@ that the TAP reads, and then runs its TAP cycles with both clocks low,
 ``tms`` and ``tdi`` at 0. One more TAP cycle returns ``trst_n`` and
 ``tck`` to 0. It has no unload of its own, so a response still to unload
 waits for the next load.
+
+The BIST pattern runs with ``test_mode`` and ``scan_en`` at 0, the SRAM
+macros in use, and every listed input other than ``tms``, ``tdi`` and the
+resets at 0. It shifts out any response still to unload first, because the
+functional clocks overwrite the chains. Its TAP cycles last 24 ``core_clk``
+cycles each, and ``lite_clk`` runs at half the rate of ``core_clk`` with
+the rising edges together. The first six TAP cycles hold ``core_rst_n`` and
+``lite_rst_n`` low, the first four ``trst_n`` too. Then BIST_START is
+loaded, a 1 goes through Update-DR, and the TAP waits in Run-Test/Idle for
+117 cycles (2,808 ``core_clk`` cycles), which also lets the start handshake
+finish. Last, BIST_STATUS is loaded and its 32 bits are shifted out, of
+which the generator expects DONE alone. The generator takes every flop,
+latch and memory word as unknown at the start, so the pattern expects
+nothing from the patterns before it. One more shift cycle then returns
+``test_mode`` and ``scan_en`` to 1.
 
 .. list-table:: Cycles (times from the start of the cycle)
    :header-rows: 1
@@ -223,6 +245,15 @@ waits for the next load.
      - 20 ns
      - ``trst_n``, ``tms`` and ``tdi`` change at 0, ``tdo`` is compared at
        8 ns, ``tck`` rises at 10 ns and falls at 15 ns.
+   * - BIST
+     - 0.941 ns, one ``core_clk`` cycle
+     - ``core_clk`` rises at 0 and falls at 0.4705 ns. ``lite_clk`` rises
+       at 0 in every other cycle and falls at 0 in the cycles between.
+       Every other input, ``tck`` included, changes at 0.4705 ns. Of the 24
+       cycles of a TAP cycle, ``trst_n``, ``tms``, ``tdi`` and the resets
+       change in cycle 0, ``tdo`` is compared at 0.2352 ns in cycle 12,
+       ``tck`` rises in cycle 12 and falls in cycle 18. The TCK period is
+       22.584 ns (44.3 MHz).
 
 The lite capture asks no more of the timing than the capture mode's
 constraints already check, and no less: paths between ``lite_clk`` flops
@@ -241,7 +272,33 @@ In the STIL file the procedures ``capture_stuck``, ``capture_transition``
 and ``capture_lite_transition`` apply the capture of each kind. The first
 two use the waveform table ``capture`` and the third ``capture_lite``,
 whose ``lite_clk`` waveform ``T`` holds both pulses and whose
-``core_clk`` waveform ``0`` holds that clock low.
+``core_clk`` waveform ``0`` holds that clock low. The procedure ``bist``
+applies the BIST pattern in the waveform table ``bist``, one vector a
+``core_clk`` cycle, between two shift cycles that hold the clocks low while
+``test_mode`` and ``scan_en`` settle. It takes the levels of ``lite_clk``,
+``tck``, ``trst_n``, ``tms``, ``tdi``, ``core_rst_n`` and ``lite_rst_n``
+and the expected ``tdo`` as parameters, one character a vector.
+
+In the pattern file the BIST pattern is a block of these records, one a
+line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - meaning
+   * - ``pattern N bist``
+     - the pattern's number, after the TAP patterns
+   * - ``tck_ratio R``
+     - ``core_clk`` cycles in a TAP cycle, a multiple of 4 (24)
+   * - ``cycles K``
+     - the number of TAP cycles that follow
+   * - ``cycle T M D R E``
+     - ``trst_n``, ``tms``, ``tdi`` and the level of both ``core_rst_n``
+       and ``lite_rst_n`` (0 or 1), and the expected ``tdo`` (0, 1 or X)
+       of one TAP cycle
+   * - ``end``
+     - end of the pattern
 
 ``scan_out`` is compared a quarter period after the falling edge because a
 lockup latch is open while its clock is low, and the data behind it must
@@ -258,8 +315,10 @@ first pattern to its last. Each corner and kind is a job of its own, and
 ``PATTERN_JOBS`` of them (3 by default) run at once. The bench's plusargs
 ``+first=N +last=M`` apply a range of patterns, which is valid because
 every scan pattern loads the whole state, a TAP pattern without a load
-expects nothing that depends on the core, and ``+stride=S`` applies one
-pattern in S of that range.
+expects nothing that depends on the core, the BIST pattern starts from an
+unknown state, and ``+stride=S`` applies one pattern in S of that range.
+The bench forces the macro outputs to X for every pattern but the BIST
+pattern, which runs the macros' models.
 
 The bench also drives ``at_speed``, which no port of the block reads. It
 rises with the launch edge of a transition pattern and falls with

@@ -609,14 +609,16 @@ every pin outside the clock tree. Every fault gets one class:
    * - DT
      - detected by a capture pattern (a known and different value at a
        scanned flop or, in a stuck-at pattern, at an output), or by a TAP
-       sequence at ``tdo``
+       sequence or the BIST pattern at ``tdo``
    * - DC
      - detected by the chain test: a stuck link or clock stops a chain,
        or a scan enable held low makes a flop load its functional input
        while shifting
    * - UT, UB, UR
      - undetectable: tied by the tie cells, blocked by the test constants,
-       or redundant (no test exists with every constant and macro free)
+       or redundant (no test exists with every constant and macro free, or
+       no path leads from the site to an output or a scanned flop, as on a
+       spare cell)
    * - AU
      - transition faults only: untestable under the launch-on-capture
        procedures, with the cause recorded (table below)
@@ -683,7 +685,7 @@ path fails it. The ``lite_clk`` procedure launches on ``lite_clk`` alone
 because a ``core_clk`` launch 1.882 ns ahead of a ``lite_clk`` capture
 would test ``core_clk`` to ``lite_clk`` paths at twice their functional
 time. The pattern set starts with a chain test that shifts 0011 through
-every chain, and ends with the TAP sequences.
+every chain, and ends with the TAP sequences and the BIST pattern.
 
 TAP patterns
 ------------
@@ -786,6 +788,87 @@ The STIL file gives these cycles their own WaveformTable ``tap`` with the
 timing above, and a procedure ``tap`` that shifts the four columns of a
 pattern as parameters, one vector a cycle, then returns ``trst_n`` and
 ``tck`` to 0 for one more cycle.
+
+BIST pattern
+------------
+
+Scan can't see the collars' read leg. In capture ``test_mode`` is high, so
+each collar returns its bypass data, and the macro outputs and the macro
+input of each read mux sit behind an output that the generator takes as
+unknown. Those faults are class MACRO, about 2.3% of the stuck-at faults.
+The memory BIST reads every word of every macro through exactly that leg
+at 0 and at 1, so we run it as one more pattern at the end of the set and
+grade it like the TAP sequences, with a sequential fault simulation in the
+generator (``atpg/bist_test.cpp``).
+
+The pattern runs in mission mode, with ``test_mode`` and ``scan_en`` at 0
+and both functional clocks running as in function. It resets the TAP and
+the core, starts BIST through BIST_START, waits in Run-Test/Idle and
+shifts BIST_STATUS out at ``tdo``. ``tck`` runs at one cycle in 24
+``core_clk`` cycles, and each of its edges falls half a ``core_clk``
+period away from the next rising edge of ``core_clk``, so the start
+request and the done flag cross their synchronizers on a known edge and
+the expected ``tdo`` does not depend on how a race resolves. The
+Integration notes (Scan patterns) give the waveform and the records of the
+pattern file.
+
+The simulation covers everything that can reach ``tdo`` over any number of
+cycles: 58,412 nets, 9,332 flops and all ten macros of the routed netlist.
+It is event driven. Each step first moves the clocks, takes every edge at
+a flop or macro with the data as they stood, and only then applies the
+new states, the macro outputs and the other inputs. Flops, lockup latches
+and clock gates follow their cells, asynchronous clear and preset
+included. The macros are memories that behave as the simulation models in
+``tb/sram/``: a read returns the word before a write to it, the output is
+unknown after a cycle without an access, and an access with an unknown
+address or write enable makes the whole array unknown. Every flop, latch
+and word starts unknown, so a word never written reads unknown. Where a
+fault leaves it open whether a clock pin saw an edge, the flop keeps only
+the bits that both outcomes agree on.
+
+The generator runs the fault-free pattern first and refuses it unless
+BIST_STATUS reads DONE alone. It then simulates, 64 to a word on the
+generator's threads, every collapsed stuck-at fault of class MACRO, TAP,
+ND or AB that can reach ``tdo``. A fault counts as detected only where a
+``tdo`` bit is known in both runs and differs. A faulty X against a known
+bit is only possibly detected, and ``faults.tsv`` gives the BIST pattern
+as its first possible pattern. A detected fault becomes DT with the BIST
+pattern as its first. Transition faults are not graded by this pattern.
+``--bist-limit N`` simulates only the first N faults, those on the nets
+that the macro outputs feed first, and the short run of the tests uses
+256.
+
+On release 1.2's routed netlist (four threads, 85 s for the pattern) the
+fault-free run read DONE 2,592 core cycles after the start edge, the same
+count as the RTL, and the pattern took stuck-at test coverage from 97.50%
+to 99.49%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class before
+     - simulated (collapsed)
+     - detected (collapsed)
+   * - MACRO
+     - 10,935 (8,497)
+     - 8,862 (6,574)
+   * - TAP
+     - 12 (10)
+     - 2 (2)
+   * - ND
+     - 140 (113)
+     - 0
+   * - AB
+     - 19 (19)
+     - 0
+
+Of the 2,073 faults left in class MACRO, 435 are possibly detected and
+1,638 reach ``tdo`` but are not detected. Nearly all of the latter hold
+the macro leg of a collar's read mux open: a stuck-at 1 on that leg's
+select input, or on the buffers of the select. Only the bypass, with
+``test_mode`` high and BIST idle, closes that leg, and there the macro
+output is unknown to the scan patterns, so neither kind of pattern can
+test them.
 
 Timing budget
 =============

@@ -48,6 +48,10 @@ def parse_arguments():
     parser.add_argument("--undetected", type=int, default=100)
     parser.add_argument("--transition-detected", type=int, default=0)
     parser.add_argument("--transition-undetected", type=int, default=0)
+    parser.add_argument("--bist-detected", type=int, default=30,
+                        help="stuck-at faults detected by the bist pattern, run on that pattern alone")
+    parser.add_argument("--bist-undetected", type=int, default=5,
+                        help="stuck-at faults left in class MACRO, run on the bist pattern alone")
     parser.add_argument("--transition-stride", type=int, default=1,
                         help="an undetected transition fault runs every Nth at-speed pattern")
     parser.add_argument("--window", default="lf_scan_pattern_tb.at_speed",
@@ -189,6 +193,30 @@ def draw_faults(faults, generator, models, label, detected_count, undetected_cou
         shortfalls.append(f"{undetected_total} {label} faults of the other classes, {undetected_count} required")
     drawn.sort(key=lambda fault: fault["fault"])
     return drawn, shortfalls
+
+
+# The bist pattern's own draw: faults that it detects, each to mismatch
+# first in it, and faults left in class MACRO, each to show no known
+# mismatch there. Both run on the bist pattern alone, since the scan
+# patterns' claims are what the other draws check.
+def draw_bist_faults(faults, generator, kinds, taken, detected_count, undetected_count):
+    shortfalls = []
+    bist = [index for index, kind in enumerate(kinds) if kind == "bist"]
+    if not bist:
+        if detected_count or undetected_count:
+            shortfalls.append("no bist pattern in the pattern file")
+        return [], shortfalls, None
+    pool = [fault for fault in faults if fault["model"] in STUCK_VALUE and fault["fault"] not in taken]
+    detected = [fault for fault in pool if fault["class"] in DETECTED_CLASSES and fault["first_pattern"] in bist]
+    left = [fault for fault in pool if fault["class"] == "MACRO"]
+    for count, members, label in ((detected_count, detected, "detected by the bist pattern"),
+                                  (undetected_count, left, "left in class MACRO")):
+        if len(members) < count:
+            shortfalls.append(f"{len(members)} stuck-at faults {label}, {count} required")
+    drawn = generator.sample(detected, min(detected_count, len(detected)))
+    drawn += generator.sample(left, min(undetected_count, len(left)))
+    drawn.sort(key=lambda fault: fault["fault"])
+    return drawn, shortfalls, bist[0]
 
 
 # Pin directions from the models
@@ -533,14 +561,21 @@ def main():
                                         arguments.transition_detected, arguments.transition_undetected)
     drawn = sorted(drawn + slow, key=lambda fault: fault["fault"])
     shortfalls += slow_shortfalls
+    bist_drawn, bist_shortfalls, bist_pattern = draw_bist_faults(
+        faults, random.Random(f"bist {arguments.seed}"), kinds, {fault["fault"] for fault in drawn},
+        arguments.bist_detected, arguments.bist_undetected)
+    bist_ids = {fault["fault"] for fault in bist_drawn}
+    drawn = sorted(drawn + bist_drawn, key=lambda fault: fault["fault"])
+    shortfalls += bist_shortfalls
     for shortfall in shortfalls:
         print(f"GRADER FAIL draw: {shortfall}")
     directions = read_pin_directions(arguments.models)
     flops = read_chain_flops(arguments.chains) if arguments.chains else {}
     failures, pins = write_injected_netlist(arguments.netlist, arguments.injected, arguments.design, drawn, directions,
                                             arguments.window)
-    print(f"{len(faults)} faults, {len(kinds)} patterns; drew {len(drawn) - len(slow)} stuck-at and {len(slow)} "
-          f"transition faults with seed {arguments.seed}, {len(drawn) - len(failures)} of them injected at {pins} pins")
+    print(f"{len(faults)} faults, {len(kinds)} patterns; drew {len(drawn) - len(slow)} stuck-at ({len(bist_drawn)} for "
+          f"the bist pattern) and {len(slow)} transition faults with seed {arguments.seed}, "
+          f"{len(drawn) - len(failures)} of them injected at {pins} pins")
 
     # Stuck-at faults are graded on the chain and stuck-at patterns, which
     # come first in the file. A transition fault acts only in a pattern that
@@ -562,6 +597,8 @@ def main():
             first = at_speed[0]
             if fault["class"] not in DETECTED_CLASSES:
                 window, stride = at_speed[-1], arguments.transition_stride
+        if fault["fault"] in bist_ids:
+            first = window = bist_pattern
         # Unknown values may come first: the run then goes on to its window's end
         possible = fault["first_possible"]
         stop = 0 if 0 <= possible and (fault["class"] not in DETECTED_CLASSES or possible < fault["first_pattern"]) else 1
@@ -647,13 +684,19 @@ def main():
                    f"({', '.join(f'{kinds.count(kind)} {kind}' for kind in sorted(set(kinds)))})")
     summary.append(f"drawn with seed {arguments.seed}: {len(drawn) - len(slow)} stuck-at and {len(slow)} transition "
                    f"faults")
+    if bist_drawn:
+        summary.append(f"of the stuck-at faults, {len(bist_drawn)} run on the bist pattern {bist_pattern} alone: "
+                       f"{sum(fault['class'] in DETECTED_CLASSES for fault in bist_drawn)} that it detects, "
+                       f"{sum(fault['class'] == 'MACRO' for fault in bist_drawn)} left in class MACRO")
     if slow:
         every = f", one in {arguments.transition_stride} for the undetected" if arguments.transition_stride > 1 else ""
         summary.append(f"transition faults on patterns {at_speed[0]}..{at_speed[-1]} ({len(at_speed)} at speed){every}")
     summary.append("model       class  drawn  agree  disagree  no_verdict")
-    for label, models in (("stuck-at", STUCK_VALUE), ("transition", SLOW_VALUE)):
+    for label, models, bist_only in (("stuck-at", STUCK_VALUE, False), ("bist", STUCK_VALUE, True),
+                                     ("transition", SLOW_VALUE, False)):
         for name in DETECTED_CLASSES + UNDETECTED_CLASSES:
-            members = [row for row in rows if row[0]["class"] == name and row[0]["model"] in models]
+            members = [row for row in rows if row[0]["class"] == name and row[0]["model"] in models
+                       and (row[0]["fault"] in bist_ids) == bist_only]
             if members:
                 summary.append(f"{label:10}  {name:5}  {len(members):5}  {sum(row[2] == 'yes' for row in members):5}  "
                                f"{sum(row[2] == 'NO' for row in members):8}  "

@@ -6,8 +6,9 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from write_stil import (CAPTURES, CHAINS, CLOCKS, SCAN_ENABLE, TAP_FALL, TAP_RISE, TAP_STROBE,  # noqa: E402
-                        PatternFileError, PatternReader, read_chain_flops)
+from write_stil import (BIST_CHANGE, BIST_STROBE, CAPTURES, CHAINS, CLOCKS, SCAN_ENABLE, TAP_FALL,  # noqa: E402
+                        TAP_RISE, TAP_STROBE, PatternFileError, PatternReader, bist_columns, ns,
+                        read_chain_flops)
 
 REPORT_LIMIT = 10
 TOKEN = re.compile(r"""
@@ -332,12 +333,35 @@ def expected_runs(reader, header):
                        "tdi": "0"})
         yield f"pattern {number} after the TCK cycles", "tap", 1, dict(inside)
 
+    def bist_runs(number, pattern):
+        inside = idle()
+        inside[SCAN_ENABLE] = "0"
+        inside["test_mode"] = "0"
+        yield f"pattern {number} setup", "shift", 1, dict(inside)
+        columns = bist_columns(pattern["bist"], pattern["tck_ratio"])
+        count = len(columns["tdo"])
+        full = {signal: character * count for signal, character in inside.items()}
+        full["core_clk"] = "P" * count
+        full.update(columns)
+        yield f"pattern {number} core_clk cycles", "bist", count, full
+        yield f"pattern {number} end", "shift", 1, idle()
+
     yield run("test_setup", "shift")
     unloads = ["X" * length] * CHAINS
     previous = None
     for pattern in reader.patterns():
         number = pattern["number"]
         label = f"pattern {number} load" + (f" and unload of pattern {previous}" if previous is not None else "")
+        if pattern["kind"] == "bist":
+            if any(bits.strip("X") for bits in unloads):
+                state.update(dict.fromkeys(scan_inputs, "0"))
+                yield load_unload(f"unload of pattern {previous} before pattern {number}", ["0" * length] * CHAINS,
+                                  unloads)
+                unloads = ["X" * length] * CHAINS
+                previous = None
+            yield from bist_runs(number, pattern)
+            state.update(dict.fromkeys(inputs, "0"))
+            continue
         if pattern["kind"] == "tap":
             if pattern["load"] is not None:
                 yield load_unload(label, pattern["load"], unloads)
@@ -417,6 +441,22 @@ def expected_tables(header):
     waves[("tdo", "L")] = [(0.0, "X"), (tck * TAP_STROBE, "L")]
     waves[("tdo", "H")] = [(0.0, "X"), (tck * TAP_STROBE, "H")]
     tables["tap"] = (tck, waves)
+
+    waves = {}
+    change = time_ns(ns(core * BIST_CHANGE))
+    for signal in driven:
+        waves[(signal, "0")] = [(change, "D")]
+        waves[(signal, "1")] = [(change, "U")]
+    waves[("core_clk", "0")] = [(0.0, "D")]
+    waves[("core_clk", "P")] = [(0.0, "U"), (core / 2, "D")]
+    waves[("lite_clk", "0")] = [(0.0, "D")]
+    waves[("lite_clk", "1")] = [(0.0, "U")]
+    for signal in observed:
+        waves[(signal, "X")] = [(0.0, "X")]
+    strobe = time_ns(ns(core * BIST_STROBE))
+    waves[("tdo", "L")] = [(0.0, "X"), (strobe, "L")]
+    waves[("tdo", "H")] = [(0.0, "X"), (strobe, "H")]
+    tables["bist"] = (core, waves)
     return tables
 
 
@@ -530,7 +570,7 @@ def check(stil_path, pattern_path, chain_path):
                          for signal in scan_outputs) if table == "shift" and count > 1 else 0
         if table == "force":
             measure_bits += sum(stil_columns[signal] != "X" for signal in outputs)
-        if table == "tap":
+        if table in ("tap", "bist"):
             tdo_bits += len(stil_columns["tdo"]) - stil_columns["tdo"].count("X")
     else:
         if next(actual, None) is not None:

@@ -7,7 +7,7 @@ import sys
 
 CHAINS = 16
 KINDS = {"chain": "none", "stuck": "core+lite", "transition": "core+lite,core",
-         "lite_transition": "lite,lite", "tap": None}
+         "lite_transition": "lite,lite", "tap": None, "bist": None}
 # Capture procedure of each kind: its WaveformTable and the clocks' waveform characters
 CAPTURES = {"stuck": ("capture", "PP"), "transition": ("capture", "TP"), "lite_transition": ("capture_lite", "0T")}
 CLOCKS = ["core_clk", "lite_clk"]
@@ -19,6 +19,13 @@ TAP_STROBE = 0.4
 TAP_RISE = 0.5
 TAP_FALL = 0.75
 MAX_TAP_CYCLES = 65536
+# The BIST pattern runs one vector a core_clk cycle. The clock rises at its
+# start, tdo is strobed a quarter in, and every other input, tck included,
+# changes with the falling clock at half the period.
+BIST_STROBE = 0.25
+BIST_CHANGE = 0.5
+BIST_PORTS = ["trst_n", "tms", "tdi", "core_rst_n", "lite_rst_n"]
+MAX_TCK_RATIO = 256
 
 
 class PatternFileError(Exception):
@@ -153,6 +160,9 @@ class PatternReader:
             if kind == "tap":
                 yield self.tap_pattern(pattern, length)
                 continue
+            if kind == "bist":
+                yield self.bist_pattern(pattern)
+                continue
             pattern["load"] = []
             for chain in range(CHAINS):
                 fields = self.expect("load", 3)
@@ -208,6 +218,40 @@ class PatternReader:
         pattern["tap"] = {name: "".join(values) for name, values in columns.items()}
         return pattern
 
+    def bist_pattern(self, pattern):
+        """The TCK ratio, then trst_n, tms, tdi, the resets and the expected tdo of each TCK cycle."""
+        ratio = self.count(self.expect("tck_ratio", 2)[1])
+        if not 4 <= ratio <= MAX_TCK_RATIO or ratio % 4:
+            self.fail(f"tck_ratio {ratio}, a multiple of 4 up to {MAX_TCK_RATIO}")
+        cycles = self.count(self.expect("cycles", 2)[1])
+        if not 1 <= cycles <= MAX_TAP_CYCLES:
+            self.fail(f"{cycles} TCK cycles, 1 to {MAX_TAP_CYCLES} allowed")
+        columns = {name: [] for name in ("trst_n", "tms", "tdi", "reset_n", "tdo")}
+        for cycle in range(cycles):
+            fields = self.expect("cycle", 6)
+            for name, value in zip(columns, fields[1:]):
+                self.bits(value, 1, "01X" if name == "tdo" else "01", f"{name} of cycle {cycle}")
+                columns[name].append(value)
+        self.expect("end", 1)
+        pattern["tck_ratio"] = ratio
+        pattern["bist"] = {name: "".join(values) for name, values in columns.items()}
+        return pattern
+
+
+def bist_columns(bist, ratio):
+    """Per core_clk cycle: the level of lite_clk, tck and the TAP inputs and
+    resets after the cycle's falling edge, and the expected tdo."""
+    cycles = len(bist["tdo"])
+    rise = ratio // 2
+    fall = ratio * 3 // 4
+    columns = {"lite_clk": "10" * (cycles * ratio // 2),
+               "tck": ("0" * rise + "1" * (fall - rise) + "0" * (ratio - fall)) * cycles}
+    for port, source in (("trst_n", "trst_n"), ("tms", "tms"), ("tdi", "tdi"), ("core_rst_n", "reset_n"),
+                         ("lite_rst_n", "reset_n")):
+        columns[port] = "".join(level * ratio for level in bist[source])
+    columns["tdo"] = "".join("X" * rise + expected(bit) + "X" * (ratio - rise - 1) for bit in bist["tdo"])
+    return columns
+
 
 def read_chain_flops(path):
     """Flops of each chain in shift order, as (name, clock), lockup latches left out."""
@@ -242,6 +286,9 @@ def expected(bits):
     return bits.replace("0", "L").replace("1", "H")
 
 
+BIST_SIGNALS = ["lite_clk", "tck"] + BIST_PORTS + ["tdo"]
+
+
 def write_stil(pattern_path, chain_path, stil_path):
     reader = PatternReader(pattern_path)
     header = reader.header()
@@ -266,7 +313,7 @@ def write_stil(pattern_path, chain_path, stil_path):
     all_inputs = CLOCKS + controls + scan_inputs + inputs
     constant_values = "".join(value for _, value in constants)
     idle_outputs = "X" * len(all_outputs)
-    missing = [name for name in TAP_PORTS if name not in controls + inputs + outputs]
+    missing = [name for name in TAP_PORTS + BIST_PORTS if name not in controls + inputs + outputs]
     if missing:
         raise PatternFileError(f"{pattern_path}: the TAP port {missing[0]} is not in the header")
     temporary = stil_path + ".partial"
@@ -366,6 +413,20 @@ def write_stil(pattern_path, chain_path, stil_path):
         write("        }\n")
         write("    }\n")
 
+        # BIST: one vector a core_clk cycle, lite_clk rising with core_clk on
+        # every other one. tck runs at the pattern's ratio.
+        write('    WaveformTable "bist" {\n')
+        write(f"        Period {ns(core)};\n")
+        write("        Waveforms {\n")
+        write(f"            \"core_clk\" {{ 0 {{ '0ns' D; }} P {{ '0ns' U; {ns(core / 2)} D; }} }}\n")
+        write("            \"lite_clk\" { 01 { '0ns' D/U; } }\n")
+        for name in inputs_driven:
+            write(f"            \"{name}\" {{ 01 {{ {ns(core * BIST_CHANGE)} D/U; }} }}\n")
+        write("            \"all_outputs\" { X { '0ns' X; } }\n")
+        write(f"            \"tdo\" {{ LH {{ '0ns' X; {ns(core * BIST_STROBE)} L/H; }} }}\n")
+        write("        }\n")
+        write("    }\n")
+
         # The lite capture takes two lite_clk periods: lite_clk launches and
         # captures one lite period apart, with core_clk still, so a lite to
         # lite path gets its functional time and no core path is launched.
@@ -422,6 +483,21 @@ def write_stil(pattern_path, chain_path, stil_path):
         write(f'        V {{ "tck" = {constant.get("tck", "0")}; "trst_n" = {constant.get("trst_n", "0")}; '
               f'"tms" = 0; "tdi" = 0; "tdo" = X; }}\n')
         write("    }\n")
+
+        # The BIST pattern starts and ends with a shift cycle that holds the
+        # clocks low while test_mode and scan_en settle
+        if "test_mode" not in constant or "trst_n" not in constant or "tck" not in constant:
+            raise PatternFileError(f"{pattern_path}: test_mode, trst_n and tck must be constants for the bist kind")
+        bist_controls = "".join("0" if name == "test_mode" else value for name, value in constants)
+        write('    "bist" {\n')
+        write('        W "shift";\n')
+        write(f"        C {{ {setup(1, '0' * len(inputs))} }}\n")
+        write(f'        V {{ "controls" = 0{bist_controls}; }}\n')
+        write('        W "bist";\n')
+        write(f'        Shift {{ V {{ "core_clk" = P; {" ".join(f"{quoted(name)} = #;" for name in BIST_SIGNALS)} }} }}\n')
+        write('        W "shift";\n')
+        write(f"        V {{ {setup(1, '0' * len(inputs))} }}\n")
+        write("    }\n")
         write("}\n\n")
 
         write("MacroDefs {\n")
@@ -451,6 +527,18 @@ def write_stil(pattern_path, chain_path, stil_path):
         for pattern in reader.patterns():
             number = pattern["number"]
             counts[pattern["kind"]] += 1
+            if pattern["kind"] == "bist":
+                # The functional clocks disturb the chains, so a response
+                # still to unload is unloaded first
+                if any(bits.strip("X") for bits in unload):
+                    load_unload(f"unload before pattern {number}", ["0" * length] * CHAINS)
+                    unload = ["X" * length] * CHAINS
+                held = "0" * len(inputs)
+                write(f'    "pattern {number} bist": Call "bist" {{\n')
+                for name, column in bist_columns(pattern["bist"], pattern["tck_ratio"]).items():
+                    write(f"        {quoted(name)} = {column};\n")
+                write("    }\n")
+                continue
             if pattern["kind"] == "tap":
                 # A TAP pattern leaves the chains alone, so a response still
                 # to unload waits for the next load

@@ -12,11 +12,13 @@ module lf_scan_pattern_tb;
   localparam int TRANSITION = 2;
   localparam int LITE_TRANSITION = 3;
   localparam int TAP = 4;
-  localparam int KINDS = 5;
+  localparam int BIST = 5;
+  localparam int KINDS = 6;
   localparam int MAX_TAP_CYCLES = 65536;
-  string kind_names [KINDS] = '{"chain", "stuck", "transition", "lite_transition", "tap"};
-  string capture_names [KINDS] = '{"none", "core+lite", "core+lite,core", "lite,lite", ""};
-  bit    launches [KINDS] = '{0, 0, 1, 1, 0};
+  localparam int MAX_TCK_RATIO = 256;
+  string kind_names [KINDS] = '{"chain", "stuck", "transition", "lite_transition", "tap", "bist"};
+  string capture_names [KINDS] = '{"none", "core+lite", "core+lite,core", "lite,lite", "", ""};
+  bit    launches [KINDS] = '{0, 0, 1, 1, 0, 0};
 
   // Clocks and scan controls, driven by the protocol
   logic        core_clk = 1'b0;
@@ -466,6 +468,8 @@ module lf_scan_pattern_tb;
   string tap_tms;
   string tap_tdi;
   string tap_tdo;
+  string tap_reset_n;
+  int    tck_ratio;
 
   function automatic byte tap_bit(string text, bit maskable, string what);
     if (text.len() != 1 || !(text[0] inside {"0", "1"} || (maskable && text[0] == "X")))
@@ -513,6 +517,35 @@ module lf_scan_pattern_tb;
     expect_record("end", 1);
   endtask
 
+  // The BIST pattern: the TCK ratio, then a record for each TCK cycle with
+  // the resets beside the TAP inputs
+  task automatic read_bist_pattern();
+    int cycles;
+
+    expect_record("tck_ratio", 2);
+    tck_ratio = to_int(fields[1]);
+    if (tck_ratio < 4 || tck_ratio > MAX_TCK_RATIO || tck_ratio % 4 != 0)
+      file_error($sformatf("tck_ratio %0d, a multiple of 4 up to %0d", tck_ratio, MAX_TCK_RATIO));
+    expect_record("cycles", 2);
+    cycles = to_int(fields[1]);
+    if (cycles < 1 || cycles > MAX_TAP_CYCLES)
+      file_error($sformatf("%0d TCK cycles, 1 to %0d allowed", cycles, MAX_TAP_CYCLES));
+    tap_trst_n = "";
+    tap_tms = "";
+    tap_tdi = "";
+    tap_reset_n = "";
+    tap_tdo = "";
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      expect_record("cycle", 6);
+      tap_trst_n = {tap_trst_n, string'(tap_bit(fields[1], 0, $sformatf("trst_n of cycle %0d", cycle)))};
+      tap_tms = {tap_tms, string'(tap_bit(fields[2], 0, $sformatf("tms of cycle %0d", cycle)))};
+      tap_tdi = {tap_tdi, string'(tap_bit(fields[3], 0, $sformatf("tdi of cycle %0d", cycle)))};
+      tap_reset_n = {tap_reset_n, string'(tap_bit(fields[4], 0, $sformatf("reset_n of cycle %0d", cycle)))};
+      tap_tdo = {tap_tdo, string'(tap_bit(fields[5], 1, $sformatf("tdo of cycle %0d", cycle)))};
+    end
+    expect_record("end", 1);
+  endtask
+
   task automatic read_pattern(int pattern);
     expect_record("pattern", 3);
     if (to_int(fields[1]) != pattern)
@@ -525,6 +558,10 @@ module lf_scan_pattern_tb;
       file_error($sformatf("pattern kind '%s'", fields[2]));
     if (kind == TAP) begin
       read_tap_pattern();
+      return;
+    end
+    if (kind == BIST) begin
+      read_bist_pattern();
       return;
     end
 
@@ -635,7 +672,7 @@ module lf_scan_pattern_tb;
       first_mismatch = pattern;
     if (mismatch_total <= report_limit) begin
       if (chain == -2)
-        place = $sformatf("tap cycle %0d tdo", index);
+        place = $sformatf("%s cycle %0d tdo", kind_names[pattern_kind], index);
       else if (chain < 0)
         place = $sformatf("measure output %0d %s", index, output_names[index]);
       else
@@ -656,7 +693,20 @@ module lf_scan_pattern_tb;
   // on memory contents then shows as a mismatch instead of matching by
   // chance, and a fault's effect through a macro is judged as the
   // generator judges it.
-  task automatic unknown_macros();
+  task automatic unknown_macros(bit unknown = 1);
+    if (!unknown) begin
+      release dut.\u_trellis.u_survivor.u_survivor_bank0.u_macro .rd_out;
+      release dut.\u_trellis.u_survivor.u_survivor_bank1.u_macro .rd_out;
+      release dut.\u_trellis.u_survivor.u_survivor_bank2.u_macro .rd_out;
+      release dut.\u_trellis.u_survivor.u_survivor_bank3.u_macro .rd_out;
+      release dut.\u_trellis.u_survivor.u_survivor_bank4.u_macro .rd_out;
+      release dut.\u_rs.u_frame_store.u_alt_store0.u_macro .rd_out;
+      release dut.\u_rs.u_frame_store.u_alt_store1.u_macro .rd_out;
+      release dut.\u_rs.u_frame_store.u_frame_buffer0.u_macro .rd_out;
+      release dut.\u_rs.u_frame_store.u_frame_buffer1.u_macro .rd_out;
+      release dut.\u_rs.u_frame_store.u_frame_buffer2.u_macro .rd_out;
+      return;
+    end
     force dut.\u_trellis.u_survivor.u_survivor_bank0.u_macro .rd_out = 'x;
     force dut.\u_trellis.u_survivor.u_survivor_bank1.u_macro .rd_out = 'x;
     force dut.\u_trellis.u_survivor.u_survivor_bank2.u_macro .rd_out = 'x;
@@ -816,6 +866,90 @@ module lf_scan_pattern_tb;
     #(tck_period);
   endtask
 
+  // BIST
+  // The macros run on their models, test_mode and scan_en are low and every
+  // listed input is 0. A TCK cycle lasts tck_ratio core_clk cycles. Each
+  // core_clk cycle starts with its rising edge, with lite_clk rising on
+  // every other one, and ends with the falling edge at half the period. The
+  // TCK cycle's inputs and both resets change with the falling edge of its
+  // first core cycle, tdo is strobed a quarter period into the middle core
+  // cycle, tck rises with that cycle's falling edge and falls with the
+  // falling edge three quarters through. The generator starts from unknown
+  // flops and memories, so the chains' contents do not matter; a response
+  // still to unload is unloaded first.
+  task automatic apply_bist(int pattern);
+    logic   observed;
+    string  strobed;
+    longint core_cycle = 0;
+
+    if (unload_pattern >= 0) begin
+      shift_chains(1);
+      unload_pattern = -1;
+    end
+    core_clk = 1'b0;
+    lite_clk = 1'b0;
+    scan_in = '0;
+    foreach (input_codes[index])
+      set_input(input_codes[index] / 256, input_codes[index] % 256, 1'b0);
+    tck = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b0;
+    tdi = 1'b0;
+    core_rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    #(shift_period / 4);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    unknown_macros(0);
+    #(shift_period * 3 / 4);
+
+    strobed = "";
+    for (int cycle = 0; cycle < tap_tdo.len() && !stopped; cycle++) begin
+      for (int core = 0; core < tck_ratio; core++) begin
+        core_clk = 1'b1;
+        lite_clk = core_cycle % 2 == 0;
+        core_cycle++;
+        #(core_period / 4);
+        if (core == tck_ratio / 2) begin
+          observed = tdo;
+          check_bit(pattern, BIST, tap_tdo[cycle], observed, -2, cycle);
+          if (responses != 0)
+            strobed = {strobed, observed_text(observed)};
+        end
+        #(core_period / 4);
+        core_clk = 1'b0;
+        if (core == 0) begin
+          trst_n = tap_trst_n[cycle] == "1";
+          tms = tap_tms[cycle] == "1";
+          tdi = tap_tdi[cycle] == "1";
+          core_rst_n = tap_reset_n[cycle] == "1";
+          lite_rst_n = tap_reset_n[cycle] == "1";
+        end else if (core == tck_ratio / 2) begin
+          tck = 1'b1;
+        end else if (core == tck_ratio * 3 / 4) begin
+          tck = 1'b0;
+        end
+        #(core_period / 2);
+      end
+    end
+    if (responses != 0)
+      $fdisplay(responses, "tdo %0d %s", pattern, strobed);
+
+    // Back to the scan state, with the macro outputs unknown again
+    lite_clk = 1'b0;
+    tck = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b0;
+    tdi = 1'b0;
+    foreach (input_codes[index])
+      set_input(input_codes[index] / 256, input_codes[index] % 256, 1'b0);
+    #(shift_period / 4);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    unknown_macros();
+    #(shift_period * 3 / 4);
+  endtask
+
   // Summary
   task automatic report();
     int total_compared = 0;
@@ -903,6 +1037,11 @@ module lf_scan_pattern_tb;
           unload_pattern = -1;
         end
         apply_tap(pattern);
+        applied[kind]++;
+        continue;
+      end
+      if (kind == BIST) begin
+        apply_bist(pattern);
         applied[kind]++;
         continue;
       end

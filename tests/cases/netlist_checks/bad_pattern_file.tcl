@@ -1,8 +1,9 @@
 # A pattern file with one compared bit flipped (an unload or measure bit of the first stuck pattern, one of
-# the first lite_transition pattern's unload bits, or the first expected tdo of 1 in a tap pattern), the
-# first lite_transition pattern given a core_clk capture, or the first tap cycle record made unreadable
+# the first lite_transition pattern's unload bits, the first expected tdo of 1 in a tap pattern, or the last
+# expected tdo of 1 in the bist pattern, its DONE bit), the first lite_transition pattern given a core_clk
+# capture, or the first tap cycle record made unreadable
 
-set modes {unload measure lite_unload lite_capture tdo record}
+set modes {unload measure lite_unload lite_capture tdo record bist_tdo}
 if {[llength $argv] != 3 || [lindex $argv 0] ni $modes} {
     puts stderr "usage: tclsh bad_pattern_file.tcl [join $modes |] PATTERN_FILE OUTPUT"
     exit 1
@@ -20,6 +21,8 @@ set pattern -1
 set kind ""
 set where ""
 set unload_kind [expr {$fault eq "lite_unload" ? "lite_transition" : "stuck"}]
+set lines {}
+set last_one -1
 while {[gets $source line] >= 0} {
     set fields [split $line " "]
     switch -- [lindex $fields 0] {
@@ -29,10 +32,13 @@ while {[gets $source line] >= 0} {
         }
         cycle {
             incr cycle
-            if {$where eq "" && $fault eq "tdo" && [lindex $fields 4] eq "1"} {
+            if {$fault eq "bist_tdo" && $kind eq "bist" && [lindex $fields 5] eq "1"} {
+                set last_one [llength $lines]
+                set last_where "pattern $pattern bist cycle $cycle"
+            } elseif {$where eq "" && $fault eq "tdo" && $kind eq "tap" && [lindex $fields 4] eq "1"} {
                 set line [join [lreplace $fields 4 4 0] " "]
                 set where "pattern $pattern tap cycle $cycle"
-            } elseif {$where eq "" && $fault eq "record"} {
+            } elseif {$where eq "" && $fault eq "record" && $kind eq "tap"} {
                 set line [join [lreplace $fields 3 3 2] " "]
                 set where "pattern $pattern tap cycle $cycle"
             }
@@ -69,6 +75,14 @@ while {[gets $source line] >= 0} {
             }
         }
     }
+    lappend lines $line
+}
+if {$last_one >= 0} {
+    set fields [split [lindex $lines $last_one] " "]
+    lset lines $last_one [join [lreplace $fields 5 5 0] " "]
+    set where $last_where
+}
+foreach line $lines {
     puts $target $line
 }
 close $source
