@@ -543,8 +543,16 @@ delays_in = $(if $(DELAYS),$(CHECKS_DIR)/$(1)/delays.sdf)
 # (all four in run 13, two in run 20). They are left out of the simulated
 # SDF, so that every other wire must be annotated.
 CONSTANT_WIRES := '^ *\(INTERCONNECT [^ ]+ s_axil_(bresp|rresp)\['
+# The first stage of each two-flop synchronizer samples a signal of another
+# clock, or a reset's release, so its D input may change inside its setup
+# window. The simulator would turn that into an X that no later edge clears,
+# where silicon settles to one value or the other, so the D checks of those
+# flops are left out of the simulated SDF. Their SI and SE checks stay, and
+# sign-off bounds the crossings by set_max_delay. In run 29 the BIST request
+# reached its first stage 4 ps inside the setup window at FF.
+SYNC_FIRST_STAGE := '/\(INSTANCE /{ first = ($$0 ~ /sync_stage1/) } !(first && /\((pos|neg)edge D\)/)'
 copy_delays = $(if $(DELAYS),sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(CORNER_SDF) \
-    | grep -v -E $(CONSTANT_WIRES) > $(CHECKS_DIR)/$(1)/delays.sdf)
+    | grep -v -E $(CONSTANT_WIRES) | awk $(SYNC_FIRST_STAGE) > $(CHECKS_DIR)/$(1)/delays.sdf)
 
 $(SDF_DIR)/sdf.stamp: FORCE
 	$(call stamp,$(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS),$(SDF_DEF) scripts/write_sdf.tcl flow/corners.tcl $(SDC_FILE))
