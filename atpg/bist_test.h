@@ -1,6 +1,7 @@
 // Memory BIST through the TAP as a test pattern, graded by sequential fault simulation
 #pragma once
 
+#include "fault_masks.h"
 #include "simulate.h"
 
 #include <string>
@@ -64,7 +65,7 @@ private:
         std::vector<int> data_in;
         std::vector<int> data_out;    // -1 where open
     };
-    struct Masks;
+    using Masks = FaultMasks;
     struct Machine;
 
     const Circuit& circuit_;

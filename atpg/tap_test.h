@@ -1,6 +1,7 @@
 // TAP test: IEEE 1149.1 sequences at the ports, graded by sequential fault simulation
 #pragma once
 
+#include "fault_masks.h"
 #include "simulate.h"
 
 #include <string>
@@ -45,7 +46,7 @@ public:
     int shift_length() const { return circuit_.shift_length; }
 
 private:
-    struct Masks;
+    using Masks = FaultMasks;
     struct Machine;
 
     const Circuit& circuit_;
