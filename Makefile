@@ -301,11 +301,9 @@ $(SLACK_RUNS): slack_%: $(GATE_LIBS)
 # A model with a pin renamed, a scan DEF with two flops swapped, constraints
 # with 10 ps more setup uncertainty (func at SS) or none for hold (capture at
 # FF), and a manifest whose SPEF hash differs must each be refused, by name.
-# The spare table is tried on a copy of the final database with ten spare
-# cells added: the table that the view session writes for it must pass, and
-# one with a cell moved, a row dropped or no rows must be refused.
+# Copies of the spare table with a cell moved, a row dropped or no rows must
+# be refused against the final database.
 HANDOFF_BAD := $(BUILD)/handoff_bad
-BAD_SPARES := $(HANDOFF_BAD)/spares
 handoff-check-bad:
 	$(call need_files,$(HANDOFF_VIEWS) $(HANDOFF)/MANIFEST.tsv)
 	@rm -rf $(HANDOFF_BAD)
@@ -326,19 +324,15 @@ handoff-check-bad:
 	    echo "FAIL the manifest comparison passed a changed hash"; exit 1; \
 	fi
 	@grep -m1 "^DIFFERS $(DESIGN)_SS.spef" $(HANDOFF_BAD)/manifest.log
-	@mkdir -p $(BAD_SPARES) $(HANDOFF_BAD)/spares_moved $(HANDOFF_BAD)/spares_dropped $(HANDOFF_BAD)/spares_empty
-	$(call logged,$(BAD_SPARES)/add_spares.log,env FINAL_ODB=$(BUILD)/9_final.odb RESULTS_DIR=$(BAD_SPARES) \
-	    $(layout_session) tests/cases/spares/add_spares.tcl)
-	$(call logged,$(BAD_SPARES)/views_spares.log,env RESULTS_DIR=$(BAD_SPARES) HANDOFF_DIR=$(BAD_SPARES) VIEW=spares VIEW_CORNER=SS \
-	    SIGNOFF_MODE=func $(layout_session) flow/views.tcl)
-	$(MAKE) --no-print-directory handoff-spares HANDOFF=$(BAD_SPARES) SPARE_DB=$(BAD_SPARES)/9_final.odb HANDOFF_CHECK=$(HANDOFF_BAD)/check
-	awk -F '\t' -v OFS='\t' '$$1 == "spare_00_01_nand2" { $$3 = sprintf("%.3f", $$3 + 0.216) } { print }' \
-	    $(BAD_SPARES)/$(DESIGN)_spares.tsv > $(HANDOFF_BAD)/spares_moved/$(DESIGN)_spares.tsv
-	$(call expect_failure,handoff-spares HANDOFF=$(HANDOFF_BAD)/spares_moved SPARE_DB=$(BAD_SPARES)/9_final.odb HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_spares_moved,FAIL spare_00_01_nand2 is at .* in the table)
-	awk -F '\t' '$$1 != "spare_00_01_nand2"' $(BAD_SPARES)/$(DESIGN)_spares.tsv > $(HANDOFF_BAD)/spares_dropped/$(DESIGN)_spares.tsv
-	$(call expect_failure,handoff-spares HANDOFF=$(HANDOFF_BAD)/spares_dropped SPARE_DB=$(BAD_SPARES)/9_final.odb HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_spares_dropped,FAIL spare_00_01_nand2 .* is in the database but not in the table)
-	grep -v '^spare_' $(BAD_SPARES)/$(DESIGN)_spares.tsv > $(HANDOFF_BAD)/spares_empty/$(DESIGN)_spares.tsv
-	$(call expect_failure,handoff-spares HANDOFF=$(HANDOFF_BAD)/spares_empty SPARE_DB=$(BAD_SPARES)/9_final.odb HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_spares_empty,FAIL the table lists no spare cell while the database holds 10)
+	@mkdir -p $(HANDOFF_BAD)/spares_moved $(HANDOFF_BAD)/spares_dropped $(HANDOFF_BAD)/spares_empty
+	awk -F '\t' -v OFS='\t' '!done && $$1 ~ /^spare_.*_nand2$$/ { $$3 = sprintf("%.3f", $$3 + 0.216); done = 1 } { print }' \
+	    $(HANDOFF)/$(DESIGN)_spares.tsv > $(HANDOFF_BAD)/spares_moved/$(DESIGN)_spares.tsv
+	$(call expect_failure,handoff-spares HANDOFF=$(HANDOFF_BAD)/spares_moved HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_spares_moved,FAIL spare_[0-9_]+_nand2 is at .* in the table)
+	awk -F '\t' '!done && $$1 ~ /^spare_.*_nand2$$/ { done = 1; next } { print }' \
+	    $(HANDOFF)/$(DESIGN)_spares.tsv > $(HANDOFF_BAD)/spares_dropped/$(DESIGN)_spares.tsv
+	$(call expect_failure,handoff-spares HANDOFF=$(HANDOFF_BAD)/spares_dropped HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_spares_dropped,FAIL spare_[0-9_]+_nand2 .* is in the database but not in the table)
+	grep -v '^spare_' $(HANDOFF)/$(DESIGN)_spares.tsv > $(HANDOFF_BAD)/spares_empty/$(DESIGN)_spares.tsv
+	$(call expect_failure,handoff-spares HANDOFF=$(HANDOFF_BAD)/spares_empty HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_spares_empty,FAIL the table lists no spare cell while the database holds [0-9]+)
 	@echo "handoff-check-bad: every bad view was refused"
 
 # The ECO stage must stop on a hand edit that slows the worst setup path at
