@@ -1969,11 +1969,13 @@ void Generator::run() {
     time_line("lite transition", lite_count, lite_count * 2 * capture_ns);
     time_line("all", single_captures + lite_count, (single_captures + 2 * lite_count) * capture_ns);
     report_ << sample_report_.str();
-    report_ << "\nRun times (cumulative, s)\n\n";
-    for (const auto& [step, time] : times_)
-        report_ << std::left << std::setw(32) << step << std::right << std::setprecision(1) << time << "\n";
     write_report();
     std::cout << report_.str();
+
+    // Run times go to the log alone, so that a second run gives the same report
+    std::cout << "\nRun times (cumulative, s)\n\n";
+    for (const auto& [step, time] : times_)
+        std::cout << std::left << std::setw(32) << step << std::right << std::setprecision(1) << time << "\n";
 }
 
 Settings parse(int argc, char** argv) {
