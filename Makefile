@@ -763,6 +763,10 @@ PATTERN_OPTIONS ?=
 CHECK_TARGETS += check-patterns
 .PHONY: check-patterns check-patterns-spread check-patterns-bad stil
 
+# The whole set, with the BIST pattern's 4,512 core cycles at its end, ran
+# past the simulator's usual 300 s budget in release 1.3's build
+PATTERN_TIMEOUT_S ?= 1800
+check-patterns: CHECK_TIMEOUT_S = $(PATTERN_TIMEOUT_S)
 check-patterns:
 	$(call need_files,$(NETLIST) $(PATTERN_FILE) $(CHAIN_FILE) $(CORNER_SDF))
 	@mkdir -p $(CHECKS_DIR)/patterns
