@@ -23,11 +23,20 @@ read_spef -corner SS $::env(SRAM_SPEF_SLOW)
 read_spef -corner FF $::env(SRAM_SPEF_FAST)
 
 # Only nets without a load may lack parasitics. The routed DEF leaves those
-# unrouted, so the extraction has nothing for them either.
+# unrouted, so the extraction has nothing for them either. The spare cells'
+# outputs have no net at all, and the timer counts each as a driver too.
+set block [ord::get_db_block]
 set loadless 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getITermCount] + [$net getBTermCount] == 1} {
         incr loadless
+    }
+}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+            incr loadless
+        }
     }
 }
 sta::redirect_string_begin
