@@ -489,6 +489,44 @@ TMS reset and after ``trst_n`` with ``tck`` stopped.
        spares in place, and the floorplan check counts only flops on
        ``core_clk`` and ``lite_clk``.
      - ``signoff run --early`` on run 29's placement; run 29's sign-off.
+   * - S7
+     - A BIST pattern placed between scan patterns starts from whatever the
+       last capture left and resets the core, so the last scan pattern's
+       response is lost before it is unloaded, and the next load sees
+       macro contents that depend on the order of the set.
+     - medium
+     - The BIST pattern is the last of the file, after the final unload,
+       and starts with a TAP reset and a core reset of its own. Its
+       expected ``tdo`` depends on nothing that the scan patterns left.
+     - ``make check-patterns`` (the serial bench runs the whole file in
+       order) and the pattern bench's bad input with one ``tdo`` bit
+       flipped in the BIST pattern.
+   * - S8
+     - With ``tck`` free against ``core_clk``, the start request and the
+       done flag cross their synchronizers on an edge that depends on the
+       phase, so the good machine's ``tdo`` differs by a cycle between
+       simulators and a fault could be credited on a race.
+     - medium
+     - The pattern fixes ``tck`` at one cycle in 24 ``core_clk`` cycles,
+       with each ``tck`` edge half a ``core_clk`` period from the next
+       rising edge. A fault is credited only where a ``tdo`` bit is known
+       in both runs and differs.
+     - The generator's fault-free run, which must read DONE alone (run
+       31); the pattern bench without delays and with SS and FF delays.
+   * - S9
+     - A macro model that returns the last word on a cycle without an
+       access, or starts at 0, makes more faults look detected than the
+       kit's memory would show.
+     - medium
+     - The generator's macros follow the bench's SRAM models: every word
+       starts unknown, the output is unknown after a cycle without an
+       access, a read returns the word before a same-cycle write, and an
+       unknown address or write enable makes the array unknown. A faulty
+       X against a known bit counts as possibly detected only.
+     - The specification (BIST pattern in the plan); the grader
+       cross-check draws 30 BIST-detected faults and simulates each in
+       the netlist bench with the same models, not yet run on release
+       1.3's netlist (run 31).
    * - S10
      - Equivalence with release 1.0's RTL holds ``test_mode`` at 0, so it
        never sees release 1.2's test logic, and the integration notes still

@@ -801,6 +801,18 @@ at 0 and at 1, so we run it as one more pattern at the end of the set and
 grade it like the TAP sequences, with a sequential fault simulation in the
 generator (``atpg/bist_test.cpp``).
 
+We chose the BIST pattern over RAM-sequential scan patterns because the
+block already has the sequence and its result register, and the
+generator already had a sequential simulator for the TAP patterns. A
+RAM-sequential pattern would write a word through the collar and read it
+back before the capture edge. That needs a capture procedure of three or
+more ``core_clk`` pulses with ``test_mode`` low on the collar, a macro
+model with a write and a read in the generator's single-frame ATPG, and a
+justification of the address, data and enables through the collar from
+scan flops, and each pattern would test one word of each macro. The BIST pattern costs one long pattern (4,512 core cycles) and
+reads every word at 0 and at 1, but tests only what changes the
+pass/fail flags and the first failing address.
+
 The pattern runs in mission mode, with ``test_mode`` and ``scan_en`` at 0
 and both functional clocks running as in function. It resets the TAP and
 the core, starts BIST through BIST_START, waits in Run-Test/Idle and
