@@ -934,7 +934,10 @@ GRADER_BIST_DETECTED ?= 30
 GRADER_BIST_UNDETECTED ?= 5
 GRADER_JOBS ?= 12
 GRADER_CPUS ?=
-GRADER_TIMEOUT_S ?= 900
+# The run without a fault, and a stuck-at fault that only the bist pattern
+# detects, apply every pattern. With 12 jobs beside it that ran past 900 s
+# in release 1.3's build, so each run gets the pattern bench's budget.
+GRADER_TIMEOUT_S ?= $(PATTERN_TIMEOUT_S)
 GRADER_DIR = $(CHECKS_DIR)/atpg_grader
 .PHONY: check-atpg-grader check-atpg-grader-bad
 
