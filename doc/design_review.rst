@@ -524,9 +524,9 @@ TMS reset and after ``trst_n`` with ``tck`` stopped.
        unknown address or write enable makes the array unknown. A faulty
        X against a known bit counts as possibly detected only.
      - The specification (BIST pattern in the plan); the grader
-       cross-check draws 30 BIST-detected faults and simulates each in
-       the netlist bench with the same models, not yet run on release
-       1.3's netlist (run 31).
+       cross-check drew 30 BIST-detected faults and 5 left in class
+       MACRO and simulated each in the netlist bench with the same
+       models, every claim confirmed (runs 32 and 33).
    * - S10
      - Equivalence with release 1.0's RTL holds ``test_mode`` at 0, so it
        never sees release 1.2's test logic, and the integration notes still

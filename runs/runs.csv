@@ -30,3 +30,5 @@ run,stage,rtl_commit,flow_commit,setup_wns_func_ps,setup_wns_capture_ps,setup_tn
 29,"routed with GDS, spare cells and IDCODE cells (release 1.3 layout)",1f51283,560bef3,36.0,36.0,0.0,not read,not read,0,0,18688,51008,58043,"eq (RTL, test_mode free) and eq-release (release 1.0's RTL) equivalent",25.9,15.6,36.0,14.1,1.76,"PASS (29 passed, faults and goals included; record written); 60 spare groups, 840 logic spares (1.54%); IDCODE bit trial moved no cell"
 30,"hand-off views of release 1.2's database: constraints for each mode and corner, check of every step, spare table",a78ad58,"uncommitted, on a4e63ec",not run,not run,not run,not read,not read,not run,not run,18584,50613,56922,not run,not run,not run,not run,not run,not measured,"not run (layout and constraints unchanged); handoff-check 26 steps passed, every mode and corner within 0.05 ps of sign-off; handoff-check-bad refused every bad view; handoff-manifest 27 views, the repeat equal"
 31,"release 1.3, first clean-clone build (make signoff stopped at the pattern bench)",1f51283,344eefc,36.0,36.0,0.0,not read,not read,0,0,18688,51008,58043,eq-release (release 1.0's RTL) equivalent,25.9,15.6,36.0,14.1,1.76,"PASS (30 passed, lock and record included); layout as run 29 byte for byte; stuck-at test coverage 99.51% with the BIST pattern, transition 89.23%, 10580 patterns; pattern bench ran past 300 s; atpg-repeat differed in the report's run times; sram-margin stopped on spare outputs; release not made"
+32,release 1.3 first release build (make signoff and --release),1f51283,e9341f2 (stopped at the grader's budget) and 1de9a2e (release build; the commit was not kept),36.0,36.0,0.0,not read,not read,0,0,18688,51008,58043,eq-release (release 1.0's RTL) equivalent,25.9,15.6,36.0,14.1,1.76,"PASS (30 passed, lock and record included) in make signoff and with --release; layout as run 29 byte for byte; grader 335 faults confirmed (30 BIST-detected); patterns with SS and FF delays no mismatch; handoff-check 26 steps passed; atpg-repeat and handoff-manifest equal"
+33,release 1.3 rebuilt on a new machine (make signoff and --release),1f51283,3e49e09 (release),36.0,36.0,0.0,not read,not read,0,0,18688,51008,58043,eq-release (release 1.0's RTL) equivalent,25.9,15.6,36.0,14.1,1.76,"PASS (30 passed, lock and record included) in make signoff and with --release; layout as run 29 and all 31 views as run 32 byte for byte; grader 335 faults confirmed (30 BIST-detected); patterns with SS and FF delays no mismatch; handoff-check 26 steps passed; atpg-repeat and handoff-manifest equal"
