@@ -673,7 +673,8 @@ check-reset-bad:
 	$(call expect_failure,check-reset-netlist NETLIST=$(CHECKS_DIR)/bad/reset_cut.v CHECKS_DIR=$(CHECKS_DIR)/bad/reset_cut,reset_cut,s_axis_tready unknown)
 	$(call expect_failure,check-reset-netlist NETLIST=$(CHECKS_DIR)/bad/none.v CHECKS_DIR=$(CHECKS_DIR)/bad/reset_none,reset_no_netlist,FAIL no input)
 	tclsh $(CHECK_CASES)/move_id_bit.tcl $(NETLIST) version 1 $(CHECKS_DIR)/bad/reset_id_bit.v
-	$(call expect_failure,check-reset-netlist NETLIST=$(CHECKS_DIR)/bad/reset_id_bit.v CHECKS_DIR=$(CHECKS_DIR)/bad/reset_id_bit,reset_id_bit,IDCODE read 0x34c46001)
+	$(call expect_failure,check-reset-netlist NETLIST=$(CHECKS_DIR)/bad/reset_id_bit.v CHECKS_DIR=$(CHECKS_DIR)/bad/reset_id_bit,reset_id_bit,IDCODE read 0x04c46001)
+	@grep -m1 "CONFIG read 0x00000010" $(CHECKS_DIR)/bad/reset_id_bit.log || { echo "FAIL reset_id_bit: CONFIG did not follow the moved version bit"; exit 1; }
 
 check-bist-bad:
 	$(call expect_failure,check-bist BIST_OPTIONS="$(BIST_FAULT) +expect_pass" CHECKS_DIR=$(CHECKS_DIR)/bad/bist_fault,bist_fault,BIST FAIL BIST_STATUS 0x[0-9a-f]+. expected 0x00000001)

@@ -358,7 +358,7 @@ scan, or selected through a TAP linking module.
      - not implemented
      - the block drives no pad, and BIST is started by BIST_START
 
-The IDCODE reads 0x14C46001 (version 1, part 0x4C46). Its manufacturer
+The IDCODE reads 0x24C46001 (version 2, part 0x4C46). Its manufacturer
 field is 0 and must be set at integration, and the version field counts
 metal revisions. Both are set in metal alone. Bit i of the manufacturer
 field (IDCODE bit i + 1) comes from the pair ``u_tap.g_manufacturer[i]``
@@ -369,10 +369,11 @@ from one of them while the other's output is open. To set a bit to 1, the
 integrator moves that net from the ``L`` pin of ``u_low`` to the ``H`` pin
 of ``u_high`` in the block's routed database, routes it again, and sets
 the bit in ``ID_VERSION`` or ``ID_MANUFACTURER`` of ``rtl/lf_tap.sv`` so
-that equivalence still holds. For example, a manufacturer field of 0x2A5
-moves the nets of pairs 0, 2, 5, 7 and 9. The change rewrites M1 to M3
-and their vias near the pair, and every other mask stays as it is
-(``make id-bit-trial`` shows it on a copy of the layout).
+that equivalence still holds. A bit goes back to 0 the other way. For
+example, a manufacturer field of 0x2A5 moves the nets of pairs 0, 2, 5, 7
+and 9. The change rewrites M1 to M3 and their vias near the pair, and
+every other mask stays as it is (``make id-bit-trial`` shows it on a copy
+of the layout).
 
 The BIST sequence through the TAP is:
 
@@ -432,6 +433,48 @@ placed FIRM with dont_touch set, and a gate's output is left open, so a
 metal-only change can take it. ``make handoff-check`` holds the table to
 the final database. Release 1.2's layout has no spare cells, and its
 table holds the header alone.
+
+Metal revisions
+===============
+
+A metal revision counts up the IDCODE version by moving the nets of the
+pairs ``u_tap.g_version[i]`` whose bits change, as above, and sets
+``ID_VERSION`` to match. The register port reads the same four nets as
+REVISION, CONFIG bits 11:8, so pair i sets IDCODE bit 28 + i and CONFIG
+bit 8 + i together, and a revision can't change one field without the
+other. No other cell or net is touched. Release 1.4 is revision 2: the
+net of pair 1 leaves from ``u_high``, and those of pairs 0, 2 and 3 from
+``u_low``. The next two revisions would read as follows, with the
+manufacturer field still 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - IDCODE
+     - CONFIG
+     - nets moved from release 1.4
+   * - 2 (release 1.4)
+     - 0x24C46001
+     - 0x210
+     - none
+   * - 3
+     - 0x34C46001
+     - 0x310
+     - pair 0 to ``u_high``
+   * - 4
+     - 0x44C46001
+     - 0x410
+     - pair 1 to ``u_low`` and pair 2 to ``u_high``
+
+The SoC's driver talks to the block over AXI4-Lite alone and can't reach
+the TAP, so it tells revisions apart by REVISION. It reads CONFIG once
+``lite_rst_n`` has been released and takes bits 11:8 as the revision
+number, while bits 4:0 (GF_MULTIPLIERS) stay 16 in every revision. CONFIG
+returns the same value at any time, during a core reset too. Every
+release before 1.4 has no REVISION field and reads 0 there (release 1.3
+reads CONFIG 0x10), so the driver takes 0 as a block older than release
+1.4 and 2 or more as the revision itself.
 
 Power
 =====

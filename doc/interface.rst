@@ -238,8 +238,8 @@ ignored; every response is OKAY. ``wstrb`` is honoured for CONTROL.
    * - 0x004
      - CONFIG
      - RO
-     - 0x10
-     - bits 4:0 GF_MULTIPLIERS (16)
+     - 0x210
+     - bits 4:0 GF_MULTIPLIERS (16) and bits 11:8 REVISION (2), other bits 0
    * - 0x008
      - CONTROL
      - RW
@@ -306,6 +306,10 @@ ignored; every response is OKAY. ``wstrb`` is honoured for CONTROL.
      - FRAMES_ABANDONED
      - frames lost to a BIST start
 
+REVISION is the metal revision. It holds the same four bits as the IDCODE
+version (`TAP`_) and is read from the same tie cells, so the two always
+agree. CONFIG depends on neither reset, and writes to it are ignored.
+
 The counters are in the core domain and are read directly: a read
 samples the counter at the ``lite_clk`` edge that ends the read's
 address phase, so a count that increments on that edge shows in the next
@@ -333,10 +337,11 @@ IEEE 1149.1 controller with a 4-bit instruction register, which captures
      - data register
    * - 0b0001
      - IDCODE
-     - 32 bits, 0x14C46001: version 1, part 0x4C46, manufacturer field 0
+     - 32 bits, 0x24C46001: version 2, part 0x4C46, manufacturer field 0
        (assigned at integration), bit 0 set. Bits 31:28 (version) and
        11:1 (manufacturer) can be changed in metal alone, bits 27:12 and
-       bit 0 only in the base layers
+       bit 0 only in the base layers. The version also reads as REVISION
+       in CONFIG
    * - 0b1000
      - BIST_START
      - 1 bit; Update-DR with 1 starts BIST
@@ -418,10 +423,23 @@ Requests that meet
      - frames started before the write keep their modes
    * - register access during a core reset
      - taken and answered; counters read 0, STATUS shows CORE_RESET,
-       COMMAND is dropped
+       COMMAND is dropped. CONFIG reads 0x210, since REVISION and
+       GF_MULTIPLIERS are constants
+   * - register access in the first cycle after ``core_rst_n`` alone
+     - taken on the next ``lite_clk`` edge, since the register port is
+       not in reset. CONFIG reads 0x210
+   * - register access while ``lite_rst_n`` is low
+     - an access offered while the ready outputs are low is not taken.
+       If it is still offered when they rise, it is taken on the next
+       edge, and a CONFIG read then returns 0x210
    * - register access in the first cycle after ``lite_rst_n``
      - the ready outputs rise on the fourth edge after release; an
        access offered earlier waits
+   * - read offered while the response to another read is outstanding
+       (CONFIG right behind a counter or CONTROL read)
+     - ``arready`` stays low until that response is taken, and the
+       second read is taken on the next edge. Each read returns its own
+       register, so CONFIG reads 0x210 whatever was read before it
    * - BIST started during traffic
      - ``s_axis_tready`` falls, frames not yet sent are abandoned and
        counted, an output frame in progress is closed as above, and input

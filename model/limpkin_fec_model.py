@@ -32,6 +32,20 @@ STATUS_FAIL = 0x80
 STATUS_RESCUED = 0x40
 STATUS_FRAME_ERROR = 0x20
 
+# Registers and IDCODE
+# REVISION is the metal revision. It sets CONFIG bits 11:8 and the IDCODE
+# version, which the block reads from the same tie cells.
+IDENTITY = 0x4C464543
+GF_MULTIPLIERS = 16
+REVISION = 2
+ID_PART = 0x4C46
+ID_MANUFACTURER = 0
+ID_ADDRESS = 0x000
+CONFIG_ADDRESS = 0x004
+CONTROL_ADDRESS = 0x008
+STATUS_ADDRESS = 0x010
+COUNTER_ADDRESS = 0x040
+
 
 @dataclass
 class Frame:
@@ -319,6 +333,40 @@ def run(beats, control=CONTROL_RESET, checks_before_deadline=None):
     (tuser, tlast, tdata), the counters and the frames.
     """
     return complete(receive(beats, control), checks_before_deadline)
+
+
+# Register reads
+def config_value(revision=REVISION):
+    return (revision & 0xF) << 8 | GF_MULTIPLIERS & 0x1F
+
+
+def idcode_value(revision=REVISION, manufacturer=ID_MANUFACTURER):
+    return (revision & 0xF) << 28 | ID_PART << 12 | (manufacturer & 0x7FF) << 1 | 1
+
+
+def read_register(address, control=CONTROL_RESET, counters=None, status=0,
+                  core_reset=False, revision=REVISION):
+    """Value of an AXI4-Lite read at byte address.
+
+    counters maps the counter names to their values, status holds
+    FLUSH_BUSY and OFFLINE, and core_reset is the core domain's reset, under
+    which the counters read 0 and STATUS shows CORE_RESET.
+    """
+    word = address & 0xFFC
+    if word == ID_ADDRESS:
+        return IDENTITY
+    if word == CONFIG_ADDRESS:
+        return config_value(revision)
+    if word == CONTROL_ADDRESS:
+        return control & 0x7
+    if word == STATUS_ADDRESS:
+        return (status & 0x3) | (4 if core_reset else 0)
+    number = (word - COUNTER_ADDRESS) // 4
+    if word >= COUNTER_ADDRESS and number < len(COUNTER_NAMES):
+        if core_reset or counters is None:
+            return 0
+        return counters[COUNTER_NAMES[number]] & 0xFFFFFFFF
+    return 0
 
 
 # Case files

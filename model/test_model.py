@@ -112,6 +112,36 @@ class Decoder(unittest.TestCase):
         self.assertEqual(lanes[0, :2048].tolist(), exact.tolist())
 
 
+class Registers(unittest.TestCase):
+    def test_release_values(self):
+        self.assertEqual(model.config_value(), 0x210)
+        self.assertEqual(model.idcode_value(), 0x24C46001)
+        self.assertEqual(model.read_register(model.CONFIG_ADDRESS), 0x210)
+        self.assertEqual(model.read_register(model.ID_ADDRESS), 0x4C464543)
+
+    def test_revision_sets_both_fields(self):
+        for revision in range(16):
+            config = model.config_value(revision)
+            idcode = model.idcode_value(revision)
+            self.assertEqual((config >> 8) & 0xF, revision)
+            self.assertEqual(idcode >> 28, revision)
+            self.assertEqual(config & ~0xF00, model.GF_MULTIPLIERS)
+            self.assertEqual(idcode & 0x0FFFFFFF, 0x04C46001)
+
+    def test_config_in_core_reset(self):
+        counters = {name: 5 for name in model.COUNTER_NAMES}
+        self.assertEqual(model.read_register(model.CONFIG_ADDRESS, counters=counters,
+                                             core_reset=True), 0x210)
+        self.assertEqual(model.read_register(model.COUNTER_ADDRESS, counters=counters,
+                                             core_reset=True), 0)
+        self.assertEqual(model.read_register(model.COUNTER_ADDRESS, counters=counters), 5)
+        self.assertEqual(model.read_register(model.STATUS_ADDRESS, core_reset=True), 4)
+
+    def test_unused_addresses_read_zero(self):
+        for address in (0x014, 0x020, 0x03C, 0x070, 0x100, 0xFFC):
+            self.assertEqual(model.read_register(address), 0)
+
+
 class Vectors(unittest.TestCase):
     def test_committed_vectors_are_current(self):
         with tempfile.TemporaryDirectory() as folder:

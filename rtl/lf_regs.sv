@@ -39,6 +39,7 @@ module lf_regs #(
   input  logic              bist_hold,
   input  logic              flush_busy,
   input  logic              offline,
+  input  logic [3:0]        revision,
   input  logic [11:0][31:0] counter_values
 );
 
@@ -115,7 +116,7 @@ module lf_regs #(
     if (read_word == WORD_ID)
       read_value = IDENTITY;
     if (read_word == WORD_CONFIG)
-      read_value = 32'(GF_MULTIPLIERS[4:0]);
+      read_value = {20'd0, revision, 3'd0, 5'(GF_MULTIPLIERS)};
     if (read_word == WORD_CONTROL)
       read_value = {29'd0, control};
     if (read_word == WORD_STATUS)

@@ -21,7 +21,9 @@ module lf_tap (
   input  logic        bist_failed,
   input  logic [9:0]  bist_fail_flags,
   input  logic [3:0]  bist_first_index,
-  input  logic [7:0]  bist_first_address
+  input  logic [7:0]  bist_first_address,
+
+  output logic [3:0]  revision
 );
 
   typedef enum logic [3:0] {
@@ -47,7 +49,7 @@ module lf_tap (
   localparam logic [3:0]  IR_BIST_START  = 4'b1000;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_CAPTURE     = 4'b0101;
-  localparam logic [3:0]  ID_VERSION      = 4'h1;
+  localparam logic [3:0]  ID_VERSION      = 4'h2;
   localparam logic [15:0] ID_PART         = 16'h4C46;
   localparam logic [10:0] ID_MANUFACTURER = 11'h000;
 
@@ -140,7 +142,8 @@ module lf_tap (
     );
   end
 
-  assign idcode = {id_version, ID_PART, id_manufacturer, 1'b1};
+  assign idcode   = {id_version, ID_PART, id_manufacturer, 1'b1};
+  assign revision = id_version;
 
   // Data registers
   // IDCODE and BIST_STATUS shift 32 bits, every other instruction one bit

@@ -117,6 +117,7 @@ module limpkin_fec #(
   logic       event_retry_check;
   logic       event_retry_deadline;
   logic       rs_frame_abandoned;
+  logic [3:0] revision;
 
   // Reset synchronizers
   lf_reset_sync u_core_reset (
@@ -264,6 +265,7 @@ module limpkin_fec #(
     .bist_hold       (bist_port_hold),
     .flush_busy      (flush_busy),
     .offline         (offline),
+    .revision        (revision),
     .counter_values  (counter_values)
   );
 
@@ -300,7 +302,8 @@ module limpkin_fec #(
     .bist_failed        (bist_failed),
     .bist_fail_flags    (bist_fail_flags),
     .bist_first_index   (bist_first_index),
-    .bist_first_address (bist_first_address)
+    .bist_first_address (bist_first_address),
+    .revision           (revision)
   );
 
   lf_bist u_bist (

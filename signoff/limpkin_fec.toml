@@ -178,3 +178,10 @@ build = "sh tests/faults/slvt_layout.sh"
 command = "make check-vt DEF=build/limpkin_fec/9_final.def CHECKS_DIR=build/checks_fault"
 says = "FAIL SLVT share"
 needs = ["build/limpkin_fec/9_final.def"]
+
+# A fault in the RTL's register read path, which the bench must catch
+[[fault]]
+name = "revision_reversed"
+patch = "tests/faults/revision_reversed.patch"
+command = "make bench-workload CHECKS_DIR=build/checks_fault"
+says = "CONFIG (0x004): expected 0x00000210 got 0x00000410"

@@ -29,6 +29,9 @@ module lf_tb_lite_master (
   bit     hold_r = 0;
   int     response_wait = 0;
 
+  // A master outside the port's reset keeps offering a read that the port has not taken
+  bit     outside_reset = 0;
+
   int     writes_open = 0;
   int     reads_open = 0;
   longint write_taken = -1;
@@ -150,7 +153,7 @@ module lf_tb_lite_master (
     rready  = !hold_r && response_wait == 0;
     forever begin
       @(posedge lite_clk);
-      if (!lite_rst_n) begin
+      if (!lite_rst_n && !outside_reset) begin
         clear();
         dropped = 1;
         return;
@@ -184,6 +187,133 @@ module lf_tb_lite_master (
     data = rdata;
     if (rresp !== 2'b00)
       fail($sformatf("read of 0x%03h answered with rresp %b", address, rresp));
+    #(drive_delay);
+    rready = 1'b0;
+    reads_open--;
+  endtask
+
+  // Two reads back to back: the second address is offered in the cycle after the first is taken,
+  // while its response is still to come. The port holds one read at a time, so the second must
+  // be taken on the edge after the first response.
+  task automatic read_behind(input logic [11:0] first_address, input logic [11:0] second_address,
+                             output logic [31:0] first_data, output logic [31:0] second_data,
+                             output bit dropped);
+    longint first_taken;
+    longint first_response;
+    bit     second_taken;
+    int     waited;
+
+    dropped     = 0;
+    first_data  = '0;
+    second_data = '0;
+    @(posedge lite_clk);
+    #(drive_delay);
+    araddr  = first_address;
+    arvalid = 1'b1;
+    rready  = !hold_r && response_wait == 0;
+    forever begin
+      @(posedge lite_clk);
+      if (!lite_rst_n) begin
+        clear();
+        dropped = 1;
+        return;
+      end
+      if (arready)
+        break;
+    end
+    first_taken = cycle;
+    reads_open++;
+    #(drive_delay);
+    araddr = second_address;
+
+    // First response, with the second address waiting
+    second_taken = 0;
+    waited       = 0;
+    forever begin
+      rready = !hold_r && waited >= response_wait;
+      @(posedge lite_clk);
+      if (!lite_rst_n) begin
+        clear();
+        dropped = 1;
+        return;
+      end
+      if (cycle == first_taken + 1 && !rvalid)
+        fail($sformatf("no response in the cycle after the read of 0x%03h was taken", first_address));
+      if (arready && !second_taken) begin
+        second_taken    = 1;
+        read_taken      = cycle;
+        read_taken_time = $realtime;
+        fail($sformatf("read of 0x%03h taken while the response to 0x%03h was outstanding",
+                       second_address, first_address));
+      end
+      if (rvalid && rready)
+        break;
+      if (rvalid)
+        waited++;
+      #(drive_delay);
+      if (second_taken)
+        arvalid = 1'b0;
+    end
+    first_response = cycle;
+    first_data     = rdata;
+    if (rresp !== 2'b00)
+      fail($sformatf("read of 0x%03h answered with rresp %b", first_address, rresp));
+    #(drive_delay);
+    rready = 1'b0;
+    if (second_taken)
+      arvalid = 1'b0;
+    reads_open--;
+
+    // Second address
+    while (!second_taken) begin
+      @(posedge lite_clk);
+      if (!lite_rst_n) begin
+        clear();
+        dropped = 1;
+        return;
+      end
+      if (arready) begin
+        second_taken    = 1;
+        read_taken      = cycle;
+        read_taken_time = $realtime;
+        if (cycle != first_response + 1)
+          fail($sformatf("read of 0x%03h taken %0d edges after the response to 0x%03h, expected 1",
+                         second_address, cycle - first_response, first_address));
+      end else if (cycle - first_response > 16) begin
+        fail($sformatf("read of 0x%03h not taken within 16 edges of the response to 0x%03h",
+                       second_address, first_address));
+        clear();
+        dropped = 1;
+        return;
+      end
+      #(drive_delay);
+      if (second_taken)
+        arvalid = 1'b0;
+    end
+    araddr = ~second_address;
+    reads_open++;
+
+    // Second response
+    waited = 0;
+    forever begin
+      rready = !hold_r && waited >= response_wait;
+      @(posedge lite_clk);
+      if (!lite_rst_n) begin
+        clear();
+        dropped = 1;
+        return;
+      end
+      if (cycle == read_taken + 1 && !rvalid)
+        fail($sformatf("no response in the cycle after the read of 0x%03h was taken", second_address));
+      if (rvalid && rready)
+        break;
+      if (rvalid)
+        waited++;
+      #(drive_delay);
+    end
+    second_data = rdata;
+    if (rresp !== 2'b00)
+      fail($sformatf("read of 0x%03h answered with rresp %b", second_address, rresp));
     #(drive_delay);
     rready = 1'b0;
     reads_open--;

@@ -10,9 +10,9 @@ module limpkin_fec_tb;
   localparam logic [11:0] COUNTERS = 12'h040;
 
   localparam logic [31:0] ID_VALUE      = 32'h4C46_4543;
-  localparam logic [31:0] IDCODE_VALUE  = 32'h14C4_6001;
+  localparam logic [31:0] IDCODE_VALUE  = 32'h24C4_6001;
+  localparam logic [31:0] CONFIG_VALUE  = 32'h0000_0210;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0007;
-  localparam int          GF_MULTIPLIERS = 16;
 
   localparam logic [31:0] FLUSH = 32'h1;
   localparam logic [31:0] CLEAR = 32'h2;
@@ -323,9 +323,27 @@ module limpkin_fec_tb;
     logic [31:0] data;
 
     register_read(address, data);
-    if ((data & mask) !== (expected & mask))
+    if (mask == 32'hFFFF_FFFF && data !== expected)
+      fail($sformatf("%s (0x%03h): expected 0x%08h got 0x%08h", name, address, expected, data));
+    else if ((data & mask) !== (expected & mask))
       fail($sformatf("%s (0x%03h) & 0x%08h: expected 0x%08h got 0x%08h",
                      name, address, mask, expected & mask, data & mask));
+  endtask
+
+  // CONFIG offered in the cycle after a read of address is taken, with that response still to come
+  task automatic expect_config_behind(input logic [11:0] address, input logic [31:0] expected,
+                                      input string name);
+    logic [31:0] first;
+    logic [31:0] second;
+    bit          dropped;
+
+    lite.read_behind(address, CONFIG, first, second, dropped);
+    if (dropped) begin
+      fail($sformatf("%s and CONFIG read back to back dropped", name));
+      return;
+    end
+    expect_value({name, " ahead of CONFIG"}, first, expected);
+    expect_value({"CONFIG read right behind ", name}, second, CONFIG_VALUE);
   endtask
 
   task automatic read_counters();
@@ -525,6 +543,10 @@ module limpkin_fec_tb;
       fail($sformatf("the workload has %0d frames, at least %0d are needed", case_frames, PEAK_LAST_FRAME + 3));
       return;
     end
+
+    // A driver identifies the block and its metal revision first
+    expect_register(ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    expect_register(CONFIG, 32'hFFFF_FFFF, CONFIG_VALUE, "CONFIG");
 
     // A slower input is only for showing that the peak window's checks refuse it
     if ($value$plusargs("workload_spacing=%d", spacing) == 0)
@@ -774,7 +796,7 @@ module limpkin_fec_tb;
 
     // Reset values
     expect_register(ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
-    expect_register(CONFIG, 32'h1F, GF_MULTIPLIERS, "CONFIG GF_MULTIPLIERS");
+    expect_register(CONFIG, 32'hFFFF_FFFF, CONFIG_VALUE, "CONFIG");
     expect_register(CONTROL, 32'h7, CONTROL_RESET, "CONTROL after reset");
     expect_register(COMMAND, 32'hFFFF_FFFF, 32'h0, "COMMAND");
     expect_register(STATUS, 32'h7, 32'h0, "STATUS after reset");
@@ -786,12 +808,13 @@ module limpkin_fec_tb;
     // Writes to read-only and unused addresses are ignored
     register_write(ID, 32'h0);
     register_write(CONFIG, 32'h0);
+    register_write(CONFIG, 32'hFFFF_FFFF);
     register_write(STATUS, 32'hFFFF_FFFF);
     register_write(counter_address(FRAMES_IN), 32'h1234_5678);
     foreach (unused_addresses[index])
       register_write(unused_addresses[index], 32'hFFFF_FFFF);
     expect_register(ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
-    expect_register(CONFIG, 32'h1F, GF_MULTIPLIERS, "CONFIG after a write");
+    expect_register(CONFIG, 32'hFFFF_FFFF, CONFIG_VALUE, "CONFIG after a write");
     expect_register(STATUS, 32'h7, 32'h0, "STATUS after a write");
     expect_register(counter_address(FRAMES_IN), 32'hFFFF_FFFF, 32'h0, "FRAMES_IN after a write");
     foreach (unused_addresses[index])
@@ -862,12 +885,19 @@ module limpkin_fec_tb;
     core_cycles(1000);
     check_counters("after the stream");
 
+    // CONFIG right behind a counter read and a CONTROL read
+    register_write(CONTROL, 32'h5);
+    expect_config_behind(counter_address(FRAMES_IN), counter_values[FRAMES_IN], "a FRAMES_IN read");
+    expect_config_behind(CONTROL, 32'h5, "a CONTROL read");
+    register_write(CONTROL, CONTROL_RESET);
+
     // Responses taken three cycles late
     lite.response_wait = 3;
     check_counters("with each read response held");
     expect_register(ID, 32'hFFFF_FFFF, ID_VALUE, "ID with the read response held");
     register_write(CONTROL, 32'h5);
     expect_register(CONTROL, 32'h7, 32'h5, "CONTROL written with the write response held");
+    expect_config_behind(CONTROL, 32'h5, "a held CONTROL read");
     register_write(CONTROL, CONTROL_RESET);
     lite.response_wait = 0;
 
@@ -910,6 +940,7 @@ module limpkin_fec_tb;
 
     // Access during the core reset: taken, counters read 0, COMMAND dropped
     expect_register(STATUS, 32'(1) << CORE_RESET, 32'(1) << CORE_RESET, "STATUS.CORE_RESET in a core reset");
+    expect_register(CONFIG, 32'hFFFF_FFFF, CONFIG_VALUE, "CONFIG in a core reset");
     for (int number = 0; number < 12; number++)
       expect_register(counter_address(number), 32'hFFFF_FFFF, 32'h0,
                       {counter_names[number], " in a core reset"});
@@ -919,15 +950,29 @@ module limpkin_fec_tb;
     sink.restart();
     sink.ready_mode = sink.ALWAYS;
 
-    // A beat offered in the first cycle after release waits until the ports open on the fourth edge
+    // A beat offered in the first cycle after release waits until the ports open on the fourth edge,
+    // and a CONFIG read offered with it is taken on the next lite_clk edge, since the register port
+    // stays open
     @(negedge core_clk);
     core_rst_n = 1'b1;
     release_cycle = core_cycle;
+    release_lite  = lite_cycle;
     source.spacing   = 8;
     source.gap_limit = 0;
     source.restart();
-    while (source.taken == 0 && core_cycle < release_cycle + 64)
-      @(posedge core_clk);
+    fork
+      begin
+        while (source.taken == 0 && core_cycle < release_cycle + 64)
+          @(posedge core_clk);
+      end
+      begin
+        register_read(CONFIG, data);
+        expect_value("CONFIG read in the first cycle after core_rst_n rose", data, CONFIG_VALUE);
+        if (lite.read_taken + 1 != release_lite + 2)
+          fail($sformatf("CONFIG read offered in the first cycle after core_rst_n rose taken at lite edge %0d after release, expected 2",
+                         lite.read_taken + 1 - release_lite));
+      end
+    join
     if (source.taken == 0)
       fail("no beat taken in 64 cycles after the core reset");
     else if (source.first_take + 1 != release_cycle + 5)
@@ -1013,13 +1058,45 @@ module limpkin_fec_tb;
         lite_rst_n = 1'b0;
       end
     join
-    repeat (6) @(posedge lite_clk);
-    @(negedge lite_clk);
-    lite_rst_n = 1'b1;
+
+    // A CONFIG read offered once the port has closed waits until it opens
+    repeat (2) @(posedge lite_clk);
+    lite.outside_reset = 1;
+    fork
+      lite.read(CONFIG, data, read_dropped);
+      begin
+        repeat (4) @(posedge lite_clk);
+        @(negedge lite_clk);
+        lite_rst_n = 1'b1;
+        release_lite = lite_cycle;
+      end
+    join
+    lite.outside_reset = 0;
+    if (read_dropped)
+      fail("a CONFIG read offered during lite_rst_n was dropped");
+    else if (lite.read_taken + 1 != release_lite + 5)
+      fail($sformatf("CONFIG read offered during lite_rst_n taken at edge %0d after release, expected 5",
+                     lite.read_taken + 1 - release_lite));
+    expect_value("CONFIG read offered during lite_rst_n", data, CONFIG_VALUE);
     repeat (6) @(posedge lite_clk);
     for (int number = 0; number < 12; number++)
       expect_register(counter_address(number), 32'hFFFF_FFFF, 32'h0,
                       {counter_names[number], " after a CLEAR taken as lite_rst_n fell"});
+
+    // A CONFIG read offered in the first cycle after lite_rst_n rises
+    @(negedge lite_clk);
+    lite_rst_n = 1'b0;
+    repeat (6) @(posedge lite_clk);
+    @(negedge lite_clk);
+    lite_rst_n = 1'b1;
+    release_lite = lite_cycle;
+    lite.read(CONFIG, data, read_dropped);
+    if (read_dropped)
+      fail("a CONFIG read after lite_rst_n was dropped");
+    else if (lite.read_taken + 1 != release_lite + 5)
+      fail($sformatf("CONFIG read offered in the first cycle after lite_rst_n rose taken at edge %0d after release, expected 5",
+                     lite.read_taken + 1 - release_lite));
+    expect_value("CONFIG read in the first cycle after lite_rst_n rose", data, CONFIG_VALUE);
   endtask
 
   // Poll STATUS until BIST has taken the datapath offline and released it
@@ -1058,6 +1135,7 @@ module limpkin_fec_tb;
 
   task automatic run_tap();
     logic [31:0] data;
+    logic [31:0] config_data;
     logic [3:0]  captured;
     realtime     first_start;
     realtime     second_start;
@@ -1075,6 +1153,8 @@ module limpkin_fec_tb;
     // Instructions
     tap.read_register(tap.IDCODE, 32, data);
     expect_value("IDCODE instruction", data, IDCODE_VALUE);
+    register_read(CONFIG, config_data);
+    expect_value("CONFIG REVISION against the IDCODE version", 32'(config_data[11:8]), 32'(data[31:28]));
     foreach (bypass_codes[index]) begin
       tap.shift_ir(bypass_codes[index], captured);
       tap.shift_dr(9, 32'h0AD, data);

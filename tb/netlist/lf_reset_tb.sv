@@ -7,7 +7,8 @@ module lf_reset_tb;
   localparam int      RESET_CYCLES = 16;
   localparam int      IDLE_CYCLES = 200;
   localparam logic [31:0] ID_VALUE = 32'h4C46_4543;
-  localparam logic [31:0] IDCODE_VALUE = 32'h14C4_6001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h24C4_6001;
+  localparam logic [31:0] CONFIG_VALUE = 32'h0000_0210;
 
   // Clocks: lite_clk is core_clk divided by two, rising edges aligned
   logic   core_clk = 1'b0;
@@ -177,6 +178,7 @@ module lf_reset_tb;
 
   initial begin
     logic [31:0] data;
+    logic [31:0] config_data;
     bit          dropped;
     int          unknown_data;
 
@@ -228,9 +230,16 @@ module lf_reset_tb;
     lite.read(12'h000, data, dropped);
     if (dropped || data !== ID_VALUE)
       fail($sformatf("ID read 0x%08h", data));
+    lite.read(12'h004, config_data, dropped);
+    if (dropped || config_data !== CONFIG_VALUE)
+      fail($sformatf("CONFIG read 0x%08h", config_data));
     tap.read_register(tap.IDCODE, 32, data);
     if (data !== IDCODE_VALUE)
       fail($sformatf("IDCODE read 0x%08h", data));
+
+    // Both fields come from the same tie cells, so they agree after any metal revision
+    if (config_data[11:8] !== data[31:28])
+      fail($sformatf("CONFIG REVISION %0d differs from the IDCODE version %0d", config_data[11:8], data[31:28]));
 
     // IDCODE as the instruction that a reset leaves, by trst_n and by TMS
     tap.reset(30.0);
