@@ -58,17 +58,20 @@ SDC_MODES := func shift capture bist
 .SECONDARY:
 # A stage that fails leaves no database behind that a later make would take
 .DELETE_ON_ERROR:
-.PHONY: eq-release eq-release-bad signoff-bad drop-maps all front bench-workload bench-workload-bad synth floorplan place cts route eco layout layout-bad eco-bad handoff handoff-check handoff-check-bad handoff-manifest handoff-repeat eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
+.PHONY: eq-release signoff-bad drop-maps all front bench-workload bench-workload-bad synth floorplan place cts route eco layout layout-bad eco-bad handoff handoff-check handoff-check-bad handoff-manifest handoff-repeat eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
 all: place
 
 # Content stamps
 # Each stage depends on a stamp that changes only when the hash of its inputs
 # and settings changes, so make restarts from the first stage whose inputs
 # differ, whatever the files' dates.
+#
+# Steps of the test that run side by side check the same stamps at once, so
+# each writes its own temporary file.
 define stamp
 	@mkdir -p $(@D) $(REPORTS)
-	@{ echo '$(1)'; sha256sum $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(1)'; sha256sum $(2); } > $@.$$$$.new && \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILE)
@@ -345,7 +348,7 @@ eco-bad: $(foreach case,$(BAD_ECO_CASES),$(BAD_ECO)/$(case).log)
 
 # Early sign-off of the constraints and taps on the placed layout
 early: $(BUILD)/6_detail_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early
 
 # Floorplan and scan targets on the placed layout
 CHECK_FLOORPLAN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/check_floorplan.tcl
@@ -391,7 +394,7 @@ image-routed: $(BUILD)/9_final.def
 
 # Sign-off's checks of the sources and the bench
 front:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(FRONT_JOBS) --out build/signoff_front
 
 # The bench's workload run in the simulator, and the same run with a slower
 # input, which the peak window's checks must refuse: a beat every 9 cycles
@@ -410,26 +413,71 @@ bench-workload-bad:
 
 # A step that fails but stands in signoff/pending under its own name is a
 # listed miss: it is run and reported, and does not fail the test.
-TEST_STEPS := front bench-workload-bad synth place eq early check-floorplan check-floorplan-bad
+#
+# The steps run side by side where one does not need another: the sources'
+# and bench's sign-off checks beside synthesis and placement, and the checks
+# of the placed layout beside each other once it is there. The scan
+# patterns' steps keep their order, since each reads what the one before
+# wrote. Each step writes its own log in TEST_DIR, and the summary gives each
+# step's result and time. Thread counts are pinned, so that a step repeats
+# exactly: synthesis, placement and the pattern generator keep THREADS, the
+# sign-off checks get TEST_FRONT_JOBS and the pattern cross-check
+# TEST_GRADER_JOBS, which keeps the steps within 15 cores.
+TEST_STEPS := synth front place bench-workload-bad eq early check-floorplan check-floorplan-bad
+TEST_DIR := build/test
+# The test takes the RTL through placement in a build folder of its own,
+# since the sign-off's layout is the metal revision of release 1.3.
+TEST_BUILD := build/$(DESIGN)_rtl
+TEST_JOBS ?= 5
+TEST_FRONT_JOBS ?= 6
+TEST_GRADER_JOBS ?= 8
+FRONT_JOBS ?= $(THREADS)
+.PHONY: test-steps
 test:
+	@rm -rf $(TEST_DIR)
+	@mkdir -p $(TEST_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) test-steps; \
+	echo "test: $$(( $$(date +%s) - start )) s for $(words $(TEST_STEPS)) steps, at most $(TEST_JOBS) at once"
 	@passed=0; failed=0; listed=""; \
 	for step in $(TEST_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
-	    elif grep -qs "^$$step[[:space:]]" signoff/pending; then \
-	        listed="$$listed $$step"; echo "LISTED MISS: make $$step"; \
-	    else \
-	        failed=$$((failed + 1)); echo "FAILED: make $$step"; \
-	    fi; \
+	    read result seconds < $(TEST_DIR)/$$step.result || { result=failed; seconds=0; }; \
+	    printf '  %-20s %-7s %5s s\n' $$step $$result $$seconds; \
+	    case $$result in \
+	        passed) passed=$$((passed + 1)) ;; \
+	        listed) listed="$$listed $$step" ;; \
+	        *) failed=$$((failed + 1)); echo "FAILED: make $$step, see $(TEST_DIR)/$$step.log"; tail -n 20 $(TEST_DIR)/$$step.log ;; \
+	    esac; \
 	done; \
 	if [ -n "$$listed" ]; then echo "test: listed misses:$$listed (signoff/pending)"; fi; \
 	echo "test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+$(TEST_DIR)/%.result:
+	@echo "test: make $* started"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j1 $* METAL_ECO= BUILD=$(TEST_BUILD) FRONT_JOBS=$(TEST_FRONT_JOBS) GRADER_JOBS=$(TEST_GRADER_JOBS) \
+	        > $(TEST_DIR)/$*.log 2>&1; then \
+	    result=passed; \
+	elif grep -qs "^$*[[:space:]]" signoff/pending; then \
+	    result=listed; \
+	else \
+	    result=failed; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$result $$seconds" > $@; \
+	echo "test: make $* $$result in $$seconds s"
+
+# Order of the steps
+TEST_PLACED = test-atpg test-grader-bad early check-floorplan check-floorplan-bad eq check-scan check-capture check-reset check-bist check-vt checks-bad
+$(TEST_DIR)/place.result: $(TEST_DIR)/synth.result
+$(foreach step,$(TEST_PLACED),$(eval $(TEST_DIR)/$(step).result: $(TEST_DIR)/place.result))
+$(TEST_DIR)/test-patterns.result $(TEST_DIR)/test-grader.result: $(TEST_DIR)/test-atpg.result
+
 # The whole sign-off of the routed block
 signoff: $(BUILD)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) --no-print-directory eq-release
+	$(MAKE) --no-print-directory eq-release $(if $(METAL_ECO),eq-revision)
 	$(MAKE) --no-print-directory atpg stil
 	$(MAKE) --no-print-directory checks NETLIST=$(BUILD)/9_final.v DEF=$(BUILD)/9_final.def \
 	    CHECKS_DIR=build/checks_final
@@ -987,16 +1035,20 @@ check-atpg-grader-bad:
 QUICK_ATPG_DIR := $(BUILD)/atpg_quick
 QUICK_ATPG_OPTIONS := --random-batches 8 --stuck-calls 128 --classify-limit 64 --transition-batches 2 --transition-calls 32 --lite-calls 32 --bist-limit 256
 QUICK_CHECKS_DIR := $(CHECKS_DIR)/quick
-.PHONY: test-atpg test-patterns test-grader
+.PHONY: test-atpg test-patterns test-grader test-grader-bad
 test-atpg:
 	$(call run_each,atpg stil,ATPG_NETLIST=$(NETLIST) ATPG_DIR=$(QUICK_ATPG_DIR) ATPG_OPTIONS="$(QUICK_ATPG_OPTIONS)" CHECKS_DIR=$(QUICK_CHECKS_DIR))
 	$(call run_each,atpg-bad,ATPG_NETLIST=$(NETLIST) ATPG_BAD=$(BUILD)/atpg_quick_bad CHECKS_DIR=$(QUICK_CHECKS_DIR))
 test-patterns:
 	$(call run_each,check-patterns check-patterns-bad,ATPG_DIR=$(QUICK_ATPG_DIR) CHECKS_DIR=$(QUICK_CHECKS_DIR))
 test-grader:
-	$(call run_each,check-atpg-grader check-atpg-grader-bad,ATPG_NETLIST=$(NETLIST) ATPG_DIR=$(QUICK_ATPG_DIR) GRADER_DETECTED=20 GRADER_UNDETECTED=10 \
+	$(call run_each,check-atpg-grader,ATPG_NETLIST=$(NETLIST) ATPG_DIR=$(QUICK_ATPG_DIR) GRADER_DETECTED=20 GRADER_UNDETECTED=10 \
 	    GRADER_TRANSITION_DETECTED=6 GRADER_TRANSITION_UNDETECTED=4 GRADER_BIST_UNDETECTED=0 CHECKS_DIR=$(QUICK_CHECKS_DIR))
-TEST_STEPS += test-atpg test-patterns test-grader
+# The bad inputs of the cross-check bring their own generator runs, so they
+# need the placed netlist alone
+test-grader-bad:
+	$(call run_each,check-atpg-grader-bad,ATPG_NETLIST=$(NETLIST) ATPG_DIR=$(QUICK_ATPG_DIR) CHECKS_DIR=$(QUICK_CHECKS_DIR))
+TEST_STEPS += test-atpg test-patterns test-grader test-grader-bad
 
 # SRAM margin
 # Times every path through the SRAMs on the routed layout in each mode, at
@@ -1058,3 +1110,7 @@ sram-margin-bad:
 	$(call expect_failure,sram-margin SRAM_MODES=func SRAM_KINDS="$(subst fakeram_256x64,fakeram7_256x64,$(SRAM_KINDS))" SRAM_DIR=$(SRAM_BAD)/wrong_kind,sram_wrong_kind,FAIL func: kind alt_store: no instance of fakeram7_256x64)
 	$(call expect_failure,sram-margin SRAM_MODES=scan SRAM_DIR=$(SRAM_BAD)/bad_mode,sram_bad_mode,FAIL scan: the constraints did not load)
 	@echo "sram-margin-bad: all three faults refused"
+
+# Every step of the test, once the list is complete, the longest chain first
+TEST_FIRST := synth front place test-atpg test-grader-bad test-grader test-patterns
+test-steps: $(addprefix $(TEST_DIR)/,$(addsuffix .result,$(TEST_FIRST) $(filter-out $(TEST_FIRST),$(TEST_STEPS))))

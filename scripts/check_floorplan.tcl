@@ -229,17 +229,20 @@ foreach name $middle_pins {
 result $centred "core_clk and core_rst_n are near the middle of the north edge"
 
 # Scan chains
-# Each chain is traced from its scan_in port through buffers to the next SI or
-# lockup latch, until it reaches its scan_out port.
+# Each chain is traced from its scan_in port through buffers and inverters to
+# the next SI or lockup latch, until it reaches its scan_out port. Timing
+# repair can hang an SI on a functional inverter and a repair inverter after
+# it, so a path may hold inverters, but only in pairs.
 proc scan_targets {net} {
     set targets {}
-    set nets [list $net]
+    set nets [list [list $net 0]]
     while {[llength $nets]} {
-        set net [lindex $nets 0]
+        lassign [lindex $nets 0] net inverted
         set nets [lrange $nets 1 end]
+        # A functional output behind the same inverter is no scan target
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                lappend targets [list port [$bterm getName]]
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                lappend targets [list port [$bterm getName] $inverted]
             }
         }
         foreach iterm [loads_of $net] {
@@ -247,11 +250,13 @@ proc scan_targets {net} {
             set pin [[$iterm getMTerm] getName]
             set master [[$inst getMaster] getName]
             if {[is_scan_flop $inst] && $pin eq "SI"} {
-                lappend targets [list flop $inst]
+                lappend targets [list flop $inst $inverted]
             } elseif {[string match DLL* $master] && $pin eq "D"} {
-                lappend targets [list lockup $inst]
+                lappend targets [list lockup $inst $inverted]
             } elseif {[regexp {^(BUF|HB)} $master]} {
-                lappend nets [[$inst findITerm Y] getNet]
+                lappend nets [list [[$inst findITerm Y] getNet] $inverted]
+            } elseif {[regexp {^INV} $master]} {
+                lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
             }
         }
     }
@@ -285,7 +290,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             puts "  chain $chain: [llength $targets] scan loads after $length flops"
             break
         }
-        lassign [lindex $targets 0] kind item
+        lassign [lindex $targets 0] kind item inverted
+        if {$inverted} {
+            set chains_whole 0
+            puts "  chain $chain: an odd number of inverters before [expr {$kind eq "port" ? $item : [$item getName]}]"
+            break
+        }
         if {$kind eq "port"} {
             if {$item ne "scan_out\[$chain\]"} {
                 set chains_whole 0
