@@ -1317,10 +1317,24 @@ centre of the TAP's flops, fixed and dont_touch. To change a bit, the net
 is taken off one cell's output pin and put on its neighbour's. The pins
 are on M1 inside the cells, and the router reaches them from M2 through
 V1. ``make id-bit-trial`` makes such a change on a copy of the final
-layout (version bit 1 from 0 to 1) and routes it again: on run 29's
-layout it changed no cell and only the bit's net, on M1, V1, M2, V2 and
-M3. A route that had to move another net's wire off the new pin would
-change that wire too, which is still metal.
+layout (version bit 1, from 0 to 1 on release 1.3 and from 1 to 0 on
+release 1.4) and routes it again: on run 29's layout it changed no cell
+and only the bit's net, on M1, V1, M2, V2 and M3. A route that had to
+move another net's wire off the new pin would change that wire too, which
+is still metal.
+
+Release 1.4 is such a metal revision of release 1.3's layout, described
+in the integration notes (Metal revisions) and made by the change list
+``eco/revision_2.tsv``. The flow builds release 1.3's layout again from
+its own sources, checks that its GDS is the one signed off, and applies
+the list to a copy of its routed database with ``flow/metal_eco.tcl``:
+each line moves one cell pin, and the stage refuses a line whose pin is
+not on the old net it names, or that moves the output of a cell that is
+neither a spare nor an IDCODE tie cell. It then checks that no cell was
+added, moved, resized or removed, destroys the wires of the nets that
+changed, and routes them again, first globally and then in detail. The
+same list on release 1.3's placed database gives the placed netlist that
+the scan capture check compares with.
 
 Peak power
 ----------

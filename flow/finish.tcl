@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/summary.tcl
-read_db $::env(RESULTS_DIR)/8_eco.odb
+read_db $::env(FINISH_START)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -48,6 +48,7 @@ if {$view eq "spares"} {
             continue
         }
         set pins {}
+        set use [expr {[regexp {^TIE(HI|LO)x} [[$inst getMaster] getName]] ? "tie" : "free"}]
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} {
@@ -55,15 +56,24 @@ if {$view eq "spares"} {
             }
             set net [$iterm getNet]
             lappend pins [$mterm getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]
+            # A gate is in use once an output drives a load or an input leaves its group's tie nets
+            if {$use eq "free" && $net ne "NULL"} {
+                if {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    set use used
+                }
+                if {[$iterm isInputSignal] && ![string match spare_*_low [$net getName]] && ![string match spare_*_high [$net getName]]} {
+                    set use used
+                }
+            }
         }
         lassign [$inst getLocation] x y
-        lappend rows [format "%s\t%s\t%.3f\t%.3f\t%s\t%s" $name [[$inst getMaster] getName] \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] [join [lsort $pins] " "]]
+        lappend rows [format "%s\t%s\t%.3f\t%.3f\t%s\t%s\t%s" $name [[$inst getMaster] getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] $use [join [lsort $pins] " "]]
     }
     set file [open $handoff/${top}_spares.tsv w]
     puts $file "# Spare cells of $top as routed, gates and tie cells, written by flow/views.tcl from the routed database."
-    puts $file "# pins gives the net on each signal pin, - where none is connected."
-    puts $file "instance\tcell\tx_um\ty_um\torientation\tpins"
+    puts $file "# use is free, used (joined into the logic by a metal change) or tie; pins gives the net on each signal pin, - where none is connected."
+    puts $file "instance\tcell\tx_um\ty_um\torientation\tuse\tpins"
     foreach row [lsort $rows] {
         puts $file $row
     }

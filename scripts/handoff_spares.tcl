@@ -37,23 +37,23 @@ while {[gets $channel line] >= 0} {
     }
     if {$header eq ""} {
         set header $line
-        if {$header ne "instance\tcell\tx_um\ty_um\torientation\tpins"} {
+        if {$header ne "instance\tcell\tx_um\ty_um\torientation\tuse\tpins"} {
             puts "FAIL $table_file:$number: unexpected header '$header'"
             exit 1
         }
         continue
     }
     set fields [split $line \t]
-    lassign $fields name cell x y orientation pins
-    if {[llength $fields] != 6 || ![string is double -strict $x] || ![string is double -strict $y]
-            || ![regexp {^(\S+=\S+)( \S+=\S+)*$} $pins]} {
+    lassign $fields name cell x y orientation use pins
+    if {[llength $fields] != 7 || ![string is double -strict $x] || ![string is double -strict $y]
+            || $use ni {free used tie} || ![regexp {^(\S+=\S+)( \S+=\S+)*$} $pins]} {
         puts "FAIL $table_file:$number: unreadable line '$line'"
         exit 1
     }
     if {[dict exists $listed $name]} {
         fault "$name is listed twice"
     }
-    dict set listed $name [list $cell $x $y $orientation $pins]
+    dict set listed $name [list $cell $x $y $orientation $use $pins]
 }
 close $channel
 if {$header eq ""} {
@@ -83,8 +83,9 @@ proc is_tie {inst} {
 }
 set gates 0
 set ties 0
+set used 0
 dict for {name row} $listed {
-    lassign $row cell x y orientation pins
+    lassign $row cell x y orientation use pins
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         fault "$name is listed but not in the database"
@@ -106,7 +107,11 @@ dict for {name row} $listed {
         fault "$name has no dont_touch"
     }
 
+    if {($use eq "tie") != [is_tie $inst]} {
+        fault "$name is listed as $use"
+    }
     set db_pins {}
+    set joined 0
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} {
@@ -138,11 +143,25 @@ dict for {name row} $listed {
                 }
             }
             if {$driver eq "" || ![is_tie $driver] || ![string match spare_* [$driver getName]]} {
-                fault "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on a spare tie net"
+                if {$use eq "used"} {
+                    incr joined
+                } else {
+                    fault "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on a spare tie net"
+                }
             }
         } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-            fault "$name/$pin drives [$net getName], which is connected"
+            if {$use eq "used"} {
+                incr joined
+            } else {
+                fault "$name/$pin drives [$net getName], which is connected"
+            }
         }
+    }
+    if {$use eq "used" && !$joined} {
+        fault "$name is listed as used, but its pins are on tie nets or open"
+    }
+    if {$use eq "used"} {
+        incr used
     }
     if {[join [lsort $db_pins] " "] ne $pins} {
         fault "$name has pins [join [lsort $db_pins] " "] in the database, $pins in the table"
@@ -160,6 +179,6 @@ if {$faults > 20} {
 if {!$failed && ![dict size $listed]} {
     puts "PASS the table lists no spare cell and the database holds no spare_* instance"
 } elseif {!$failed} {
-    puts "PASS [dict size $listed] spare cells ($gates gates, $ties tie cells) as listed, FIRM and dont_touch, gate inputs on tie nets and outputs open; the database holds no other spare_* instance"
+    puts "PASS [dict size $listed] spare cells ($gates gates, $used of them used, $ties tie cells) as listed, FIRM and dont_touch, the free gates' inputs on tie nets and outputs open; the database holds no other spare_* instance"
 }
 exit $failed

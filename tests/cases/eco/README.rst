@@ -23,3 +23,26 @@ the message given below.
      - the cell that drives the worst hold endpoint at FF turned to
        another threshold flavor, with a VSS strip on M1 over its output pin
      - detailed routing after the ECO left violations
+
+The metal revision's stage (``flow/metal_eco.tcl``) reads a change list
+instead, and ``make metal-eco-bad`` gives it two one-line lists on release
+1.3's placed database, each of which it must refuse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change list
+     - bad line
+     - the stage must say
+   * - ``wrong_old_net.tsv``
+     - a pin named with a net that it is not on
+     - ``_073003_/B2 is on _030706_, not on _030698_``
+   * - ``logic_output.tsv``
+     - the output of a logic cell moved
+     - ``_073002_/Y is an output of a cell that is neither a spare nor an
+       IDCODE tie cell``
+
+``base_layer_change.py`` writes copies of the final GDS with a gate shape
+added or a cell moved by one site, which ``make mask-changes-bad`` must
+see refused by the mask comparison as changes of the base layers.
+
