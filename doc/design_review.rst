@@ -537,3 +537,229 @@ TMS reset and after ``trst_n`` with ``tck`` stopped.
        as a second reference for function. The integration notes give the
        metal change and the ``VALUE`` to set with it.
      - ``make eq`` and ``make eq-release`` on run 29 (both equivalent).
+
+Metal revision round
+====================
+
+Release 1.4 is metal revision 2 on release 1.3's routed layout. CONFIG
+bits 11:8 become REVISION, read from the four IDCODE version tie nets
+through five spare cells of groups ``spare_10_05`` and ``spare_11_05``,
+and version bits 0 and 1 move to the other cell of their pairs, so that
+IDCODE reads 0x24C46001 and CONFIG 0x210. This reading took the interface
+document, the integration notes, the specification (Spare cells, IDCODE
+cells), the constraints, the spare placement script, the sign-off
+configuration, the pattern generator's sources, the RTL change and release
+1.3's final netlist and DEF, and worked the cases below through the change
+list ``eco/revision_2.tsv`` and ``flow/metal_eco.tcl``.
+
+We applied the change list with that script to a copy of release 1.3's
+routed database, extracted both layouts as the finish stage does, and
+timed them with release 1.3's func constraints at SS and FF. We also ran
+the netlist reset bench on the patched netlist and on release 1.3's. M3
+and M10 are faults that the change list and the current spare read-back
+already avoid, M9 was fixed after this reading, and M8 and M11 remain.
+The other rows are cases that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A CONFIG read offered while the response to a FRAMES_IN or CONTROL
+       read is still pending. A read is taken when ``arvalid`` and
+       ``read_ready`` are high, and ``read_ready`` stays low from the take
+       until the response has been accepted, so two reads are taken at
+       least two ``lite_clk`` edges apart. The change moves only B2 of the
+       AO32 before each ``s_axil_rdata[11:8]`` flop (``_072995_``,
+       ``_073003_``, ``_073011_``, ``_073018_``). A1 (no read taken), A2
+       and A3 (the flop's own output) and B1 (read taken) stay as they
+       were, so the pending word holds. Counter bits 11:8 now pass one
+       more gate on their way from ``core_clk``, and that crossing is
+       timed at 0.941 ns.
+     - none
+     - None needed. The counter paths into ``s_axil_rdata[11:8]`` keep
+       224.5 to 259.7 ps of setup at SS after the change, against 291.8 to
+       326.9 ps before.
+     - Bench run ``test=registers`` (CONFIG right behind a FRAMES_IN read,
+       a CONTROL read and a held CONTROL read) and sign-off's slack check
+       at SS.
+   * - M2
+     - A CONFIG read during a core reset alone must be taken and return
+       0x210, and one offered while ``lite_rst_n`` holds the ready outputs
+       low must wait and then return 0x210. The three decode nets depend
+       on the address alone (``net471`` on ``araddr[11:6]``, ``_012682_``
+       on ``araddr[3:2]``, ``_012686_`` on ``araddr[5:4]``). At address
+       0x004 the old read value of bits 11:8 is 0 whatever every other
+       input and register holds, the core reset and the counters included.
+       ``s_axil_rdata`` has no reset and loads only when a read is taken.
+     - none
+     - None needed. A three-valued simulation of the patched netlist with
+       address 0x004 and every other input and register unknown gives
+       0x210, and 0x4C464543 at address 0x000. The netlist reset bench
+       passed on the patched netlist (CONFIG 0x210, IDCODE 0x24C46001) and
+       refused release 1.3's with CONFIG read 0x00000010.
+     - Bench run ``test=resets`` (CONFIG in a core reset, offered while
+       ``lite_rst_n`` is low and in the first cycle after each reset) and
+       the netlist reset check (``make check-reset-netlist``).
+   * - M3
+     - Bits 9 and 11 take the group's AO22, whose B1 and B2 term must pass
+       the old read value. With B2 left on the group's low tie, as the
+       rule that unused inputs stay on their tie would leave it, the gate
+       gives only the CONFIG term, and bits 9 and 11 read 0 for every
+       other register (a counter at 512 reads 0). ID has 0 in both bits,
+       so the netlist reset bench still passed with this fault in (the
+       change list without its two B2 rows).
+     - high
+     - The change list moves B2 of ``spare_10_05_ao22`` and
+       ``spare_11_05_ao22`` to the group's high tie (``spare_10_05_high``,
+       ``spare_11_05_high``), which also holds the second flop's set and
+       reset. The decode AO32 keeps B1 and B2 on the low tie, which makes
+       it a three-input AND.
+     - Equivalence with release 1.4's RTL (``make eq`` on the placed
+       netlist, ``make eq-release``, and sign-off's equiv and rtl checks).
+       No bench or netlist check reads a register with bit 9 or 11 set.
+   * - M4
+     - Each read gate adds one x1 stage to every path into
+       ``s_axil_rdata[11:8]``, the read value now travels 21 to 26 um of
+       wire, and the three decode nets each gain a load. For setup at SS
+       the AXI4-Lite inputs arrive 940 ps into the 1,882 ps period, and
+       for hold at FF their ``-min`` is 0 and ``lite_clk`` has 8 ps of
+       hold uncertainty.
+     - none
+     - None needed. With both layouts extracted alike, setup at SS into
+       ``s_axil_rdata[11:8]`` is 224.5 ps at its worst (291.8 before),
+       273.8 ps from ``araddr`` (356.0) and 337.8 ps through the decode
+       nets (399.4). Hold at FF from ``araddr`` rises from 86.1 to 91.7 ps
+       at its worst, and the flops' worst hold, which runs through the
+       untouched enable, stays between 60.3 and 61.6 ps. The block's worst
+       slacks (26.9 ps setup at SS and 15.7 ps hold at FF in this
+       extraction) do not move. The stage cost 59 to 83 ps, close to the
+       specification's estimate for one spare stage.
+     - Sign-off's slack check at SS and FF on release 1.4's layout, and
+       the hand-off slack read-back (``make handoff-check``).
+   * - M5
+     - The version tie cells stand at 201.2 to 202.5 um, 75.06 um, 4 um
+       west of alternative store 0 (206.306 to 223.026 by 49.584 to 91.584
+       um, halo 2 um), and the read gates at 210.6 and 230.6 um, 112.05
+       um. Three of the four routed version nets cross the store on M5 or
+       M6, and each is 47.6 to 66.2 um long. The store's obstruction
+       covers M1 to M4 alone, the halo cuts rows and blocks no routing,
+       and the DEF holds no routing blockage, only the read select region
+       at x = 21 to 145 um.
+     - none
+     - None needed. On our copy the script routed the 22 touched nets with
+       no violation and changed no cell, and the decode and read value
+       nets stay between 10 and 21 um.
+     - The metal ECO stage's router check, and sign-off's routing check
+       and frozen check (base layers, placement, clock tree, pins) against
+       release 1.3's DEF.
+   * - M6
+     - The nets of version bits 0 and 1 move to the other cell of their
+       pairs, and all four bit nets gain a read gate. The pairs, their
+       output nets, the spares and the group tie nets are dont_touch in
+       release 1.3's database, which refuses to disconnect a pin of a
+       dont_touch cell (seen on our copy before the flags were cleared),
+       and a flag left cleared would let a later repair size or buffer the
+       pair. The capture reads each bit net through a non-inverting pin
+       (AO331 A3, AO32 A2 and A3, AO33 B3), so a moved net changes its
+       IDCODE bit.
+     - none
+     - None needed. The metal ECO script clears the flags of each cell and
+       net that it edits and sets them again, and on our copy the eight
+       version cells and the five spares came out FIRM and dont_touch, as
+       did the four bit nets, the two open nets and the four group tie
+       nets. The script refuses a touched net with other than one driver,
+       which is how a net joined to both cells of a pair would show. The
+       netlist reset bench read IDCODE 0x24C46001 through the instruction,
+       right after ``trst_n`` and right after a TMS reset.
+     - The netlist reset check and ``make handoff-check``. In a metal
+       revision build ``make check-floorplan`` reads release 1.3's placed
+       DEF, so its pair check does not see release 1.4.
+   * - M7
+     - Some spare inputs stay on constants after the change: B1 and B2 of
+       the decode AO32 on the low tie, B2 of both AO22s on the high tie,
+       and A2 of every read gate on a version net, which is 0 for bits 8,
+       10 and 11. The sign-off structure check looks for constant outputs,
+       unread inputs, latches, loops and undriven or doubly driven nets,
+       not for constant inputs. The pattern generator has no rule for
+       ``spare_*`` cells. It grades every connected pin and leaves open
+       pins out, and in release 1.3 all 8,400 spare faults are UT or UR
+       and 840 open pins are left out, so none of them is in the
+       denominator.
+     - none
+     - None needed. A tied pin is UT for its tied value. For the other
+       value B1 and B2 of the AO32 are redundant, since they share a net,
+       while B2 of an AO22 and A2 of every read gate are detected through
+       a read. A1 of the three gates whose version bit is 0 is redundant,
+       so the decode is observed through bit 9 alone, and a stuck-at 1 on
+       the low tie of ``spare_10_05`` becomes detectable. The test
+       coverage keeps its meaning. The new transition sites join class AU
+       (lite_only) as the read select that they extend does in release 1.3
+       (``_072994_``, ``_073010_``), at most 32 of 362,916 collapsed
+       transition faults.
+     - ``make atpg`` on release 1.4's final netlist (its class table, and
+       835 open pins left out).
+   * - M8
+     - Release 1.3's pattern file expects IDCODE version 1. TAP pattern
+       10572 is the first to detect each version tie cell fault in release
+       1.3's fault list, so a good release 1.4 die fails that file at
+       pattern 10572.
+     - medium
+     - The patterns, STIL and fault list are generated again from release
+       1.4's final netlist, and the hand-off manifest gives their new
+       hashes, so that no test file of release 1.3 goes out with release
+       1.4.
+     - ``make atpg``, ``make stil``, ``make check-patterns`` with and
+       without delays and ``make check-atpg-grader`` on release 1.4's
+       final netlist, all in ``make signoff``, and the hand-off manifest.
+   * - M9
+     - ``make eq-revision`` compares release 1.4's final netlist with
+       release 1.3's RTL after cutting, in both, the value that a read
+       loads into ``s_axil_rdata[11:8]`` (B2 of each AO32 in the netlist).
+       The change alters only the CONFIG term of those bits, but the cut
+       also takes bits 11:8 of ID, STATUS and every counter out of the
+       comparison, and with them the five spare gates. The fault of M3
+       passes it, although the build rules say that a pass shows nothing
+       else differs.
+     - low
+     - Fixed: the CONFIG term alone is cut. In the netlist the A2 pins of
+       the four read gates take ``cut_read_data``, and in the RTL copy
+       release 1.3's CONFIG line takes the same input in bits 11:8, so the
+       bits of every other register are compared with release 1.3 and the
+       fault of M3 would fail the proof.
+     - ``make eq-revision`` (equivalent) and ``make eq-revision-bad``. A
+       bad netlist that leaves B2 of an AO22 on the low tie was not run.
+   * - M10
+     - Release 1.3's read-back of the spare table
+       (``scripts/handoff_spares.tcl``) refuses every spare gate with an
+       input off its group's tie nets or a connected output. Release 1.4's
+       five gates would fail ``make handoff-check``, starting with
+       ``spare_10_05_ao32/A1`` on ``net471``, not on a spare tie net.
+     - medium
+     - The spare table now has a use column (free, used or tie). The
+       read-back holds a used gate to having a joined pin and a free
+       one to its ties as before, and the table marks the five gates used.
+     - ``make handoff-check`` and its bad input ``spares_used_free``.
+   * - M11
+     - The integration notes (Memory BIST) say that moving a bit's net
+       rewrites M1 to M3 and their vias near the pair. Ten of release
+       1.3's eleven manufacturer bit nets already run about 20 to 34 um
+       south to their capture gates on M1 to M5, three of them up to M7,
+       and release 1.4's version nets reach M6 or M7 on the way to the
+       read gates. The metal ECO script drops and reroutes the whole wire
+       of each net that it touches. A trial of revision 3 on our copy
+       (pair 0 to ``u_high``) rewrote the bit net on M1 to M6 and V1 to V5
+       and moved the wires of manufacturer bit 7's net on M3 to M5.
+       ``make id-bit-trial`` moves version bit 1, whose net was about 1 um
+       long in release 1.3.
+     - low
+     - The notes now say that a bit change reroutes the bit's whole net,
+       up to M7 with V1 to V6, and may move a neighbouring wire. A trial of
+       manufacturer bit 7 and of another version bit is still open.
+     - ``make id-bit-trial`` moves version bit 1 alone; the other bits
+       were not run.

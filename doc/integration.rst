@@ -371,9 +371,11 @@ of ``u_high`` in the block's routed database, routes it again, and sets
 the bit in ``ID_VERSION`` or ``ID_MANUFACTURER`` of ``rtl/lf_tap.sv`` so
 that equivalence still holds. A bit goes back to 0 the other way. For
 example, a manufacturer field of 0x2A5 moves the nets of pairs 0, 2, 5, 7
-and 9. The change rewrites M1 to M3 and their vias near the pair, and
-every other mask stays as it is (``make id-bit-trial`` shows it on a copy
-of the layout).
+and 9. The change reroutes the bit's whole net, which can reach M7 with
+V1 to V6 where the net is long, and can move a neighbouring wire on the
+same layers. Every base layer stays as it is (``make id-bit-trial`` shows
+it on a copy of the layout, and the mask change list of a metal revision
+names every layer that differs).
 
 The BIST sequence through the TAP is:
 
