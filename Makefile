@@ -178,11 +178,19 @@ endif
 include tools/tools.mk
 
 synth: $(BUILD)/synth.v
+ifeq ($(METAL_ECO),)
 floorplan: $(BUILD)/2_pdn.odb
 place: $(BUILD)/6_detail_place.odb $(BUILD)/timing_func.txt $(BUILD)/timing_capture.txt
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/8_eco.odb
+else
+# The layout of a metal revision comes from the base, and a stage of the
+# whole flow run here would put its placement beside the revision's files
+floorplan place cts route eco:
+	@echo "FAIL make $@: $(BUILD) holds a metal revision of the base layout; run the whole flow with METAL_ECO= and another BUILD"
+	@exit 1
+endif
 eq: $(BUILD)/eq/pass
 
 # Routed layout, GDS and hand-off views

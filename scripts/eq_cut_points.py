@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Cut the points that metal revision 2 changes, in an RTL copy or a netlist.
 
-Group "read" is the value that a read loads into s_axil_rdata[11:8], and
-"capture" the IDCODE version that Capture-DR loads into data_shift[31:28].
-Each comes from new inputs (cut_read_data, cut_version_capture) in both
-designs alike, and the registers keep their enables.
+Group "read" is CONFIG's bits 11:8 as a read selects them (REVISION, 0
+before release 1.4), and "capture" the IDCODE version that Capture-DR loads
+into data_shift[31:28]. Each comes from new inputs (cut_read_data,
+cut_version_capture) in both designs alike. Every other register's value
+on bits 11:8 stays compared, and the registers keep their enables.
 
 usage: eq_cut_points.py rtl FOLDER GROUPS          (edits FOLDER/rtl in place)
        eq_cut_points.py netlist TOP IN OUT GROUPS  (GROUPS: read,capture)
@@ -44,8 +45,8 @@ def cut_rtl(folder, groups):
         edit(f"{folder}/rtl/lf_regs.sv", [
             ("  output logic [31:0]       s_axil_rdata,\n",
              "  input  logic [3:0]        cut_read_data,\n  output logic [31:0]       s_axil_rdata,\n"),
-            ("      s_axil_rdata <= read_value;\n",
-             "      s_axil_rdata <= {read_value[31:12], cut_read_data, read_value[7:0]};\n"),
+            ("      read_value = 32'(GF_MULTIPLIERS[4:0]);\n",
+             "      read_value = {20'd0, cut_read_data, 3'd0, 5'(GF_MULTIPLIERS)};\n"),
         ])
     if "capture" in groups:
         top.append(("  lf_tap u_tap (\n", "  lf_tap u_tap (\n    .cut_version_capture (cut_version_capture),\n"))
@@ -87,35 +88,23 @@ def cut_netlist(top, source, target, groups):
                         "\n input core_clk;\n input [3:0] cut_read_data;\n input [3:0] cut_version_capture;\n", source)
     cells = list(instances(text))
     by_name = {name: (match, pins) for match, name, pins in cells}
-    driver = {}
-    for match, name, pins in cells:
-        for pin, net in pins.items():
-            if pin in ("Y", "H", "L"):
-                driver[net.strip()] = name
     edits = []
 
-    # A read loads B2 of the AO32 before each s_axil_rdata flop
-    if "read" in groups:
-        for index, bit in enumerate(range(8, 12)):
-            flop = [name for name in by_name if name.startswith(f"u_regs.s_axil_rdata[{bit}]$")]
-            if len(flop) != 1:
-                refuse(f"{len(flop)} flops u_regs.s_axil_rdata[{bit}] in {source}")
-            mux = driver.get(by_name[flop[0]][1]["D"].strip())
-            if mux is None or not re.match(r"AO32x", by_name[mux][0].group(1)):
-                refuse(f"the D input of {flop[0]} is not an AO32's output")
-            edits.append((mux, "B2", f"cut_read_data[{index}]"))
-
-    # The version tie nets reach the IDCODE capture and the spare gates of
-    # the read path, and only the capture's pins are cut
-    if "capture" in groups:
-        for index in range(4):
-            nets = [pins.get("H", pins.get("L", "")).strip() for name, (match, pins) in by_name.items()
-                    if name.startswith(f"u_tap.g_version[{index}].u_bit.u_")]
-            loads = [(name, pin) for match, name, pins in cells for pin, net in pins.items()
-                     if net.strip() in nets and pin not in ("H", "L") and not name.startswith("spare_")]
-            if not loads:
-                refuse(f"version bit {index} reaches no capture logic in {source}")
-            edits.extend((name, pin, f"cut_version_capture[{index}]") for name, pin in loads)
+    # The version tie nets reach the IDCODE capture and, in a netlist of
+    # release 1.4 or later, the spare gates that put them on the read data.
+    # "read" cuts the spares' pins and "capture" the others.
+    for index in range(4):
+        nets = [pins.get("H", pins.get("L", "")).strip() for name, (match, pins) in by_name.items()
+                if name.startswith(f"u_tap.g_version[{index}].u_bit.u_")]
+        loads = [(name, pin) for match, name, pins in cells for pin, net in pins.items()
+                 if net.strip() in nets and pin not in ("H", "L")]
+        for group, spare, inputs in (("read", True, "cut_read_data"), ("capture", False, "cut_version_capture")):
+            if group not in groups:
+                continue
+            cut = [(name, pin) for name, pin in loads if name.startswith("spare_") == spare]
+            if not cut:
+                refuse(f"version bit {index} reaches no {group} logic in {source}")
+            edits.extend((name, pin, f"{inputs}[{index}]") for name, pin in cut)
 
     # Later statements first, so that earlier spans stay valid
     moves = {}
