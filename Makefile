@@ -60,7 +60,7 @@ SDC_MODES := func shift capture bist
 .SECONDARY:
 # A stage that fails leaves no database behind that a later make would take
 .DELETE_ON_ERROR:
-.PHONY: eq-release signoff-bad drop-maps all front bench-workload bench-workload-bad synth floorplan place cts route eco layout layout-bad eco-bad handoff handoff-check handoff-check-bad handoff-manifest handoff-repeat eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
+.PHONY: eq-release signoff-bad drop-maps all front bench-workload bench-workload-bad synth floorplan place cts route eco layout layout-bad eco-bad handoff handoff-check handoff-check-bad handoff-manifest handoff-repeat eq early check-floorplan check-floorplan-bad test signoff image image-routed image-eco clean FORCE
 all: place
 
 # Content stamps
@@ -501,6 +501,10 @@ image: $(BUILD)/6_detail_place.def
 image-routed: $(BUILD)/9_final.def
 	LAYOUT_DEF=$< LAYOUT_IMAGE=doc/layout_routed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/routed_image.tcl > $(REPORTS)/image_routed.log 2>&1
+# The metal revision over the routed wiring: spare groups, changed cells and
+# changed nets
+image-eco: $(BUILD)/9_final.def
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/eco_picture.py $< $(METAL_ECO) doc/layout_eco.png
 
 # Sign-off's checks of the sources and the bench
 front:
@@ -585,7 +589,10 @@ $(foreach step,$(TEST_PLACED),$(eval $(TEST_DIR)/$(step).result: $(TEST_DIR)/pla
 $(TEST_DIR)/test-patterns.result $(TEST_DIR)/test-grader.result: $(TEST_DIR)/test-atpg.result
 
 # The whole sign-off of the routed block
-signoff: $(BUILD)/final.gds
+# A metal revision's synthesis, placed netlist and chain file are not on the
+# GDS's way, and sign-off, its faults and the views read them.
+SIGNOFF_INPUTS := $(BUILD)/final.gds $(BUILD)/synth.v $(BUILD)/6_detail_place.v $(BUILD)/6_detail_place.def $(BUILD)/scan_chains.tsv
+signoff: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory eq-release $(if $(METAL_ECO),eq-revision)
 	$(MAKE) --no-print-directory atpg stil
