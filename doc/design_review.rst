@@ -537,6 +537,8 @@ TMS reset and after ``trst_n`` with ``tck`` stopped.
        as a second reference for function. The integration notes give the
        metal change and the ``VALUE`` to set with it.
      - ``make eq`` and ``make eq-release`` on run 29 (both equivalent).
+       From release 1.4 on, ``make eq-release`` takes the current RTL and
+       ``make eq-revision`` release 1.3's (run 34).
 
 Metal revision round
 ====================
@@ -558,7 +560,10 @@ timed them with release 1.3's func constraints at SS and FF. We also ran
 the netlist reset bench on the patched netlist and on release 1.3's. M3
 and M10 are faults that the change list and the current spare read-back
 already avoid, M9 was fixed after this reading, and M8 and M11 remain.
-The other rows are cases that held.
+The other rows are cases that held. Every check named in the last column
+ran in run 34 on the revision's layout and passed, but sign-off's equiv
+check, which stays open as a tool row, and the trials that a row names
+as not run.
 
 .. list-table::
    :header-rows: 1
