@@ -140,12 +140,9 @@ module lf_tb_lite_master (
       fail($sformatf("write to 0x%03h answered with bresp %b", address, bresp));
   endtask
 
-  // A read offered from the next edge
-  task automatic read(input logic [11:0] address, output logic [31:0] data, output bit dropped);
-    int waited;
-
+  // Read address offered from the next edge until it is taken
+  task automatic offer_read(input logic [11:0] address, output bit dropped);
     dropped = 0;
-    data    = '0;
     @(posedge lite_clk);
     #(drive_delay);
     araddr  = address;
@@ -161,10 +158,14 @@ module lf_tb_lite_master (
       if (arready)
         break;
     end
-    read_taken      = cycle;
-    read_taken_time = $realtime;
-    #(drive_delay);
-    arvalid = 1'b0;
+  endtask
+
+  // The rest of a read whose address was taken at edge read_taken, with arvalid already low
+  task automatic finish_read(input logic [11:0] address, output logic [31:0] data, output bit dropped);
+    int waited;
+
+    dropped = 0;
+    data    = '0;
     araddr  = ~address;
     reads_open++;
     waited  = 0;
@@ -192,6 +193,19 @@ module lf_tb_lite_master (
     reads_open--;
   endtask
 
+  // A read offered from the next edge
+  task automatic read(input logic [11:0] address, output logic [31:0] data, output bit dropped);
+    data = '0;
+    offer_read(address, dropped);
+    if (dropped)
+      return;
+    read_taken      = cycle;
+    read_taken_time = $realtime;
+    #(drive_delay);
+    arvalid = 1'b0;
+    finish_read(address, data, dropped);
+  endtask
+
   // Two reads back to back: the second address is offered in the cycle after the first is taken,
   // while its response is still to come. The port holds one read at a time, so the second must
   // be taken on the edge after the first response.
@@ -203,24 +217,11 @@ module lf_tb_lite_master (
     bit     second_taken;
     int     waited;
 
-    dropped     = 0;
     first_data  = '0;
     second_data = '0;
-    @(posedge lite_clk);
-    #(drive_delay);
-    araddr  = first_address;
-    arvalid = 1'b1;
-    rready  = !hold_r && response_wait == 0;
-    forever begin
-      @(posedge lite_clk);
-      if (!lite_rst_n) begin
-        clear();
-        dropped = 1;
-        return;
-      end
-      if (arready)
-        break;
-    end
+    offer_read(first_address, dropped);
+    if (dropped)
+      return;
     first_taken = cycle;
     reads_open++;
     #(drive_delay);
@@ -290,33 +291,9 @@ module lf_tb_lite_master (
       if (second_taken)
         arvalid = 1'b0;
     end
-    araddr = ~second_address;
-    reads_open++;
 
     // Second response
-    waited = 0;
-    forever begin
-      rready = !hold_r && waited >= response_wait;
-      @(posedge lite_clk);
-      if (!lite_rst_n) begin
-        clear();
-        dropped = 1;
-        return;
-      end
-      if (cycle == read_taken + 1 && !rvalid)
-        fail($sformatf("no response in the cycle after the read of 0x%03h was taken", second_address));
-      if (rvalid && rready)
-        break;
-      if (rvalid)
-        waited++;
-      #(drive_delay);
-    end
-    second_data = rdata;
-    if (rresp !== 2'b00)
-      fail($sformatf("read of 0x%03h answered with rresp %b", second_address, rresp));
-    #(drive_delay);
-    rready = 1'b0;
-    reads_open--;
+    finish_read(second_address, second_data, dropped);
   endtask
 
   // Responses only for open requests, checked between edges
