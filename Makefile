@@ -605,6 +605,25 @@ signoff: $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory id-bit-trial
 	$(MAKE) --no-print-directory signoff-bad
 
+# Every IDCODE bit changed alone, each in its own copy of the final layout,
+# with the changed nets and their layers in one table
+ID_TRIALS := $(BUILD)/id_trials
+ID_TRIAL_BITS := $(addprefix version:,0 1 2 3) $(addprefix manufacturer:,0 1 2 3 4 5 6 7 8 9 10)
+.PHONY: id-bit-trials
+id-bit-trials:
+	@mkdir -p $(ID_TRIALS)
+	@printf 'bit\tnets changed\tlayers\n' > $(ID_TRIALS)/summary.tsv
+	@for bit in $(ID_TRIAL_BITS); do \
+	  name=$$(echo $$bit | tr : _); \
+	  $(MAKE) --no-print-directory id-bit-trial ID_TRIAL_BIT="$$(echo $$bit | tr : ' ')" \
+	      ID_TRIAL=$(ID_TRIALS)/$$name > $(ID_TRIALS)/$$name.log 2>&1 || { tail -20 $(ID_TRIALS)/$$name.log; exit 1; }; \
+	  nets=$$(sed -n 's/^nets changed: //p' $(ID_TRIALS)/$$name.log); \
+	  layers=$$(sed -n 's/^layers and vias in the changed nets: //p' $(ID_TRIALS)/$$name.log); \
+	  [ -n "$$nets" ] && [ -n "$$layers" ] || { echo "FAIL no wiring summary for $$bit"; exit 1; }; \
+	  printf '%s\t%s\t%s\n' "$$bit" "$$nets" "$$layers" >> $(ID_TRIALS)/summary.tsv; \
+	done
+	@column -t -s "$$(printf '\t')" $(ID_TRIALS)/summary.tsv
+
 # The bad inputs of the checks that need a routed layout, which the test
 # can't run
 signoff-bad:

@@ -559,7 +559,8 @@ routed database, extracted both layouts as the finish stage does, and
 timed them with release 1.3's func constraints at SS and FF. We also ran
 the netlist reset bench on the patched netlist and on release 1.3's. M3
 and M10 are faults that the change list and the current spare read-back
-already avoid, M9 was fixed after this reading, and M8 and M11 remain.
+already avoid, M9 was fixed after this reading, M8 is covered by
+regenerating the patterns, and M11 is answered by a trial of every bit.
 The other rows are cases that held. Every check named in the last column
 ran in run 34 on the revision's layout and passed, but sign-off's equiv
 check, which stays open as a tool row, and the trials that a row names
@@ -764,7 +765,13 @@ as not run.
        long in release 1.3.
      - low
      - The notes now say that a bit change reroutes the bit's whole net,
-       up to M7 with V1 to V6, and may move a neighbouring wire. A trial of
-       manufacturer bit 7 and of another version bit is still open.
-     - ``make id-bit-trial`` moves version bit 1 alone; the other bits
-       were not run.
+       up to M7 with V1 to V6, and may move a neighbouring wire. Every
+       one of the 15 bits has now been changed alone on revision 2's
+       layout (run 35): each routed with 0 violations and moved no cell.
+       The nets of version bits 0 to 2 and manufacturer bits 2, 7, 8 and
+       9 run on M1 to M7, the others on M1 to M3, M5 or M6. Only version
+       bit 0 also moved a neighbouring net (manufacturer bit 7's), so a
+       revision that changes version bit 0 should expect both nets on
+       its mask change list.
+     - ``make id-bit-trials``, run 35 (every bit alone); ``make
+       id-bit-trial`` (version bit 1) in ``make signoff``

@@ -373,9 +373,12 @@ that equivalence still holds. A bit goes back to 0 the other way. For
 example, a manufacturer field of 0x2A5 moves the nets of pairs 0, 2, 5, 7
 and 9. The change reroutes the bit's whole net, which can reach M7 with
 V1 to V6 where the net is long, and can move a neighbouring wire on the
-same layers. Every base layer stays as it is (``make id-bit-trial`` shows
-it on a copy of the layout, and the mask change list of a metal revision
-names every layer that differs).
+same layers. On revision 2's layout the nets of seven of the 15 bits
+(version bits 0 to 2, manufacturer bits 2, 7, 8 and 9) reach M7, and
+moving version bit 0 also moves the wire of manufacturer bit 7's net.
+Every base layer stays as it is (``make id-bit-trials`` changes each bit
+alone on a copy of the layout, and the mask change list of a metal
+revision names every layer that differs).
 
 The BIST sequence through the TAP is:
 
