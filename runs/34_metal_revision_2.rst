@@ -110,8 +110,8 @@ The equiv check compares the final netlist, register by register, with
 is release 1.3's synthesis, and the new synthesis draws the Chien
 search's XOR networks anew, so the check's SAT sweep leaves 6 register
 next states undecided. With ``patience = 4`` it left the same six, and a
-synthesis that follows release 1.3's operator choices (``synthesize
--like``, 193 of 194 operators as before) left seven. Every other
+synthesis that follows release 1.3's operator choices (193 of 194
+operators as before) left seven. Every other
 register and every output was proved, sign-off's rtl check passed, and
 ``make eq-release`` proved the final netlist equal to release 1.4's RTL
 with a checked certificate. The row stands in ``signoff/pending`` as a
