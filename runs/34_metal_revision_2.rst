@@ -140,7 +140,8 @@ Release 1.3 against 1.4
      - +226.2 ps
      - +225.9 ps
      - the worst path (``core_rst_n`` to ``buffer_write_data[8]``) does
-       not pass the change; the 0.3 ps were not traced
+       not pass the change; its first net has 0.064 fF more, where two
+       rerouted decode nets now cross it (traced in run 36)
    * - hold at FF and at SS
      - +14.1 and +40.7 ps
      - +14.1 and +40.7 ps
@@ -181,7 +182,8 @@ Release 1.3 against 1.4
    * - timed and excepted endpoints
      - 81,901 and 6,910
      - 81,904 and 6,916
-     - not traced to single endpoints
+     - three decode pins on spares whose version bit of 0 ends their
+       paths (traced in run 36), each under two exceptions (inferred)
    * - stuck-at test coverage (fault coverage)
      - 99.51% (93.71%), 473,258 faults
      - 99.51% (93.72%), 473,268 faults
