@@ -1,6 +1,6 @@
-====================================================
+=====================================================
 Metal revision 2 on a new machine, in one go (run 36)
-====================================================
+=====================================================
 
 Run 36 built commit 4b77a45 (release 1.4's RTL, metal revision 2 on
 release 1.3's layout) in a clean clone with an empty build folder, on a
