@@ -19,29 +19,59 @@ The sign-off command was version 1.6d, as in runs 34 and 35.
 Steps and times
 ===============
 
-The run was still going when this record was first committed, at the
-grader cross-check; the table is filled in as its steps end.
+The times come from the build's files (each step's first and last
+output) and the run's log. From 19:25 to 20:07, ``signoff run --release``
+ran beside the build, and from 19:49 to 20:11 ``make atpg-repeat``.
 
 .. list-table::
    :header-rows: 1
 
    * - step of ``make signoff``
      - time
-   * - release 1.3's layout from its own sources, the change list, finish,
-       GDS, synthesis and the placed netlist with the same list
-     - 2 min 39 s (19:01:30 to 19:04:09)
+   * - release 1.3's sources from the history and its layout, GDS checked
+       against run 33's SHA-256
+     - 94 s
+   * - the change list, finish, GDS merge, release 1.4's synthesis and
+       the placed netlist with the same list
+     - 27 s
    * - sign-off (``-j 8``)
-     - 20 min 36 s (to 19:24:45)
+     - 1,253 s
    * - eq-release and eq-revision
-     - under a minute
+     - 72 s
    * - scan patterns and STIL
-     - 20 min (to 19:45:06)
-   * - netlist checks without and with SS and FF delays
-     - 32 min (19:49 to 20:17)
-   * - ``make atpg-repeat`` beside it (4 test views the same)
-     - 1,314 s, exit 0
-   * - ``signoff run --release`` beside it (``-j 4``)
+     - 20 min
+   * - netlist checks without delays and with SS and FF delays
+     - 32 min
+   * - grader cross-check (335 faults, all confirmed; 4,283 s on 12 jobs)
+     - 72 min
+   * - SRAM margin
+     - 9 min
+   * - hand-off views, read-back (26 of 26 steps), second build (28 views
+       the same), test views
+     - 32 min
+   * - IDCODE bit trial
+     - 10 s
+   * - bad inputs of the routed checks (all refused)
+     - 18 min
+   * - the whole of ``make signoff`` (exit 0)
+     - 12,327 s
+   * - ``make atpg-repeat THREADS=4`` beside it (4 test views the same)
+     - 1,314 s
+   * - ``signoff run --release -j 4`` beside it
      - 2,500 s
+
+The whole run took 1,406 s longer than run 35's 10,921 s, most of it in
+the grader cross-check (72 minutes against 59) and the bad inputs (18
+against 11). The machine differs; its speed was not measured apart. The
+CI dry run of the same commit took 385 s for ``make test`` against 313 s
+in the last dry run on the earlier machine.
+
+Every step passed: 10,617 patterns with no mismatch and a spread of each
+kind with SS and FF delays; scan shift, capture, reset (IDCODE
+0x24C46001 and CONFIG 0x210 by value) and BIST, clean and with a fault in
+each macro kind, without and with SS and FF delays; SRAM margin with no
+miss; the hand-off check's timing of every mode and corner within 5 ps of
+sign-off's; and every bad input refused.
 
 Sign-off
 ========
@@ -129,5 +159,9 @@ under its threshold to ground, so the crossings presumably make the
 Views
 =====
 
-The hand-off views had not been built when this record was first
-committed.
+The 28 hand-off views and the 4 test views that ``make signoff`` built
+in this run (``build/limpkin_fec/handoff/MANIFEST.tsv`` and
+``handoff_test/MANIFEST.tsv``) have the sizes and SHA-256 that run 35's
+record lists, every one, and the second build of the hand-off views and
+``make atpg-repeat`` gave each again byte for byte. They are not a
+release, since sign-off did not pass.
