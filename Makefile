@@ -30,8 +30,6 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILE := constraints/$(DESIGN).sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FLOW_MODE := merged
-# The change list of the metal revision, below
-METAL_ECO ?= eco/revision_2.tsv
 
 export THREADS PLATFORM_DIR TECH_LEF SDC_FILE RTL_FILES
 export RESULTS_DIR := $(BUILD)
@@ -60,7 +58,7 @@ SDC_MODES := func shift capture bist
 .SECONDARY:
 # A stage that fails leaves no database behind that a later make would take
 .DELETE_ON_ERROR:
-.PHONY: eq-release signoff-bad drop-maps all front bench-workload bench-workload-bad synth floorplan place cts route eco layout layout-bad eco-bad handoff handoff-check handoff-check-bad handoff-manifest handoff-repeat eq early check-floorplan check-floorplan-bad test signoff image image-routed image-eco clean FORCE
+.PHONY: eq-release signoff-bad drop-maps all front bench-workload bench-workload-bad synth floorplan place cts route eco layout layout-bad eco-bad handoff handoff-check handoff-check-bad handoff-manifest handoff-repeat eq early check-floorplan check-floorplan-bad test signoff image image-routed clean FORCE
 all: place
 
 # Content stamps
@@ -103,13 +101,8 @@ $(BUILD)/route.stamp: $(BUILD)/7_cts.odb FORCE
 	$(call stamp,$(FLOW_MODE) $(FAST_LIBS) $(HOLD_REPAIR_ARGS),$< $(BACK_COMMON) flow/route.tcl flow/sram_budget.tcl)
 $(BUILD)/eco.stamp: $(BUILD)/8_route.odb FORCE
 	$(call stamp,$(FLOW_MODE) $(FAST_LIBS) $(HOLD_REPAIR_ARGS),$< $(BACK_COMMON) flow/eco.tcl flow/sram_budget.tcl)
-ifeq ($(METAL_ECO),)
 $(BUILD)/finish.stamp: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,$(FLOW_MODE) $(FAST_LIBS),$< $(BACK_COMMON) flow/finish.tcl)
-else
-$(BUILD)/finish.stamp: $(BUILD)/9_metal_eco.odb FORCE
-	$(call stamp,$(FLOW_MODE) $(FAST_LIBS),$< $(BACK_COMMON) flow/finish.tcl)
-endif
 $(BUILD)/gds.stamp: $(BUILD)/9_final.def FORCE
 	$(call stamp,$(CELL_GDS),$< flow/gds.py)
 $(BUILD)/views_%.stamp: $(BUILD)/9_final.odb FORCE
@@ -117,80 +110,14 @@ $(BUILD)/views_%.stamp: $(BUILD)/9_final.odb FORCE
 $(BUILD)/views_constraints_%.stamp: $(BUILD)/9_final.def FORCE
 	$(call stamp,$* $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$< flow/constraints_view.tcl $(SDC_FILE))
 
-# Metal revision
-# Release 1.4 is metal revision 2 of release 1.3: its base layers are release
-# 1.3's, and its final layout is release 1.3's routed database with the
-# change list METAL_ECO applied to spare cells and tie cells, routed again.
-# Release 1.3 is built again from its own sources, taken from the history
-# into BASE_DIR with a build folder of their own, and its GDS must be the one
-# that release 1.3 signed off (run 33). The placed netlist and the chain file
-# of the final layout are release 1.3's, the netlist with the same changes.
-# METAL_ECO empty runs the whole flow on the RTL instead.
-BASE_COMMIT := 3e49e09120aea13e32803bed99daa0c95abc85c8
-BASE_GDS_SHA256 := 2a8df4189edd5e404538f75672def958028e0dd31a2848cdf449ff886fd5368b
-BASE_THREADS := 8
-BASE_DIR := build/base
-BASE_BUILD := $(BASE_DIR)/build/$(DESIGN)
-BASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" PYTHON_EXE="$(PYTHON_EXE)" FLOW_HOME="$(FLOW_HOME)" QT_QPA_PLATFORM=offscreen
-.PHONY: base base-layout
-
-base: $(BASE_DIR)/gds.pass
-
-$(BASE_DIR)/commit.stamp: FORCE
-	@mkdir -p $(@D)
-	@echo $(BASE_COMMIT) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(BASE_DIR)/Makefile: $(BASE_DIR)/commit.stamp
-	@git cat-file -e '$(BASE_COMMIT)^{commit}' 2>/dev/null || \
-	    { echo "FAIL release 1.3 (commit $(BASE_COMMIT)) is not in this clone's history, so its layout can't be built"; exit 1; }
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
-	@touch $@
-
-# The base's own make decides what is out of date there, by its own stamps
-$(BASE_BUILD)/final.gds: $(BASE_DIR)/Makefile FORCE
-	@echo "make -C $(BASE_DIR) layout THREADS=$(BASE_THREADS) > $(BASE_DIR)/layout.log"
-	@$(BASE_ENV) $(MAKE) -C $(BASE_DIR) --no-print-directory layout THREADS=$(BASE_THREADS) > $(BASE_DIR)/layout.log 2>&1 || \
-	    { tail -40 $(BASE_DIR)/layout.log; exit 1; }
-
-$(BASE_DIR)/gds.pass: $(BASE_BUILD)/final.gds
-	@echo "$(BASE_GDS_SHA256)  $<" | sha256sum --check --quiet - || \
-	    { echo "FAIL the rebuilt release 1.3 GDS differs from the one signed off in run 33"; exit 1; }
-	@echo "base: release 1.3's final.gds rebuilt with SHA-256 $(BASE_GDS_SHA256), as in run 33"
-	@touch $@
-
-ifneq ($(METAL_ECO),)
-$(BUILD)/metal_eco.stamp: $(BASE_DIR)/gds.pass FORCE
-	$(call stamp,$(BASE_COMMIT),$(BASE_BUILD)/9_final.odb $(METAL_ECO) flow/metal_eco.tcl $(FLOW_COMMON))
-$(BUILD)/placed_eco.stamp: $(BASE_DIR)/gds.pass FORCE
-	$(call stamp,$(BASE_COMMIT),$(BASE_BUILD)/6_detail_place.odb $(METAL_ECO) flow/metal_eco.tcl $(FLOW_COMMON))
-$(BUILD)/scan_chains.tsv: $(BASE_DIR)/gds.pass
-	@mkdir -p $(@D)
-	cp $(BASE_BUILD)/scan_chains.tsv $@
-$(BUILD)/6_detail_place.def: $(BASE_DIR)/gds.pass
-	@mkdir -p $(@D)
-	cp $(BASE_BUILD)/6_detail_place.def $@
-ECO_BAD_START := $(BASE_BUILD)/8_route.odb
-else
-ECO_BAD_START := $(BUILD)/8_route.odb
-endif
-
 include tools/tools.mk
 
 synth: $(BUILD)/synth.v
-ifeq ($(METAL_ECO),)
 floorplan: $(BUILD)/2_pdn.odb
 place: $(BUILD)/6_detail_place.odb $(BUILD)/timing_func.txt $(BUILD)/timing_capture.txt
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/8_eco.odb
-else
-# The layout of a metal revision comes from the base, and a stage of the
-# whole flow run here would put its placement beside the revision's files
-floorplan place cts route eco:
-	@echo "FAIL make $@: $(BUILD) holds a metal revision of the base layout; run the whole flow with METAL_ECO= and another BUILD"
-	@exit 1
-endif
 eq: $(BUILD)/eq/pass
 
 # Routed layout, GDS and hand-off views
@@ -220,38 +147,7 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(
     $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib)) \
     $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc)) \
     $(HANDOFF)/$(DESIGN)_scan_chains.tsv $(HANDOFF)/$(DESIGN)_scan.def $(HANDOFF)/$(DESIGN)_spares.tsv
-ifneq ($(METAL_ECO),)
-HANDOFF_VIEWS += $(HANDOFF)/$(DESIGN)_mask_changes.tsv
-endif
 handoff: $(HANDOFF_VIEWS)
-
-# Mask change list
-# The final GDS against release 1.3's, layer by layer: only routing masks may
-# differ, and no cell with base layers may be added, removed or moved. The
-# table of the layers that differ is a hand-off view. The bad inputs are a
-# gate shape added and a cell moved in copies of the final GDS.
-$(HANDOFF)/$(DESIGN)_mask_changes.tsv: $(HANDOFF)/$(DESIGN).gds $(BASE_DIR)/gds.pass scripts/mask_changes.py
-	@mkdir -p $(@D)
-	@echo "$(PYTHON_EXE) scripts/mask_changes.py $(BASE_BUILD)/final.gds $< $@ > $(@D)/mask_changes.log"
-	@$(PYTHON_EXE) scripts/mask_changes.py $(BASE_BUILD)/final.gds $< $@ > $(@D)/mask_changes.log 2>&1 || \
-	    { cat $(@D)/mask_changes.log; rm -f $@; exit 1; }
-	@sed -n '1p;$$p' $(@D)/mask_changes.log
-
-MASK_BAD := $(BUILD)/mask_changes_bad
-.PHONY: mask-changes-bad
-mask-changes-bad: $(HANDOFF)/$(DESIGN).gds $(BASE_DIR)/gds.pass
-	@rm -rf $(MASK_BAD)
-	@mkdir -p $(MASK_BAD)
-	@for fault in gate moved; do \
-	    $(PYTHON_EXE) tests/cases/eco/base_layer_change.py $(HANDOFF)/$(DESIGN).gds $(MASK_BAD)/$$fault.gds $$fault || exit 1; \
-	    if $(PYTHON_EXE) scripts/mask_changes.py $(BASE_BUILD)/final.gds $(MASK_BAD)/$$fault.gds $(MASK_BAD)/$$fault.tsv \
-	            > $(MASK_BAD)/$$fault.log 2>&1; then \
-	        echo "FAIL the mask comparison passed a change of base layers ($$fault)"; exit 1; \
-	    fi; \
-	done
-	@grep -m1 "FAIL base layers changed: layer 7/0 in cell $(DESIGN)" $(MASK_BAD)/gate.log
-	@grep -m1 "FAIL base layers changed: [0-9]* places of cells with base layers differ" $(MASK_BAD)/moved.log
-	@echo "mask-changes-bad: the added gate shape and the moved cell were refused"
 
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
@@ -440,12 +336,6 @@ handoff-check-bad:
 	$(call expect_failure,handoff-spares HANDOFF=$(HANDOFF_BAD)/spares_dropped HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_spares_dropped,FAIL spare_[0-9_]+_nand2 .* is in the database but not in the table)
 	grep -v '^spare_' $(HANDOFF)/$(DESIGN)_spares.tsv > $(HANDOFF_BAD)/spares_empty/$(DESIGN)_spares.tsv
 	$(call expect_failure,handoff-spares HANDOFF=$(HANDOFF_BAD)/spares_empty HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_spares_empty,FAIL the table lists no spare cell while the database holds [0-9]+)
-ifneq ($(METAL_ECO),)
-	@mkdir -p $(HANDOFF_BAD)/spares_used_free
-	awk -F '\t' -v OFS='\t' '!done && $$6 == "used" { $$6 = "free"; done = 1 } { print }' \
-	    $(HANDOFF)/$(DESIGN)_spares.tsv > $(HANDOFF_BAD)/spares_used_free/$(DESIGN)_spares.tsv
-	$(call expect_failure,handoff-spares HANDOFF=$(HANDOFF_BAD)/spares_used_free HANDOFF_CHECK=$(HANDOFF_BAD)/check,handoff_spares_used_free,FAIL spare_[0-9_]+_[a-z0-9]+/[A-Z0-9]+ (is on .*, not on a spare tie net|drives .*, which is connected))
-endif
 	@echo "handoff-check-bad: every bad view was refused"
 
 # The ECO stage must stop on a hand edit that slows the worst setup path at
@@ -501,11 +391,6 @@ image: $(BUILD)/6_detail_place.def
 image-routed: $(BUILD)/9_final.def
 	LAYOUT_DEF=$< LAYOUT_IMAGE=doc/layout_routed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/routed_image.tcl > $(REPORTS)/image_routed.log 2>&1
-# The metal revision over the routed wiring: spare groups, changed cells and
-# changed nets
-image-eco: $(BUILD)/9_final.def
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/eco_picture.py $< $(METAL_ECO) doc/layout_eco.png
-
 # Sign-off's checks of the sources and the bench
 front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(FRONT_JOBS) --out build/signoff_front
@@ -539,8 +424,8 @@ bench-workload-bad:
 # TEST_GRADER_JOBS, which keeps the steps within 15 cores.
 TEST_STEPS := synth front place bench-workload-bad eq early check-floorplan check-floorplan-bad
 TEST_DIR := build/test
-# The test takes the RTL through placement in a build folder of its own,
-# since the sign-off's layout is the metal revision of release 1.3.
+# The test takes the RTL through placement in a build folder of its own, so
+# that it leaves a routed build as it was.
 TEST_BUILD := build/$(DESIGN)_rtl
 TEST_JOBS ?= 5
 TEST_FRONT_JOBS ?= 6
@@ -570,7 +455,7 @@ test:
 $(TEST_DIR)/%.result:
 	@echo "test: make $* started"
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory -j1 $* METAL_ECO= BUILD=$(TEST_BUILD) FRONT_JOBS=$(TEST_FRONT_JOBS) GRADER_JOBS=$(TEST_GRADER_JOBS) \
+	if $(MAKE) --no-print-directory -j1 $* BUILD=$(TEST_BUILD) FRONT_JOBS=$(TEST_FRONT_JOBS) GRADER_JOBS=$(TEST_GRADER_JOBS) \
 	        > $(TEST_DIR)/$*.log 2>&1; then \
 	    result=passed; \
 	elif grep -qs "^$*[[:space:]]" signoff/pending; then \
@@ -589,12 +474,9 @@ $(foreach step,$(TEST_PLACED),$(eval $(TEST_DIR)/$(step).result: $(TEST_DIR)/pla
 $(TEST_DIR)/test-patterns.result $(TEST_DIR)/test-grader.result: $(TEST_DIR)/test-atpg.result
 
 # The whole sign-off of the routed block
-# A metal revision's synthesis, placed netlist and chain file are not on the
-# GDS's way, and sign-off, its faults and the views read them.
-SIGNOFF_INPUTS := $(BUILD)/final.gds $(BUILD)/synth.v $(BUILD)/6_detail_place.v $(BUILD)/6_detail_place.def $(BUILD)/scan_chains.tsv
-signoff: $(SIGNOFF_INPUTS)
+signoff: $(BUILD)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) --no-print-directory eq-release $(if $(METAL_ECO),eq-revision)
+	$(MAKE) --no-print-directory eq-release
 	$(MAKE) --no-print-directory atpg stil
 	$(MAKE) --no-print-directory checks NETLIST=$(BUILD)/9_final.v DEF=$(BUILD)/9_final.def \
 	    CHECKS_DIR=build/checks_final
@@ -627,7 +509,7 @@ id-bit-trials:
 # The bad inputs of the checks that need a routed layout, which the test
 # can't run
 signoff-bad:
-	$(call run_each,layout-bad eco-bad checks-delays-bad sram-margin-bad handoff-check-bad atpg-bad check-patterns-bad check-atpg-grader-bad eq-revision-bad id-bit-trial-bad $(if $(METAL_ECO),mask-changes-bad metal-eco-bad))
+	$(call run_each,layout-bad eco-bad checks-delays-bad sram-margin-bad handoff-check-bad atpg-bad check-patterns-bad check-atpg-grader-bad eq-release-bad id-bit-trial-bad)
 
 clean:
 	rm -rf $(BUILD)

@@ -9,14 +9,6 @@ synth = "build/limpkin_fec/synth.v"
 def = "build/limpkin_fec/9_final.def"
 gds = "build/limpkin_fec/final.gds"
 
-# Release 1.4 is metal revision 2 of release 1.3: the spare and tie cells
-# that release 1.3 placed are joined again, and only their nets are routed
-# again.
-[frozen]
-start = "build/base/build/limpkin_fec/9_final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only change on release 1.3's layout"
-
 # Package bumps on a 50 um grid from the die's corner, VDD and VSS in a
 # checkerboard. Each 16 um pad feeds the M9 straps of its own rail under it,
 # two or three 2 um straps, so there are feed points along each of them,
