@@ -35,9 +35,7 @@ $(BUILD)/5_scan_stitch.odb: $(BUILD)/scan_stitch.stamp
 	$(call logged,$(REPORTS)/scan_stitch.log,$(LAYPNR) -exit flow/scan_stitch.tcl)
 $(BUILD)/6_detail_place.odb: $(BUILD)/detail_place.stamp
 	$(call logged,$(REPORTS)/detail_place.log,$(LAYPNR) -exit flow/detail_place.tcl)
-ifeq ($(METAL_ECO),)
 $(BUILD)/6_detail_place.def $(BUILD)/6_detail_place.v: $(BUILD)/6_detail_place.odb
-endif
 $(BUILD)/7_cts.odb: $(BUILD)/cts.stamp
 	$(call logged,$(REPORTS)/cts.log,env HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" $(LAYPNR) -exit flow/cts.tcl)
 $(BUILD)/7_cts.def: $(BUILD)/7_cts.odb
@@ -52,36 +50,8 @@ $(BUILD)/8_eco.odb: $(BUILD)/eco.stamp
 	$(call logged,$(REPORTS)/eco.log,env HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" $(LAYPNR) -exit flow/eco.tcl)
 $(BUILD)/8_eco.def: $(BUILD)/8_eco.odb
 $(BUILD)/9_final.odb: $(BUILD)/finish.stamp
-	$(call logged,$(REPORTS)/finish.log,env FINISH_START=$(FINISH_START) $(LAYPNR) -exit flow/finish.tcl)
+	$(call logged,$(REPORTS)/finish.log,env FINISH_START=$(BUILD)/8_eco.odb $(LAYPNR) -exit flow/finish.tcl)
 
-# Metal revision on the base layout, and the same changes on its placed
-# netlist
-ifeq ($(METAL_ECO),)
-FINISH_START := $(BUILD)/8_eco.odb
-else
-FINISH_START := $(BUILD)/9_metal_eco.odb
-$(BUILD)/9_metal_eco.odb: $(BUILD)/metal_eco.stamp
-	$(call logged,$(REPORTS)/metal_eco.log,env METAL_ECO_START=$(BASE_BUILD)/9_final.odb METAL_ECO_LIST=$(METAL_ECO) \
-	    $(LAYPNR) -exit flow/metal_eco.tcl)
-# The stage must refuse a change list whose old net is wrong and one that
-# moves a logic cell's output, on the placed netlist
-METAL_ECO_BAD := $(BUILD)/metal_eco_bad
-.PHONY: metal-eco-bad
-metal-eco-bad: $(BASE_DIR)/gds.pass
-	@mkdir -p $(METAL_ECO_BAD)
-	@for case in wrong_old_net logic_output; do \
-	    if env METAL_ECO_START=$(BASE_BUILD)/6_detail_place.odb METAL_ECO_LIST=tests/cases/eco/$$case.tsv METAL_ECO_ROUTE=0 \
-	            METAL_ECO_NETLIST=$(METAL_ECO_BAD)/$$case.v $(LAYPNR) -exit flow/metal_eco.tcl > $(METAL_ECO_BAD)/$$case.log 2>&1; then \
-	        echo "FAIL the ECO stage passed the bad change list $$case"; exit 1; \
-	    fi; \
-	done
-	@grep -m1 "_073003_/B2 is on _030706_, not on _030698_" $(METAL_ECO_BAD)/wrong_old_net.log
-	@grep -m1 "_073002_/Y is an output of a cell that is neither a spare nor an IDCODE tie cell" $(METAL_ECO_BAD)/logic_output.log
-	@echo "metal-eco-bad: both bad change lists were refused"
-$(BUILD)/6_detail_place.v: $(BUILD)/placed_eco.stamp
-	$(call logged,$(REPORTS)/placed_eco.log,env METAL_ECO_START=$(BASE_BUILD)/6_detail_place.odb METAL_ECO_LIST=$(METAL_ECO) \
-	    METAL_ECO_ROUTE=0 METAL_ECO_NETLIST=$@ $(LAYPNR) -exit flow/metal_eco.tcl)
-endif
 $(BUILD)/9_final.def $(BUILD)/9_final.v: $(BUILD)/9_final.odb
 
 # Hand-off views, one corner and one kind of view a session
@@ -114,9 +84,9 @@ $(BAD_LAYOUT)/views.log: $(BUILD)/9_final.odb $(BUILD)/scan_chains.tsv FORCE
 	fi
 
 # The ECO stage on a bad hand edit, which must fail
-$(BAD_ECO)/%.log: $(ECO_BAD_START) tests/cases/eco/%.tcl FORCE
+$(BAD_ECO)/%.log: $(BUILD)/8_route.odb tests/cases/eco/%.tcl FORCE
 	@mkdir -p $(BAD_ECO)/$*
-	@ln -sf $(realpath $(ECO_BAD_START)) $(BAD_ECO)/$*/8_route.odb
+	@ln -sf $(realpath $(BUILD)/8_route.odb) $(BAD_ECO)/$*/8_route.odb
 	@if env RESULTS_DIR=$(BAD_ECO)/$* REPORTS_DIR=$(BAD_ECO)/$* ECO_EDIT_TCL=tests/cases/eco/$*.tcl \
 	        HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" $(LAYPNR) -exit flow/eco.tcl > $@ 2>&1; then \
 	    echo "FAIL the ECO stage passed the bad edit $*"; exit 1; \
@@ -191,17 +161,11 @@ $(BUILD)/eq/pass: $(BUILD)/6_detail_place.v $(BUILD)/synth.v
 
 # Equivalence of the final netlist in function with the RTL
 # Both test inputs are held at 0, where the collars' test points must leave
-# every output as it was. eq-release takes this checkout's RTL. eq-revision
-# takes release 1.3's from the base's sources, with the points that metal
-# revision 2 changes cut in both designs (scripts/eq_cut_points.py), so that
-# a pass says that nothing else differs. The hints of this synthesis serve,
-# since the registers of both RTLs have the same names.
+# every output as it was.
 EQ_RELEASE_NETLIST ?= $(BUILD)/9_final.v
 EQ_RELEASE_CONSTANTS ?= scan_en: 0$(comma) test_mode: 0
 EQ_RELEASE = $(BUILD)/eq_release
-EQ_REVISION = $(BUILD)/eq_revision
-EQ_CUT ?= read,capture
-.PHONY: eq-revision eq-revision-bad
+.PHONY: eq-release-bad
 
 # $(call eq_reference,DIR,RTL_FOLDER) writes DIR/in/ref.v from the RTL named
 # by RTL_FOLDER's design.json
@@ -220,42 +184,15 @@ eq-release:
 	tclsh tools/strip_scan_out.tcl $(DESIGN) $(EQ_RELEASE_NETLIST) $(EQ_RELEASE)/in/netlist.v
 	$(call eq_job,$(EQ_RELEASE),netlist.v,$(EQ_RELEASE_CONSTANTS))
 
-eq-revision: $(BASE_DIR)/Makefile
-	$(call need_files,$(EQ_RELEASE_NETLIST))
-	@rm -rf $(EQ_REVISION)
-	@mkdir -p $(EQ_REVISION)/in/base
-	cp -r $(BASE_DIR)/rtl $(BASE_DIR)/design.json $(EQ_REVISION)/in/base/
-	$(PYTHON_EXE) scripts/eq_cut_points.py rtl $(EQ_REVISION)/in/base $(EQ_CUT)
-	$(call eq_reference,$(EQ_REVISION),$(EQ_REVISION)/in/base)
-	@# The hints come from a synthesis of the cut reference itself, since the
-	@# checker reads no stage whose ports differ from the reference's.
-	@mkdir -p $(EQ_REVISION)/in/stages
-	$(call logged,$(REPORTS)/eq_revision_synth.log,env STAGES_DIR=$(EQ_REVISION)/in/stages SIGNOFF_SDC_DIR=/opt/signoff \
-	    NETLIST=$(EQ_REVISION)/synth.v REPORTS_DIR=$(EQ_REVISION) SDC_FILE=$(BASE_DIR)/$(SDC_FILE) \
-	    RTL_FILES="$$(cd $(EQ_REVISION)/in/base && python3 -c 'import json, os; print(" ".join(os.path.abspath(name) for name in json.load(open("design.json"))["files"]))')" \
-	    $(GATESYN) $(SYNTH_SCRIPT))
-	tclsh tools/strip_scan_out.tcl $(DESIGN) $(EQ_RELEASE_NETLIST) $(EQ_REVISION)/in/stripped.v
-	$(PYTHON_EXE) scripts/eq_cut_points.py netlist $(DESIGN) $(EQ_REVISION)/in/stripped.v $(EQ_REVISION)/in/netlist.v $(EQ_CUT)
-	$(call eq_job,$(EQ_REVISION),netlist.v,$(EQ_RELEASE_CONSTANTS))
-
-# With one group left uncut, the checker must find the difference that metal
-# revision 2 makes there and write its trace: REVISION[1] on read data bit 9,
-# and the IDCODE version at tdo.
-define eq_revision_bad
-	@if $(MAKE) --no-print-directory eq-revision EQ_REVISION=$(BUILD)/eq_revision_$(1) EQ_CUT=$(2) \
-	    > $(REPORTS)/eq_revision_$(1)_make.log 2>&1; then \
-	    echo "FAIL eq-revision passed with the $(1) points uncut"; exit 1; \
+# With test_mode free the bypass differs from the macro read. The checker
+# must refuse and name the points that differ.
+eq-release-bad:
+	@if $(MAKE) --no-print-directory eq-release EQ_RELEASE=$(BUILD)/eq_release_bad EQ_RELEASE_CONSTANTS='scan_en: 0' \
+	    EQ_BUDGET_S=300 > $(REPORTS)/eq_release_bad_make.log 2>&1; then \
+	    echo "FAIL eq-release passed with test_mode free"; exit 1; \
 	fi
-	@grep -m1 "Verdict: NOT-EQUIVALENT (exit 1)" $(REPORTS)/eq_revision_$(1).log || \
-	    { tail -5 $(REPORTS)/eq_revision_$(1).log; echo "FAIL eq-revision with the $(1) points uncut ended without a difference"; exit 1; }
-	@grep -m1 -E "Found difference for PO: $(3)( |$$)" $(REPORTS)/eq_revision_$(1).log || \
-	    { echo "FAIL eq-revision with the $(1) points uncut differs elsewhere than at $(3)"; exit 1; }
-	@test -s $(BUILD)/eq_revision_$(1)/trace.vcd || { echo "FAIL eq-revision with the $(1) points uncut wrote no trace"; exit 1; }
-endef
-eq-revision-bad:
-	$(call eq_revision_bad,read,capture,s_axil_rdata\[9\])
-	$(call eq_revision_bad,capture,read,tdo)
-	@echo "eq-revision-bad: both uncut groups differ from release 1.3, each with a trace"
+	@grep -m1 -E "Verdict: NOT.EQUIVALENT|diagnosis: points that differ" $(REPORTS)/eq_release_bad.log
+	@echo "eq-release-bad: the difference in test_mode was found"
 
 # Netlist checks: simulation and layout queries
 # Benches run in four states from X. Netlists run on the kit's cell models,
