@@ -1017,9 +1017,14 @@ routes, both on estimated wires, and in an ECO stage on the routed
 database with extracted parasitics, which reroutes only the nets that it
 touched. Setup is repaired to 10 ps on estimates and to 2 ps in the ECO.
 Hold is repaired to 5 ps after the tree, only where it fails on global
-routes, and to 10 ps in the ECO. The layout tool's extraction has read
-hold 1.4 to 2.9 ps above sign-off's, so 10 ps leaves about 7 ps at
-sign-off. Each hold repair pads only the ends that miss its margin.
+routes, and to 16 ps in the ECO. Sign-off times the ``s_axis_tdata``
+inputs from a reference pin of its own choice in the clock tree, and it
+has read their hold up to 7.6 ps below the ECO's figure. In run 27's
+first layout, repaired to 10 ps, ``s_axis_tdata[58]`` kept +2.5 ps at
+sign-off where the ECO had seen +10.1 ps. At 16 ps sign-off kept +7.8 ps
+on these inputs. On register paths the layout tool's extraction reads
+hold 1.4 to 2.9 ps above sign-off's. Each hold repair pads only the ends
+that miss its margin.
 
 The SRAM views are typical only, and sign-off derates them by 10%. The
 repair on global routes and in the ECO times them at the budget of 1.5
