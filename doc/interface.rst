@@ -317,8 +317,20 @@ read. CLEAR zeroes all counters at one core edge.
 
 DERAND and DUAL_BASIS are sampled when step 0 of a frame enters the
 trellis, and that frame keeps them through decoding, so a write while
-frames are in flight acts from the next frame that starts. RETRY is
-sampled when a complete frame enters RS decoding.
+frames are in flight acts from the next frame that starts. At the ports,
+a CONTROL write taken before the handshake of a frame's first beat (for
+example, one whose response was taken before that beat was offered) sets
+the frame's DERAND and DUAL_BASIS, and a write taken at or after the
+handshake of its third beat does not. For a write taken in between,
+either can happen, because step 0 may wait in the ingress behind the
+previous frame's last beat.
+
+RETRY is sampled when a complete frame enters RS decoding, which is
+after its last input beat and before its first output beat. A write
+whose response was taken before the frame's last beat was offered sets
+RETRY for that frame, and a write taken after the frame's first output
+beat is offered does not. A write in between may or may not apply to
+it.
 
 A COMMAND write is a pulse into the core domain. FLUSH and CLEAR written
 together are both carried out. A FLUSH while a flush is busy is ignored.
@@ -400,8 +412,9 @@ Resets
      - returns CONTROL to its reset value and drops any register access
        in progress; the ``s_axil`` ready and valid outputs are low from
        the third ``lite_clk`` edge after assertion until the fourth edge
-       after release. Decoding goes on, and frames already started keep
-       their modes.
+       after release. Decoding goes on. Frames already started keep
+       DERAND and DUAL_BASIS, and a frame takes the RETRY value that
+       CONTROL holds when it enters RS decoding.
    * - ``trst_n``
      - clears the TAP controller (Test-Logic-Reset) and instruction
        register at once, with ``tck`` stopped or running; a BIST run in
@@ -420,7 +433,8 @@ Requests that meet
    * - write and read of CONTROL in one cycle
      - the read returns the old value
    * - CONTROL written while frames are in flight
-     - frames started before the write keep their modes
+     - frames started before the write keep DERAND and DUAL_BASIS. RETRY
+       is the value when the frame enters RS decoding
    * - register access during a core reset
      - taken and answered; counters read 0, STATUS shows CORE_RESET,
        COMMAND is dropped. CONFIG reads 0x210, since REVISION and
