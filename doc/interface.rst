@@ -313,7 +313,17 @@ agree. CONFIG depends on neither reset, and writes to it are ignored.
 The counters are in the core domain and are read directly: a read
 samples the counter at the ``lite_clk`` edge that ends the read's
 address phase, so a count that increments on that edge shows in the next
-read. CLEAR zeroes all counters at one core edge.
+read. FRAMES_IN and FRAMING_ERRORS count on the second core edge after
+the handshake of the beat that ends the frame (beat 1023 when ``tlast``
+is missing), and FRAMES_OUT on the second core edge after the handshake
+of the frame's last beat. A read taken on the third core edge after that
+handshake or later shows the count.
+
+CLEAR zeroes all counters on the second core edge after the COMMAND
+write is taken. A read taken on the next ``lite_clk`` edge after the
+write still returns the old counts, and any later read the cleared ones.
+Events that would have counted on the clearing edge or on the core edge
+after it are lost.
 
 DERAND and DUAL_BASIS are sampled when step 0 of a frame enters the
 trellis, and that frame keeps them through decoding, so a write while
