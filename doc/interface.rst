@@ -168,10 +168,13 @@ Framing:
   ``s_axis_tready`` is low, and the next beat starts a new frame.
 * No ``tlast`` on beat 1023 ends the frame after beat 1023. Later beats are
   discarded up to and including the next one with ``tlast``, and the beat
-  after that starts a new frame.
+  after that starts a new frame. A FLUSH also ends the discard, so the
+  first beat taken after the flush starts a frame.
+* A FLUSH in mid-frame ends the frame after the last beat taken, and the
+  rest is filled as after an early ``tlast``.
 
-Either case sets FRAME_ERROR in that frame's four status bytes and counts
-one framing error. Only that frame is damaged.
+Each case sets FRAME_ERROR in that frame's four status bytes, and the
+frame counts in FRAMES_IN and FRAMING_ERRORS. Only that frame is damaged.
 
 Frame output
 ============
@@ -276,7 +279,8 @@ ignored; every response is OKAY. ``wstrb`` is honoured for CONTROL.
      - frames whose last beat was taken on ``m_axis``, aborted ones aside
    * - 2
      - FRAMING_ERRORS
-     - frames with an early or missing ``tlast``
+     - frames with an early or missing ``tlast``, or ended by a FLUSH
+       in mid-frame
    * - 3
      - MARKER_ERRORS
      - frames whose decoded sync marker differed
@@ -317,7 +321,8 @@ read. FRAMES_IN and FRAMING_ERRORS count on the second core edge after
 the handshake of the beat that ends the frame (beat 1023 when ``tlast``
 is missing), and FRAMES_OUT on the second core edge after the handshake
 of the frame's last beat. A read taken on the third core edge after that
-handshake or later shows the count.
+handshake or later shows the count. A frame that a FLUSH ends in
+mid-frame counts before FLUSH_BUSY clears.
 
 CLEAR zeroes all counters on the second core edge after the COMMAND
 write is taken. A read taken on the next ``lite_clk`` edge after the
@@ -344,6 +349,14 @@ it.
 
 A COMMAND write is a pulse into the core domain. FLUSH and CLEAR written
 together are both carried out. A FLUSH while a flush is busy is ignored.
+
+A FLUSH lowers ``s_axis_tready`` on the second core edge after the write
+is taken, so a beat taken up to and including that edge still belongs
+to the stream being ended. A source that offers the next stream only
+after the write response has been taken never has a beat of it taken
+into the old stream. Its first beat waits until the flush is over, and
+``s_axis_tready`` rises again on the core edge at which FLUSH_BUSY
+clears.
 
 TAP
 ===
@@ -470,5 +483,6 @@ Requests that meet
        resumes after BIST as after a core reset
    * - BIST start while BIST runs
      - ignored
-   * - FLUSH and a BIST start together
-     - BIST wins; the flush is dropped
+   * - FLUSH and a BIST start together, or a FLUSH while BIST runs
+     - BIST wins. A FLUSH written from the BIST start until OFFLINE has
+       fallen is dropped

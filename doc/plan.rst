@@ -462,7 +462,8 @@ Flush
 
 Decoding lags the input by about four blocks, so a frame completes only
 when steps of the next frame arrive. A flush command ends a stream: the
-ingress stops taking beats, feeds 320 steps (five blocks) of neutral
+ingress stops taking beats, ends a partly received frame as an early
+``tlast`` would, feeds 320 steps (five blocks) of neutral
 symbols (3 for G1 and 4 for G2, each costing 0 or 1), waits until the last
 real frame is complete, and restarts the trellis: metrics, trace-forward,
 bank rotation and frame count are cleared as after a core reset, while the
