@@ -223,7 +223,8 @@ aligned. The slave takes a write when ``awvalid`` and ``wvalid`` are both
 high and answers the next cycle; it takes a read when ``arvalid`` is
 high and answers the next cycle. One write and one read may be in progress
 at once. Reads of unused addresses return 0, and writes to them are
-ignored; every response is OKAY. ``wstrb`` is honoured for CONTROL.
+ignored; every response is OKAY. A CONTROL write with ``wstrb[0]`` low
+is ignored, and a COMMAND write acts whatever its strobes.
 
 .. list-table::
    :header-rows: 1
@@ -242,12 +243,14 @@ ignored; every response is OKAY. ``wstrb`` is honoured for CONTROL.
      - CONFIG
      - RO
      - 0x210
-     - bits 4:0 GF_MULTIPLIERS (16) and bits 11:8 REVISION (2), other bits 0
+     - bits 4:0 GF_MULTIPLIERS (the build's multiplier count, 16 in this
+       block) and bits 11:8 REVISION (2), other bits 0
    * - 0x008
      - CONTROL
      - RW
      - 0x7
-     - bit 0 DERAND, bit 1 DUAL_BASIS, bit 2 RETRY
+     - bit 0 DERAND, bit 1 DUAL_BASIS, bit 2 RETRY. Bits 31:3 read 0 and
+       ignore writes
    * - 0x00C
      - COMMAND
      - WO
