@@ -78,8 +78,13 @@ Scan
 ====
 
 ``test_mode`` and ``scan_en`` are static test controls from the SoC's test
-controller, both low in mission mode and in BIST. The block holds 16 scan
-chains, each from ``scan_in[i]`` to ``scan_out[i]``, of 586 or 587 flops.
+controller, both low in mission mode. BIST runs with ``scan_en`` low and
+``test_mode`` at either value. When ``test_mode`` falls, the resets pass
+from the raw inputs to their synchronizers, which scan leaves in any
+state, so ``test_mode`` must change only while ``core_rst_n`` and
+``lite_rst_n`` are low, or with the clocks stopped ahead of a scan load.
+The block holds 16 scan chains, each from ``scan_in[i]`` to
+``scan_out[i]``, of 586 or 587 flops.
 Every chain runs through its ``core_clk`` flops first and then through its
 ``lite_clk`` flops, with one lockup latch at the crossing where the chain
 has both. The scan flops have only an inverted output, so the data

@@ -135,7 +135,9 @@ boundary.
      - static
      - 1 in scan shift and capture; bypasses reset synchronizers and,
        while BIST is not running, the SRAM read data. A BIST run reads
-       the macros with ``test_mode`` at either value
+       the macros with ``test_mode`` at either value. Changes only while
+       ``core_rst_n`` and ``lite_rst_n`` are low, or with the clocks
+       stopped ahead of a scan load
    * - ``scan_en``
      - in
      - 1
