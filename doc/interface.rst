@@ -356,12 +356,13 @@ A COMMAND write is a pulse into the core domain. FLUSH and CLEAR written
 together are both carried out. A FLUSH while a flush is busy is ignored.
 
 A FLUSH lowers ``s_axis_tready`` on the second core edge after the write
-is taken, so a beat taken up to and including that edge still belongs
-to the stream being ended. A source that offers the next stream only
-after the write response has been taken never has a beat of it taken
-into the old stream. Its first beat waits until the flush is over, and
-``s_axis_tready`` rises again on the core edge at which FLUSH_BUSY
-clears.
+is taken. A beat taken up to and including that edge belongs to the
+stream being ended, and a beat still offered then waits and is taken
+after the flush as the first beat of the next stream. A source therefore
+keeps the two streams apart by writing FLUSH only once its last beat has
+been taken, and offering the next stream only once the write response
+has been taken. ``s_axis_tready`` rises again on the core edge at which
+FLUSH_BUSY clears.
 
 TAP
 ===
