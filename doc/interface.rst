@@ -330,8 +330,9 @@ handshake or later shows the count. A frame that a FLUSH ends in
 mid-frame counts before FLUSH_BUSY clears.
 
 CLEAR zeroes all counters on the second core edge after the COMMAND
-write is taken. A read taken on the next ``lite_clk`` edge after the
-write still returns the old counts, and any later read the cleared ones.
+write is taken. A read taken on the ``lite_clk`` edge after the one that
+took the write still returns the old counts, and any later read the
+cleared ones.
 Events that would have counted on the clearing edge or on the core edge
 after it are lost.
 
