@@ -491,5 +491,5 @@ Requests that meet
    * - BIST start while BIST runs
      - ignored
    * - FLUSH and a BIST start together, or a FLUSH while BIST runs
-     - BIST wins. A FLUSH written from the BIST start until OFFLINE has
-       fallen is dropped
+     - BIST wins. A FLUSH whose write is taken from the BIST start up to
+       and including the edge on which OFFLINE falls is dropped
