@@ -135,7 +135,9 @@ boundary.
      - static
      - 1 in scan shift and capture; bypasses reset synchronizers and,
        while BIST is not running, the SRAM read data. A BIST run reads
-       the macros with ``test_mode`` at either value
+       the macros with ``test_mode`` at either value. Changes only while
+       ``core_rst_n`` and ``lite_rst_n`` are low, or with the clocks
+       stopped ahead of a scan load
    * - ``scan_en``
      - in
      - 1
@@ -168,10 +170,13 @@ Framing:
   ``s_axis_tready`` is low, and the next beat starts a new frame.
 * No ``tlast`` on beat 1023 ends the frame after beat 1023. Later beats are
   discarded up to and including the next one with ``tlast``, and the beat
-  after that starts a new frame.
+  after that starts a new frame. A FLUSH also ends the discard, so the
+  first beat taken after the flush starts a frame.
+* A FLUSH in mid-frame ends the frame after the last beat taken, and the
+  rest is filled as after an early ``tlast``.
 
-Either case sets FRAME_ERROR in that frame's four status bytes and counts
-one framing error. Only that frame is damaged.
+Each case sets FRAME_ERROR in that frame's four status bytes, and the
+frame counts in FRAMES_IN and FRAMING_ERRORS. Only that frame is damaged.
 
 Frame output
 ============
@@ -220,7 +225,8 @@ aligned. The slave takes a write when ``awvalid`` and ``wvalid`` are both
 high and answers the next cycle; it takes a read when ``arvalid`` is
 high and answers the next cycle. One write and one read may be in progress
 at once. Reads of unused addresses return 0, and writes to them are
-ignored; every response is OKAY. ``wstrb`` is honoured for CONTROL.
+ignored; every response is OKAY. A CONTROL write with ``wstrb[0]`` low
+is ignored, and a COMMAND write acts whatever its strobes.
 
 .. list-table::
    :header-rows: 1
@@ -239,12 +245,14 @@ ignored; every response is OKAY. ``wstrb`` is honoured for CONTROL.
      - CONFIG
      - RO
      - 0x210
-     - bits 4:0 GF_MULTIPLIERS (16) and bits 11:8 REVISION (2), other bits 0
+     - bits 4:0 GF_MULTIPLIERS (the build's multiplier count, 16 in this
+       block) and bits 11:8 REVISION (2), other bits 0
    * - 0x008
      - CONTROL
      - RW
      - 0x7
-     - bit 0 DERAND, bit 1 DUAL_BASIS, bit 2 RETRY
+     - bit 0 DERAND, bit 1 DUAL_BASIS, bit 2 RETRY. Bits 31:3 read 0 and
+       ignore writes
    * - 0x00C
      - COMMAND
      - WO
@@ -276,7 +284,8 @@ ignored; every response is OKAY. ``wstrb`` is honoured for CONTROL.
      - frames whose last beat was taken on ``m_axis``, aborted ones aside
    * - 2
      - FRAMING_ERRORS
-     - frames with an early or missing ``tlast``
+     - frames with an early or missing ``tlast``, or ended by a FLUSH
+       in mid-frame
    * - 3
      - MARKER_ERRORS
      - frames whose decoded sync marker differed
@@ -313,15 +322,48 @@ agree. CONFIG depends on neither reset, and writes to it are ignored.
 The counters are in the core domain and are read directly: a read
 samples the counter at the ``lite_clk`` edge that ends the read's
 address phase, so a count that increments on that edge shows in the next
-read. CLEAR zeroes all counters at one core edge.
+read. FRAMES_IN and FRAMING_ERRORS count on the second core edge after
+the handshake of the beat that ends the frame (beat 1023 when ``tlast``
+is missing), and FRAMES_OUT on the second core edge after the handshake
+of the frame's last beat. A read taken on the third core edge after that
+handshake or later shows the count. A frame that a FLUSH ends in
+mid-frame counts before FLUSH_BUSY clears.
+
+CLEAR zeroes all counters on the second core edge after the COMMAND
+write is taken. A read taken on the ``lite_clk`` edge after the one that
+took the write still returns the old counts, and any later read the
+cleared ones.
+Events that would have counted on the clearing edge or on the core edge
+after it are lost.
 
 DERAND and DUAL_BASIS are sampled when step 0 of a frame enters the
 trellis, and that frame keeps them through decoding, so a write while
-frames are in flight acts from the next frame that starts. RETRY is
-sampled when a complete frame enters RS decoding.
+frames are in flight acts from the next frame that starts. At the ports,
+a CONTROL write taken before the handshake of a frame's first beat (for
+example, one whose response was taken before that beat was offered) sets
+the frame's DERAND and DUAL_BASIS, and a write taken at or after the
+handshake of its third beat does not. For a write taken in between,
+either can happen, because step 0 may wait in the ingress behind the
+previous frame's last beat.
+
+RETRY is sampled when a complete frame enters RS decoding, which is
+after its last input beat and before its first output beat. A write
+whose response was taken before the frame's last beat was offered sets
+RETRY for that frame, and a write taken after the frame's first output
+beat is offered does not. A write in between may or may not apply to
+it.
 
 A COMMAND write is a pulse into the core domain. FLUSH and CLEAR written
 together are both carried out. A FLUSH while a flush is busy is ignored.
+
+A FLUSH lowers ``s_axis_tready`` on the second core edge after the write
+is taken. A beat taken up to and including that edge belongs to the
+stream being ended, and a beat still offered then waits and is taken
+after the flush as the first beat of the next stream. A source therefore
+keeps the two streams apart by writing FLUSH only once its last beat has
+been taken, and offering the next stream only once the write response
+has been taken. ``s_axis_tready`` rises again on the core edge at which
+FLUSH_BUSY clears.
 
 TAP
 ===
@@ -400,8 +442,9 @@ Resets
      - returns CONTROL to its reset value and drops any register access
        in progress; the ``s_axil`` ready and valid outputs are low from
        the third ``lite_clk`` edge after assertion until the fourth edge
-       after release. Decoding goes on, and frames already started keep
-       their modes.
+       after release. Decoding goes on. Frames already started keep
+       DERAND and DUAL_BASIS, and a frame takes the RETRY value that
+       CONTROL holds when it enters RS decoding.
    * - ``trst_n``
      - clears the TAP controller (Test-Logic-Reset) and instruction
        register at once, with ``tck`` stopped or running; a BIST run in
@@ -420,7 +463,8 @@ Requests that meet
    * - write and read of CONTROL in one cycle
      - the read returns the old value
    * - CONTROL written while frames are in flight
-     - frames started before the write keep their modes
+     - frames started before the write keep DERAND and DUAL_BASIS. RETRY
+       is the value when the frame enters RS decoding
    * - register access during a core reset
      - taken and answered; counters read 0, STATUS shows CORE_RESET,
        COMMAND is dropped. CONFIG reads 0x210, since REVISION and
@@ -446,5 +490,6 @@ Requests that meet
        resumes after BIST as after a core reset
    * - BIST start while BIST runs
      - ignored
-   * - FLUSH and a BIST start together
-     - BIST wins; the flush is dropped
+   * - FLUSH and a BIST start together, or a FLUSH while BIST runs
+     - BIST wins. A FLUSH whose write is taken from the BIST start up to
+       and including the edge on which OFFLINE falls is dropped
