@@ -658,7 +658,7 @@ remains untestable is AU, with one of these causes:
    * - ``no_capture``
      - launched, but proven never to reach a capturing flop
 
- A stuck-at pattern loads the chains, forces the inputs, measures the
+A stuck-at pattern loads the chains, forces the inputs, measures the
 outputs and pulses ``core_clk`` and ``lite_clk`` once together. Transition
 patterns launch on a first pulse and capture on a second, in one of two
 procedures:
