@@ -1,8 +1,10 @@
 // AXI4-Lite register slave
 //
-// A write is taken when both address and data are valid and a read when its
-// address is valid, each answered in the next cycle with an OKAY response,
-// and one of each may be in progress at once. Since lite_clk is divided from
+// The address and data of a write are taken on their own handshakes, the
+// first to arrive waits in a register for the other, and the write is
+// answered in the cycle after both are in. A read is taken when its address
+// is valid and answered in the next cycle. Every response is OKAY, and one
+// write and one read may be in progress at once. Since lite_clk is divided from
 // core_clk with aligned rising edges, CONTROL, STATUS and the counters cross
 // between the domains without synchronizers. A COMMAND bit is held for one
 // lite cycle and turned into a one-cycle core pulse by an edge detector.
@@ -52,9 +54,22 @@ module lf_regs #(
   localparam logic [9:0] WORD_STATUS  = 10'h004;
   localparam logic [9:0] WORD_COUNTER = 10'h010;
 
-  logic        write_ready;
+  logic        address_ready;
+  logic        data_ready;
+  logic        address_take;
+  logic        data_take;
+  logic        address_held;
+  logic        data_held;
   logic        write_take;
   logic [9:0]  write_word;
+  logic        held_control;
+  logic        held_command;
+  logic [2:0]  held_data;
+  logic        held_strobe;
+  logic        write_control;
+  logic        write_command;
+  logic [2:0]  write_data;
+  logic        write_strobe;
   logic        read_ready;
   logic        read_take;
   logic [9:0]  read_word;
@@ -64,28 +79,60 @@ module lf_regs #(
 
   assign write_word = s_axil_awaddr[11:2];
   assign read_word  = s_axil_araddr[11:2];
-  assign write_take = s_axil_awvalid & s_axil_wvalid & write_ready;
   assign read_take  = s_axil_arvalid & read_ready;
 
-  // Write handshake
+  // Write handshakes
+  // The readies stay registers rather than wait for both valids, since the
+  // port's input and output budgets leave no time for a path from valid to ready.
+  assign address_take = s_axil_awvalid & address_ready;
+  assign data_take    = s_axil_wvalid & data_ready;
+  assign write_take   = (address_take | address_held) & (data_take | data_held);
+
   always_ff @(posedge lite_clk) begin
     if (lite_port_reset) begin
-      write_ready   <= 1'b0;
+      address_ready <= 1'b0;
+      data_ready    <= 1'b0;
+      address_held  <= 1'b0;
+      data_held     <= 1'b0;
       s_axil_bvalid <= 1'b0;
     end else if (write_take) begin
-      write_ready   <= 1'b0;
+      address_ready <= 1'b0;
+      data_ready    <= 1'b0;
+      address_held  <= 1'b0;
+      data_held     <= 1'b0;
       s_axil_bvalid <= 1'b1;
     end else if (s_axil_bvalid) begin
-      write_ready   <= s_axil_bready;
+      address_ready <= s_axil_bready;
+      data_ready    <= s_axil_bready;
       s_axil_bvalid <= ~s_axil_bready;
     end else begin
-      write_ready   <= 1'b1;
+      address_ready <= ~(address_held | address_take);
+      data_ready    <= ~(data_held | data_take);
+      address_held  <= address_held | address_take;
+      data_held     <= data_held | data_take;
     end
   end
 
-  assign s_axil_awready = write_ready;
-  assign s_axil_wready  = write_ready;
+  assign s_axil_awready = address_ready;
+  assign s_axil_wready  = data_ready;
   assign s_axil_bresp   = 2'b00;
+
+  // Half of a write waiting for the other
+  always_ff @(posedge lite_clk) begin
+    if (address_take) begin
+      held_control <= (write_word == WORD_CONTROL);
+      held_command <= (write_word == WORD_COMMAND);
+    end
+    if (data_take) begin
+      held_data   <= s_axil_wdata[2:0];
+      held_strobe <= s_axil_wstrb[0];
+    end
+  end
+
+  assign write_control = address_held ? held_control : (write_word == WORD_CONTROL);
+  assign write_command = address_held ? held_command : (write_word == WORD_COMMAND);
+  assign write_data    = data_held ? held_data : s_axil_wdata[2:0];
+  assign write_strobe  = data_held ? held_strobe : s_axil_wstrb[0];
 
   // CONTROL and COMMAND
   always_ff @(posedge lite_clk) begin
@@ -94,10 +141,10 @@ module lf_regs #(
       command_level <= 2'b00;
     end else begin
       command_level <= 2'b00;
-      if (write_take && write_word == WORD_CONTROL && s_axil_wstrb[0])
-        control <= s_axil_wdata[2:0];
-      if (write_take && write_word == WORD_COMMAND)
-        command_level <= s_axil_wdata[1:0];
+      if (write_take && write_control && write_strobe)
+        control <= write_data;
+      if (write_take && write_command)
+        command_level <= write_data[1:0];
     end
   end
 
