@@ -3,6 +3,8 @@
 // The output register and the few flops that finish a frame cut short by a
 // BIST start are kept out of the datapath reset, so a waiting beat stays
 // until taken and an open frame is closed by one beat with tlast and tuser.
+// A frame still open while the drain is idle was cut short, and the next frame
+// waits until the closing beat has been loaded, however long after BIST.
 module lf_egress (
   input  logic        clock,
   input  logic        reset,
@@ -60,7 +62,7 @@ module lf_egress (
   logic [2:0]   failed_codewords;
 
   // Buffer reads, two words a beat
-  assign drain_start = !reset && drain_phase == DRAIN_IDLE && drain_available;
+  assign drain_start = !reset && drain_phase == DRAIN_IDLE && drain_available && !frame_open;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -74,7 +76,7 @@ module lf_egress (
       end
       case (drain_phase)
         DRAIN_IDLE: begin
-          if (drain_available) begin
+          if (drain_start) begin
             beat        <= '0;
             drain_phase <= DRAIN_READ_LOW;
           end
@@ -119,7 +121,7 @@ module lf_egress (
   assign taken       = m_axis_tvalid && m_axis_tready;
   assign frame_taken = taken && m_axis_tlast && !m_axis_tuser;
   assign load_beat   = !reset && beat_valid && (!m_axis_tvalid || m_axis_tready);
-  assign load_close  = offline && frame_open && (!m_axis_tvalid || m_axis_tready);
+  assign load_close  = frame_open && drain_phase == DRAIN_IDLE && (!m_axis_tvalid || m_axis_tready);
 
   // A last beat left over from before a BIST start belongs to no buffer
   assign drain_finished = frame_taken && drain_phase == DRAIN_WAIT_TAKEN;
