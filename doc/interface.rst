@@ -216,11 +216,13 @@ Registers
 =========
 
 AXI4-Lite, 32-bit data, 12-bit byte address; addresses are word
-aligned. The slave takes a write when ``awvalid`` and ``wvalid`` are both
-high and answers the next cycle; it takes a read when ``arvalid`` is
-high and answers the next cycle. One write and one read may be in progress
-at once. Reads of unused addresses return 0, and writes to them are
-ignored; every response is OKAY. ``wstrb`` is honoured for CONTROL.
+aligned. The slave takes the address and the data of a write on their own
+handshakes, together or one after the other in either order, and answers
+in the cycle after it has both. Until then the ready of the half already
+taken stays low. It takes a read when ``arvalid`` is high and answers the
+next cycle. One write and one read may be in progress at once. Reads of
+unused addresses return 0, and writes to them are ignored; every response
+is OKAY. ``wstrb`` is honoured for CONTROL.
 
 .. list-table::
    :header-rows: 1
