@@ -206,7 +206,9 @@ The status byte of a codeword:
 
 A frame that is cut short by a BIST start while it is being sent ends with
 one extra beat with ``tlast`` and ``tuser`` set and
-``tdata`` zero, after the beat that was waiting has been taken.
+``tdata`` zero, after the beat that was waiting has been taken. This holds
+however long ``tready`` stays low, also past the end of BIST, and the next
+frame starts only after the closing beat.
 
 ``m_axis`` obeys AXI4-Stream: once ``tvalid`` is high, the beat and
 ``tvalid`` hold until ``tready``, whatever happens inside the block, except

@@ -535,7 +535,10 @@ in flight are abandoned and counted, and the datapath is held in reset
 until BIST is done, then restarts as after a core reset. The output
 register of ``m_axis`` is kept out of this reset: a beat that is waiting
 stays until it is taken, and a frame already started is ended by one
-extra beat with ``m_axis_tlast`` and ``m_axis_tuser`` set.
+extra beat with ``m_axis_tlast`` and ``m_axis_tuser`` set. The egress
+takes a frame that is still open while its drain is idle as cut short,
+so the closing beat follows the waiting beat even when that is taken
+after BIST has ended, and the next frame waits for it.
 
 Scan
 ----
