@@ -385,7 +385,9 @@ BIST_STATUS:
      - zero
 
 Until DONE, the other fields read zero. Reading BIST_STATUS while BIST
-runs gives RUNNING and no result.
+runs gives RUNNING and no result. ``core_rst_n`` clears DONE, so the
+register then reads zero. A read whose Capture-DR meets a core reset gives
+either DONE with the last run's results or zero.
 
 Resets
 ======
@@ -396,10 +398,10 @@ Resets
    * - reset
      - what it does
    * - ``core_rst_n``
-     - clears the datapath, the counters, BIST results and all frames in
-       flight; ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
-       third core edge after assertion until the fourth edge after
-       release. Registers keep their values.
+     - clears the datapath, the counters, DONE of BIST_STATUS and all
+       frames in flight; ``s_axis_tready`` and ``m_axis_tvalid`` are low
+       from the third core edge after assertion until the fourth edge
+       after release. Registers keep their values.
    * - ``lite_rst_n``
      - returns CONTROL to its reset value and drops any register access
        in progress; the ``s_axil`` ready and valid outputs are low from

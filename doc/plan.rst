@@ -517,8 +517,24 @@ and the TAP drops the request once the acknowledge arrives. We use a level
 rather than a toggle because ``trst_n`` clears the request bit, and a
 cleared toggle would look like a new start. The core takes the value it
 sees when its own reset ends as the reference, and acts only on a rising
-request after that. BIST results stay fixed until the next start, and the
-TAP reads them only while the synchronized done flag is set.
+request after that.
+
+The BIST results go to the TAP without a synchronizer. They change only at
+a start and during the run that follows, while the done flag is low, and a
+core reset clears the done flag but not the results. The TAP captures them
+only while its synchronized done flag is set and neither its request nor
+the synchronized acknowledge is. A run starts, if at all, on the core edge
+that first sees the request, two or three core cycles after it rises, and
+on that edge the acknowledge rises and the done flag falls. The synchronized
+acknowledge falls only after the synchronized done flag has seen that
+edge, so a capture with DONE set always takes the final results of the
+run that set it. When a core reset meets a read, the synchronized done
+flag lags the reset by up to two ``tck`` edges, and the read gives DONE
+with that run's results, or zero. ``trst_n`` may clear the request before
+the acknowledge arrives, but it also selects IDCODE, and BIST_STATUS can
+only be captured after an instruction scan, at least nine ``tck`` edges
+after the request was raised, by which time the synchronized done flag
+has seen the start.
 
 Memory BIST
 -----------

@@ -5,6 +5,8 @@
 // to 255 on all ten SRAM collars at once, one operation a cycle. The collars
 // flag a mismatch two cycles after the read is issued, and we keep per-macro
 // fail flags and the first failing macro and address until the next start.
+// A core reset clears done but not the results, so a TAP read that meets the
+// reset captures either the results with done or done at 0.
 // The port hold rises one cycle before the datapath goes offline and falls one
 // cycle after it is released, in the same order as the resets of a core reset.
 module lf_bist (
@@ -66,7 +68,7 @@ module lf_bist (
     start_acknowledge <= request_sync;
   end
 
-  assign start = request_sync & ~start_acknowledge & ~running;
+  assign start = request_sync & ~start_acknowledge & ~running & ~reset;
 
   // Run control
   always_ff @(posedge clock) begin
@@ -150,6 +152,8 @@ module lf_bist (
   end
 
   // Result capture
+  // No core reset here, since the TAP reads these without a synchronizer. They
+  // change only at a start and during its run, while done is low.
   assign any_fail = check & (|bist_fail);
 
   always_comb begin
@@ -161,7 +165,7 @@ module lf_bist (
   end
 
   always_ff @(posedge clock) begin
-    if (reset || start) begin
+    if (start) begin
       failed        <= 1'b0;
       fail_flags    <= 10'd0;
       first_index   <= 4'd0;

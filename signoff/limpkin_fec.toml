@@ -149,7 +149,7 @@ reason = "The acknowledge and the BIST status are levels, and enter tck through 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist.failed", "u_bist.fail_flags", "u_bist.first_index", "u_bist.first_address"]
-reason = "BIST results stay fixed from done until the next start, and the TAP captures them only while the synchronized done flag is set."
+reason = "The results change only at a BIST start and during its run, while done is low, and a core reset clears done but not the results. The TAP captures them only while its synchronized done is set and neither its request nor the synchronized acknowledge is; a run starts on the core edge that first sees the request, and the synchronized acknowledge falls only after the synchronized done has seen that edge. trst_n may clear the request early, but it also selects IDCODE, and BIST_STATUS is captured no sooner than nine tck edges after a request."
 
 # Faults that our own checks on the routed build must catch
 [[fault]]
