@@ -211,7 +211,9 @@ The status byte of a codeword:
 
 A frame that is cut short by a BIST start while it is being sent ends with
 one extra beat with ``tlast`` and ``tuser`` set and
-``tdata`` zero, after the beat that was waiting has been taken.
+``tdata`` zero, after the beat that was waiting has been taken. This holds
+however long ``tready`` stays low, also past the end of BIST, and the next
+frame starts only after the closing beat.
 
 ``m_axis`` obeys AXI4-Stream: once ``tvalid`` is high, the beat and
 ``tvalid`` hold until ``tready``, whatever happens inside the block, except
@@ -221,12 +223,14 @@ Registers
 =========
 
 AXI4-Lite, 32-bit data, 12-bit byte address; addresses are word
-aligned. The slave takes a write when ``awvalid`` and ``wvalid`` are both
-high and answers the next cycle; it takes a read when ``arvalid`` is
-high and answers the next cycle. One write and one read may be in progress
-at once. Reads of unused addresses return 0, and writes to them are
-ignored; every response is OKAY. A CONTROL write with ``wstrb[0]`` low
-is ignored, and a COMMAND write acts whatever its strobes.
+aligned. The slave takes the address and the data of a write on their own
+handshakes, together or one after the other in either order, and answers
+in the cycle after it has both. Until then the ready of the half already
+taken stays low. It takes a read when ``arvalid`` is high and answers the
+next cycle. One write and one read may be in progress at once. Reads of
+unused addresses return 0, and writes to them are ignored; every response
+is OKAY. A CONTROL write with ``wstrb[0]`` low is ignored, and a COMMAND
+write acts whatever its strobes.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +427,9 @@ BIST_STATUS:
      - zero
 
 Until DONE, the other fields read zero. Reading BIST_STATUS while BIST
-runs gives RUNNING and no result.
+runs gives RUNNING and no result. ``core_rst_n`` clears DONE, so the
+register then reads zero. A read whose Capture-DR meets a core reset gives
+either DONE with the last run's results or zero.
 
 Resets
 ======
@@ -434,10 +440,10 @@ Resets
    * - reset
      - what it does
    * - ``core_rst_n``
-     - clears the datapath, the counters, BIST results and all frames in
-       flight; ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
-       third core edge after assertion until the fourth edge after
-       release. Registers keep their values.
+     - clears the datapath, the counters, DONE of BIST_STATUS and all
+       frames in flight; ``s_axis_tready`` and ``m_axis_tvalid`` are low
+       from the third core edge after assertion until the fourth edge
+       after release. Registers keep their values.
    * - ``lite_rst_n``
      - returns CONTROL to its reset value and drops any register access
        in progress; the ``s_axil`` ready and valid outputs are low from
