@@ -36,6 +36,8 @@ module lf_tb_lite_master (
   int     reads_open = 0;
   longint write_taken = -1;
   longint read_taken = -1;
+  longint address_taken = -1;
+  longint data_taken = -1;
   realtime read_taken_time = 0;
   int     errors = 0;
   int     reported = 0;
@@ -294,6 +296,121 @@ module lf_tb_lite_master (
 
     // Second response
     finish_read(second_address, second_data, dropped);
+  endtask
+
+  function automatic string apart_order(input int data_lead);
+    if (data_lead == 0)
+      return "AW and W together";
+    if (data_lead > 0)
+      return $sformatf("W %0d cycles ahead of AW", data_lead);
+    return $sformatf("AW %0d cycles ahead of W", -data_lead);
+  endfunction
+
+  // A write whose address and data are offered apart: data_lead cycles of W ahead of AW, or AW
+  // ahead when negative. Each valid holds until its own transfer, and the response must come in
+  // the cycle after the later one.
+  task automatic write_apart(input logic [11:0] address, input logic [31:0] data,
+                             input logic [3:0] strobe, input int data_lead, output bit dropped);
+    string  order;
+    bit     address_done;
+    bit     data_done;
+    int     address_from;
+    int     data_from;
+    int     edges;
+    longint edge_cycle;
+    int     waited;
+
+    order = apart_order(data_lead);
+    dropped       = 0;
+    address_done  = 0;
+    data_done     = 0;
+    address_from  = data_lead > 0 ? data_lead : 0;
+    data_from     = data_lead < 0 ? -data_lead : 0;
+    address_taken = -1;
+    data_taken    = -1;
+    edges         = 0;
+    @(posedge lite_clk);
+    #(drive_delay);
+    awaddr = ~address;
+    wdata  = ~data;
+    wstrb  = ~strobe;
+    bready = 1'b1;
+    while (!(address_done && data_done)) begin
+      if (!address_done && edges >= address_from) begin
+        awaddr  = address;
+        awvalid = 1'b1;
+      end
+      if (!data_done && edges >= data_from) begin
+        wdata  = data;
+        wstrb  = strobe;
+        wvalid = 1'b1;
+      end
+      @(posedge lite_clk);
+      edge_cycle = cycle;
+      edges++;
+      if (!lite_rst_n) begin
+        clear();
+        dropped = 1;
+        return;
+      end
+      if (bvalid)
+        fail($sformatf("bvalid to the write to 0x%03h with %s before both were taken", address, order));
+      if (awvalid && awready) begin
+        address_done  = 1;
+        address_taken = edge_cycle;
+      end
+      if (wvalid && wready) begin
+        data_done  = 1;
+        data_taken = edge_cycle;
+      end
+      if (edges > 64 && !(address_done && data_done)) begin
+        fail($sformatf("write to 0x%03h with %s: %s not taken in 64 cycles", address, order,
+                       address_done ? "W" : data_done ? "AW" : "AW and W"));
+        clear();
+        dropped = 1;
+        return;
+      end
+      #(drive_delay);
+      if (address_done) begin
+        awvalid = 1'b0;
+        awaddr  = ~address;
+      end
+      if (data_done) begin
+        wvalid = 1'b0;
+        wdata  = ~data;
+        wstrb  = ~strobe;
+      end
+    end
+    write_taken = edge_cycle;
+    writes_open++;
+
+    // Response in the next cycle; given up after 64
+    waited = 0;
+    forever begin
+      @(posedge lite_clk);
+      if (!lite_rst_n) begin
+        clear();
+        dropped = 1;
+        return;
+      end
+      if (bvalid)
+        break;
+      if (waited == 0)
+        fail($sformatf("no response in the cycle after the write to 0x%03h with %s (AW taken at lite cycle %0d, W at %0d)",
+                       address, order, address_taken, data_taken));
+      waited++;
+      if (waited >= 64) begin
+        fail($sformatf("write to 0x%03h with %s: no response in 64 cycles", address, order));
+        clear();
+        dropped = 1;
+        return;
+      end
+    end
+    #(drive_delay);
+    bready = 1'b0;
+    writes_open--;
+    if (bresp !== 2'b00)
+      fail($sformatf("write to 0x%03h answered with bresp %b", address, bresp));
   endtask
 
   // Responses only for open requests, checked between edges

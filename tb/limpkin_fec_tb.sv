@@ -907,6 +907,8 @@ module limpkin_fec_tb;
     for (int number = 0; number < 12; number++)
       expect_register(counter_address(number), 32'hFFFF_FFFF, 32'h0,
                       {counter_names[number], " after CLEAR"});
+
+    check_split_writes();
   endtask
 
   // Each reset alone in mid-traffic with a handshake pending
@@ -1336,6 +1338,24 @@ module limpkin_fec_tb;
     wait_output_done(OUTPUT_IDLE_LIMIT);
     core_cycles(1000);
     check_counters("after the modes and clean streams");
+  endtask
+
+  // CONTROL writes whose AW and W transfers fall in different cycles, either way round
+  task automatic check_split_writes();
+    int          leads [0:4] = '{1, -1, 0, 3, -3};
+    logic [31:0] values [0:4] = '{32'h0, 32'h5, 32'h2, 32'h3, 32'h6};
+    logic [31:0] data;
+    bit          dropped;
+
+    foreach (leads[index]) begin
+      lite.write_apart(CONTROL, values[index], 4'hF, leads[index], dropped);
+      register_read(CONTROL, data);
+      expect_value($sformatf("CONTROL after a write with %s%s", lite.apart_order(leads[index]),
+                             dropped ? " that got no response" : ""),
+                   data & 32'h7, values[index]);
+    end
+    register_write(CONTROL, CONTROL_RESET);
+    expect_register(CONTROL, 32'h7, CONTROL_RESET, "CONTROL after a write behind the split writes");
   endtask
 
   initial begin
