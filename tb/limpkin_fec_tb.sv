@@ -1233,6 +1233,7 @@ module limpkin_fec_tb;
 
     load_case("clean");
     watchdog_cycles = 300000 + longint'(case_frames) * 8192 * 3 + OUTPUT_IDLE_LIMIT;
+    packet_check = 1;
     tap.step(1'b0);
     tap.shift_ir(tap.BIST_START, data[3:0]);
     tap.shift_dr_to_exit(1, 32'h1, data);
@@ -1284,6 +1285,8 @@ module limpkin_fec_tb;
     wait_output_done(OUTPUT_IDLE_LIMIT);
     core_cycles(1000);
     check_counters("after the stream that followed BIST");
+
+    check_late_closes();
   endtask
 
   // CONTROL writes and lite_rst_n while frames are in flight act from the next frame
@@ -1356,6 +1359,87 @@ module limpkin_fec_tb;
     end
     register_write(CONTROL, CONTROL_RESET);
     expect_register(CONTROL, 32'h7, CONTROL_RESET, "CONTROL after a write behind the split writes");
+  endtask
+
+  // Every m_axis packet is a frame of 112 beats ending in tlast, or an aborted frame of at most
+  // 112 ending in tlast and tuser
+  bit packet_check = 0;
+  int packet_beats = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n || !packet_check) begin
+      packet_beats <= 0;
+    end else if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      if (m_axis_tlast && !m_axis_tuser && packet_beats != 111)
+        fail($sformatf("m_axis packet of %0d beats ended by tlast, expected 112", packet_beats + 1));
+      if (m_axis_tlast && m_axis_tuser && packet_beats > 111)
+        fail($sformatf("aborted m_axis packet of %0d beats", packet_beats + 1));
+      if (!m_axis_tlast && packet_beats == 111)
+        fail("m_axis packet runs past 112 beats without tlast");
+      packet_beats <= m_axis_tlast ? 0 : packet_beats + 1;
+    end
+  end
+
+  // Output frame cut by a BIST start after cut_beats beats, with tready held low until
+  // late_cycles after BIST. The waiting beat must leave first, then the closing beat.
+  task automatic check_late_close(input int frame, input int cut_beats, input int late_cycles);
+    longint released;
+
+    while (!(sink.frames_started > frame && sink.index - sink.frame_first >= cut_beats))
+      @(posedge core_clk);
+    sink.ready_mode  = sink.HOLD;
+    sink.ready_pulse = 0;
+    source.enable    = 0;
+    while (s_axis_tvalid || m_axis_tvalid !== 1'b1)
+      @(posedge core_clk);
+    if (m_axis_tlast === 1'b1)
+      fail("the beat held for the BIST start is the last of its frame");
+
+    sink.close_expected   = 1;
+    sink.close_data_beats = 0;
+    fork
+      wait_offline_window(3000);
+      bist_start();
+    join
+    while (($realtime - offline_end) / period_ns < late_cycles)
+      @(posedge core_clk);
+    if (m_axis_tvalid !== 1'b1)
+      fail($sformatf("the beat waiting on m_axis was dropped by %0d cycles after BIST", late_cycles));
+    sink.ready_mode = sink.ALWAYS;
+    released = core_cycle;
+    while (!sink.closed && core_cycle - released < 20000)
+      @(posedge core_clk);
+    if (!sink.closed)
+      fail($sformatf("frame cut %0d beats in, tready low until %0d cycles after BIST: no closing beat within 20,000 cycles",
+                     sink.index - sink.frame_first, late_cycles));
+    else if (sink.close_data_beats != 1)
+      fail($sformatf("%0d beats left between the BIST start and the closing beat, expected the one waiting",
+                     sink.close_data_beats));
+  endtask
+
+  // Cut frames held past the end of BIST, each followed by a stream whose frames are packets of
+  // their own
+  task automatic check_late_closes();
+    sink.restart();
+    stream_start(8, 0);
+    check_late_close(0, 1, 200);
+
+    sink.restart();
+    stream_start(8, 0);
+    check_late_close(1, 100, 3200);
+
+    // One whole frame behind the second cut
+    sink.restart();
+    source.pause_at = FRAME_BEATS;
+    stream_start(8, 0);
+    while (!(source.position == FRAME_BEATS && !s_axis_tvalid))
+      @(posedge core_clk);
+    register_write(COMMAND, FLUSH);
+    while (sink.frames_done < 1 && core_cycle - source.last_take < 40000)
+      @(posedge core_clk);
+    if (sink.frames_done < 1)
+      fail("no whole frame after the frames held past BIST");
+    source.pause_at = -1;
   endtask
 
   initial begin
