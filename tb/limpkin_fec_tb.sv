@@ -1222,6 +1222,8 @@ module limpkin_fec_tb;
                    data, fault_status[index]);
       lf_sram_fault_pkg::fault_path = "";
     end
+
+    check_status_meets_reset();
   endtask
 
   // BIST started during traffic with a beat waiting on m_axis
@@ -1440,6 +1442,56 @@ module limpkin_fec_tb;
     if (sink.frames_done < 1)
       fail("no whole frame after the frames held past BIST");
     source.pause_at = -1;
+  endtask
+
+  // A core reset that meets a BIST_STATUS read after a failing run, swept over several tck
+  // periods around Capture-DR
+  task automatic check_status_meets_reset();
+    int          offsets [0:6] = '{-18, -8, 2, 12, 22, 32, 42};
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [3:0]  captured;
+
+    // Bit 0 of word 0x21 stuck at 1 in the three frame buffers
+    expected = 32'h1 | 32'h2 | (32'h7 << 10) | (32'd7 << 13) | (32'h21 << 17);
+    lf_sram_fault_pkg::fault_path    = "u_frame_buffer";
+    lf_sram_fault_pkg::fault_address = 'h21;
+    lf_sram_fault_pkg::fault_bit     = 0;
+    lf_sram_fault_pkg::fault_value   = 1;
+    foreach (offsets[index]) begin
+      fork
+        wait_offline_window(3000);
+        bist_start();
+      join
+      if (index == 0) begin
+        tap.read_register(tap.BIST_STATUS, 32, data);
+        expect_value("BIST_STATUS with bit 0 stuck at 1 at word 0x21 of the frame buffers", data, expected);
+      end
+
+      // The IR scan takes ten tck cycles, so the data-register scan's first rising edge comes
+      // one period after its last, and Capture-DR is left two periods after that
+      fork
+        begin
+          tap.shift_ir(tap.BIST_STATUS, captured);
+          tap.shift_dr(32, 32'h0, data);
+        end
+        begin
+          repeat (10) @(posedge tap.tck);
+          #(2.0 * tap.half_period + offsets[index]);
+          core_rst_n = 1'b0;
+          core_cycles(16);
+          core_rst_n = 1'b1;
+        end
+      join
+      $display("BIST_STATUS with core_rst_n falling %0d ns into its scan: 0x%08h", offsets[index], data);
+      if (data !== expected && data !== 32'h0)
+        fail($sformatf("BIST_STATUS with core_rst_n falling %0d ns after the first tck edge of its scan: got 0x%08h, expected 0x%08h or 0",
+                       offsets[index], data, expected));
+      tap.read_register(tap.BIST_STATUS, 32, data);
+      expect_value($sformatf("BIST_STATUS after the core reset %0d ns into the scan", offsets[index]),
+                   data, 32'h0);
+    end
+    lf_sram_fault_pkg::fault_path = "";
   endtask
 
   initial begin
