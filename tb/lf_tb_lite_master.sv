@@ -301,9 +301,13 @@ module lf_tb_lite_master (
   function automatic string apart_order(input int data_lead);
     if (data_lead == 0)
       return "AW and W together";
+    if (data_lead == 1)
+      return "W one cycle ahead of AW";
+    if (data_lead == -1)
+      return "AW one cycle ahead of W";
     if (data_lead > 0)
-      return $sformatf("W %0d cycle%s ahead of AW", data_lead, data_lead == 1 ? "" : "s");
-    return $sformatf("AW %0d cycle%s ahead of W", -data_lead, data_lead == -1 ? "" : "s");
+      return $sformatf("W %0d cycles ahead of AW", data_lead);
+    return $sformatf("AW %0d cycles ahead of W", -data_lead);
   endfunction
 
   // A write whose address and data are offered apart: data_lead cycles of W ahead of AW, or AW

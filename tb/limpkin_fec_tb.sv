@@ -1351,13 +1351,15 @@ module limpkin_fec_tb;
     logic [31:0] values [0:4] = '{32'h0, 32'h5, 32'h2, 32'h3, 32'h6};
     logic [31:0] data;
     bit          dropped;
+    string       what;
 
     foreach (leads[index]) begin
       lite.write_apart(CONTROL, values[index], 4'hF, leads[index], dropped);
       register_read(CONTROL, data);
-      expect_value($sformatf("CONTROL after a write with %s%s", lite.apart_order(leads[index]),
-                             dropped ? " that did not complete" : ""),
-                   data & 32'h7, values[index]);
+      what = {"CONTROL after a write with ", lite.apart_order(leads[index])};
+      if (dropped)
+        what = {what, " that did not complete"};
+      expect_value(what, data & 32'h7, values[index]);
     end
     register_write(CONTROL, CONTROL_RESET);
     expect_register(CONTROL, 32'h7, CONTROL_RESET, "CONTROL after a write behind the split writes");
