@@ -202,6 +202,18 @@ def case_framing():
     return beats, stream.control, stream.frames
 
 
+def case_slip():
+    """Four beats of frame 1 repeated after its beat 490, as a slip on the link would."""
+    stream = Stream(3, seed=902)
+    words = tx.beat_words(stream.step_bytes())
+    frames = [words[f * model.FRAME_BEATS:(f + 1) * model.FRAME_BEATS] for f in range(3)]
+    frames[1] = frames[1][:491] + frames[1][487:491] + frames[1][491:]
+    beats = []
+    for frame in frames:
+        beats.extend((1 if i == len(frame) - 1 else 0, word) for i, word in enumerate(frame))
+    return beats, stream.control, stream.frames
+
+
 def case_marker():
     """A noise burst over steps 0 to 37 of frame 1."""
     stream = Stream(3, seed=703)
@@ -292,6 +304,28 @@ def check_framing(result, frames):
     assert not any(f.failed for n, f in enumerate(result.frames) if n != 1)
 
 
+def check_slip(result, frames):
+    assert decoded_correctly(result, frames, [0, 2])
+    assert [f.framing_error for f in result.frames] == [False, True, False]
+    assert not result.frames[0].failed and not result.frames[2].failed
+    assert [f.marker_error for f in result.frames] == [False, False, True]
+
+
+def slip_as_specified(result, fixed, frames):
+    """Frame 2 as sent, with status 0.
+
+    The model runs the trellis on from frame 1's last kept step, so it decodes
+    frame 2's marker wrong. The specification damages only frame 1.
+    """
+    assert result.frames[2].written == [0] * tx.DEPTH
+    data = frames[2] + [0] * tx.DEPTH
+    first = 2 * len(data) // 8
+    for m in range(len(data) // 8):
+        word = sum(data[8 * m + i] << (8 * i) for i in range(8))
+        result.output[first + m] = (0, 1 if m == len(data) // 8 - 1 else 0, word)
+    fixed["MARKER_ERRORS"] = 0
+
+
 def check_marker(result, frames):
     assert decoded_correctly(result, frames, range(3))
     assert [f.marker_error for f in result.frames] == [False, True, False]
@@ -319,6 +353,18 @@ CASES = {
     "framing": (case_framing, check_framing),
     "marker": (case_marker, check_marker),
     "unmerged": (case_unmerged, check_unmerged),
+    "slip": (case_slip, check_slip),
+}
+
+# Expectations written from the specification where the model departs from it
+AS_SPECIFIED = {
+    "slip": slip_as_specified,
+}
+
+# Counters that rest on how a damaged frame decodes, which the specification leaves open
+LOOSE_COUNTERS = {
+    "slip": ["CW_CORRECTED", "CW_RESCUED", "CW_FAILED", "BYTES_CORRECTED", "RETRY_CHECKS",
+             "RETRY_DEADLINE", "TRACES_DROPPED"],
 }
 
 
@@ -373,6 +419,10 @@ def main():
         beats, control, frames = build()
         result, fixed = run_case(beats, control)
         check(result, frames)
+        if name in AS_SPECIFIED:
+            AS_SPECIFIED[name](result, fixed, frames)
+        for counter in LOOSE_COUNTERS.get(name, []):
+            fixed[counter] = None
         write_case(os.path.join(args.out, name), beats, control, result, fixed)
         shown = " ".join("x" if fixed[n] is None else str(fixed[n]) for n in model.COUNTER_NAMES)
         print(f"{name:10s} {len(beats):5d} beats in, {len(result.output):4d} out, counters {shown}")
