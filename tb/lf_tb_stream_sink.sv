@@ -18,6 +18,7 @@ module lf_tb_stream_sink #(
   localparam int HOLD   = 2;
 
   logic [67:0] beats [0:BEATS-1];
+  logic [63:0] checked [0:BEATS-1];  // tdata bits compared; load sets them all
   int          length = 0;
   int          index = 0;
   int          frame_first = 0;
@@ -68,8 +69,10 @@ module lf_tb_stream_sink #(
     int first;
 
     first = append ? length : 0;
-    for (int position = first; position < BEATS; position++)
-      beats[position] = '0;
+    for (int position = first; position < BEATS; position++) begin
+      beats[position]   = '0;
+      checked[position] = '1;
+    end
     $readmemh(path, beats, first);
     length = -1;
     for (int position = first; position < BEATS && length < 0; position++)
@@ -126,7 +129,7 @@ module lf_tb_stream_sink #(
           end
           frames_started++;
         end
-        if (got !== beats[index])
+        if ((got & {4'hF, checked[index]}) !== (beats[index] & {4'hF, checked[index]}))
           fail($sformatf("frame %0d beat %0d (line %0d): expected %0h_%016h got %0h_%016h",
                          frames_started - 1, index - frame_first, index,
                          beats[index][67:64], beats[index][63:0], got[67:64], tdata));

@@ -1273,6 +1273,8 @@ module limpkin_fec_tb;
                            frames_in, partial_frames, frames_out),
                  data, frames_in + partial_frames - frames_out);
 
+    run_handover();
+
     // Traffic resumes as after a core reset
     register_write(COMMAND, CLEAR);
     core_cycles(16);
@@ -1338,6 +1340,125 @@ module limpkin_fec_tb;
     check_counters("after the modes and clean streams");
   endtask
 
+
+  localparam int FRAME_OUTPUT_BEATS = 112;
+
+  // Frames A, B and C from one encoder, with four beats of B repeated after its beat 490. B's
+  // tail is discarded through its tlast, so only B may be damaged. We leave B's bytes open and
+  // check FRAME_ERROR alone in its status bytes.
+  task automatic run_slip();
+    int first;
+
+    register_write(COMMAND, CLEAR);
+    core_cycles(16);
+    load_case("slip");
+    if (case_frames != 3) begin
+      fail($sformatf("the slip case has %0d frames, the run is laid out for 3", case_frames));
+      return;
+    end
+    watchdog_cycles = core_cycle + 120000 + longint'(case_frames) * 8192 * 2 + OUTPUT_IDLE_LIMIT;
+    first = FRAME_OUTPUT_BEATS;
+    for (int index = first; index < first + FRAME_OUTPUT_BEATS - 1; index++)
+      sink.checked[index] = '0;
+    sink.checked[first + FRAME_OUTPUT_BEATS - 1] = {4{8'h20}} << 32;
+    play_case(8, 0);
+    check_counters("after the slipped frame and the one behind it");
+  endtask
+
+  task automatic run_framing();
+    run_case("framing", 8, 0);
+    run_slip();
+  endtask
+
+  // Core cycles from a flushed frame's last beat to the event. The datapath's port reset starts
+  // 26 cycles after the Update-DR edge and 3 after core_rst_n falls, so 125 and 148 put its first
+  // cycle on the hand-over of the frame's last byte to its frame buffer, and 182 and 205 on that
+  // of its last entry to its alternative store. A change in the datapath's latency moves them.
+  localparam realtime TCK_HANDOVER = 20.7;
+  int bist_handover [0:2] = '{125, 150, 182};
+  int reset_handover [0:1] = '{148, 205};
+
+  // One frame at full rate and a FLUSH, then a BIST start or a core reset a given number of
+  // core cycles after the frame's last beat. The frame must be sent or counted as abandoned,
+  // and a core reset must clear it and the counters.
+  task automatic handover_case(input int offset, input bit by_bist);
+    logic [31:0] abandoned_before;
+    logic [31:0] out_before;
+    logic [31:0] abandoned;
+    logic [31:0] frames_out;
+    logic [31:0] ignored;
+    logic [3:0]  captured;
+    string       moment;
+
+    moment = $sformatf("%s %0d cycles after the last beat of a flushed frame",
+                       by_bist ? "BIST start's Update-DR" : "core_rst_n", offset);
+    if (by_bist) begin
+      tap.shift_ir(tap.BIST_START, captured);
+      tap.shift_dr_to_exit(1, 32'h1, ignored);
+    end
+    register_read(counter_address(FRAMES_ABANDONED), abandoned_before);
+    register_read(counter_address(FRAMES_OUT), out_before);
+    sink.restart();
+    sink.close_expected = 1;
+    source.pause_at = FRAME_BEATS;
+
+    // The FLUSH crosses from lite_clk, so the frame starts on a fixed phase of it
+    @(posedge lite_clk);
+    stream_start(8, 0);
+    while (source.position < FRAME_BEATS)
+      @(negedge core_clk);
+
+    // Both land mid-cycle: the tck edge half a tck period after the call
+    fork
+      register_write(COMMAND, FLUSH);
+      begin
+        if (by_bist) begin
+          #(offset * period_ns - tap.half_period);
+          tap.update_from_exit();
+        end else begin
+          #(offset * period_ns);
+          core_rst_n = 1'b0;
+          core_cycles(10);
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      end
+    join
+    if (by_bist)
+      wait_offline_window(3000);
+    core_cycles(16);
+
+    register_read(counter_address(FRAMES_ABANDONED), abandoned);
+    register_read(counter_address(FRAMES_OUT), frames_out);
+    if (by_bist) begin
+      if (abandoned - abandoned_before + frames_out - out_before != 32'd1 || sink.frames_done != frames_out - out_before)
+        fail($sformatf("%s: FRAMES_ABANDONED rose by %0d and FRAMES_OUT by %0d with %0d frames sent, expected the frame sent or counted",
+                       moment, abandoned - abandoned_before, frames_out - out_before, sink.frames_done));
+    end else begin
+      if (abandoned !== 32'd0 || frames_out !== 32'd0)
+        fail($sformatf("%s: FRAMES_ABANDONED %0d and FRAMES_OUT %0d, expected both cleared",
+                       moment, abandoned, frames_out));
+      if (sink.index != 0 || sink.closed)
+        fail($sformatf("%s: %0d beats left on m_axis from a frame that the reset cleared", moment, sink.index));
+    end
+    source.enable = 0;
+  endtask
+
+  task automatic run_handover();
+    realtime tck_half;
+
+    tck_half = tap.half_period;
+    tap.half_period = TCK_HANDOVER / 2.0;
+    watchdog_cycles = watchdog_cycles + 20000 * ($size(bist_handover) + $size(reset_handover));
+    foreach (bist_handover[index])
+      handover_case(bist_handover[index], 1);
+    foreach (reset_handover[index])
+      handover_case(reset_handover[index], 0);
+    tap.half_period = tck_half;
+    source.pause_at = -1;
+    sink.restart();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1348,7 +1469,7 @@ module limpkin_fec_tb;
       "workload":     run_workload();
       "stalls":       run_stalls();
       "rescue":       run_case("rescue", 8, 0);
-      "framing":      run_case("framing", 8, 0);
+      "framing":      run_framing();
       "marker":       run_case("marker", 8, 0);
       "unmerged":     run_case("unmerged", 8, 0);
       "flush":        run_flush();
