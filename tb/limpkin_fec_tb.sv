@@ -1375,7 +1375,7 @@ module limpkin_fec_tb;
   // cycle on the hand-over of the frame's last byte to its frame buffer, and 182 and 205 on that
   // of its last entry to its alternative store. A change in the datapath's latency moves them.
   localparam realtime TCK_HANDOVER = 20.7;
-  int bist_handover [0:2] = '{125, 150, 182};
+  int bist_handover [0:4] = '{120, 125, 150, 182, 200};
   int reset_handover [0:1] = '{148, 205};
 
   // One frame at full rate and a FLUSH, then a BIST start or a core reset a given number of
