@@ -1340,7 +1340,6 @@ module limpkin_fec_tb;
     check_counters("after the modes and clean streams");
   endtask
 
-
   localparam int FRAME_OUTPUT_BEATS = 112;
 
   // Frames A, B and C from one encoder, with four beats of B repeated after its beat 490. B's
