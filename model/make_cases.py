@@ -218,6 +218,57 @@ def case_unmerged():
     return stream.beats(), stream.control, stream.frames
 
 
+# Retry pace: frames 0 to 2 carry one weak decision of each margin 0 to 6
+# at bit 3 of these codeword 3 bytes, and frames 3 and 4 end at this beat.
+PACE_WEAK_BYTES = [963 + 8 * m for m in range(7)]
+PACE_SHORT_FRAMES = (3, 4)
+PACE_SHORT_BEATS = 901
+
+
+def case_pace():
+    """Retry at full rate where the store's low margins lie near its end.
+
+    In frames 0 to 2, codewords 0 to 2 each have 20 byte errors under clean
+    symbols, so they fail and no check rescues them, and codeword 3 passes.
+    Its bytes 963 to 1011 hold the only decisions below margin 7, one of each
+    margin 0 to 6. Frames 3 and 4 end with tlast on beat 900; the fill fails
+    all four codewords and gives the only low margins, in blocks 112 to 127.
+    Frame 5 is clean.
+    """
+    rng = np.random.default_rng(1404)
+    errors = {}
+    for f in range(3):
+        errors[f] = {}
+        for c in range(3):
+            errors[f].update(codeword_bytes(c, rng, 20))
+    stream = Stream(6, seed=1404, byte_errors=errors)
+    for f in range(3):
+        for margin, byte in enumerate(PACE_WEAK_BYTES):
+            stream.steer([codeblock_step(f, byte, 3)], "sent", margin)
+    words = tx.beat_words(stream.step_bytes())
+    beats = []
+    for number in range(6):
+        frame = words[number * model.FRAME_BEATS:(number + 1) * model.FRAME_BEATS]
+        if number in PACE_SHORT_FRAMES:
+            frame = frame[:PACE_SHORT_BEATS]
+        beats.extend((1 if i == len(frame) - 1 else 0, word) for i, word in enumerate(frame))
+    return beats, stream.control, stream.frames
+
+
+def case_boundary():
+    """Noise at 1.2 dB in blocks 18 and 19 of one frame.
+
+    The survivor traced in block 19 and the one traced in block 18 part at
+    their boundary, so the competitor of the second point of block 19 (entry
+    39, step 1217, margin 1) differs from the decoded bits within five steps
+    of the point: its mask has bit 1 set.
+    """
+    stream = Stream(1, seed=1189)
+    tx.add_burst(stream.symbols, stream.code_bits, frame_step(0, 18 * viterbi.BLOCK),
+                 2 * viterbi.BLOCK, 1.2, stream.rng)
+    return stream.beats(), stream.control, stream.frames
+
+
 # Checks on what each case must show
 def decoded_correctly(result, frames, numbers):
     for number in numbers:
@@ -309,6 +360,39 @@ def check_unmerged(result, frames):
     assert not any(f.failed for f in result.frames)
 
 
+def touched_codewords(entry):
+    return {index % tx.DEPTH for index in model.entry_flips(entry)}
+
+
+def check_pace(result, frames):
+    for number, frame in enumerate(result.frames):
+        low = [(address, e) for address, e in enumerate(frame.entries)
+               if (e >> 46) & 1 and (e >> 13) & 7 < 7]
+        checks = sum(len(touched_codewords(e) & set(frame.failed))
+                     for e in frame.entries if (e >> 46) & 1)
+        if number < 3:
+            assert frame.failed == [0, 1, 2] and not frame.framing_error
+            assert sorted((e >> 13) & 7 for _, e in low) == list(range(7))
+            assert all(address >= 240 and touched_codewords(e) == {3} for address, e in low)
+            assert not decoded_correctly(result, frames, [number])
+            assert frame.codeblock[3:tx.TRANSFER_FRAME_BYTES:tx.DEPTH] == frames[number][3::tx.DEPTH]
+        elif number in PACE_SHORT_FRAMES:
+            assert frame.failed == [0, 1, 2, 3] and frame.framing_error
+            assert low and all(address >= 224 for address, _ in low)
+        else:
+            assert not frame.failed and decoded_correctly(result, frames, [number])
+        assert not frame.rescued
+        if number < 5:
+            assert checks > 150, (number, checks)
+
+
+def check_boundary(result, frames):
+    frame = result.frames[0]
+    assert decoded_correctly(result, frames, [0]) and not frame.failed
+    entry = frame.entries[39]
+    assert (entry >> 46) & 1 and entry & 0x1FFF == 1217 and (entry >> 16) & 0x1F
+
+
 WORKLOAD_SEED = 443
 CASES = {
     "clean": (case_clean, check_clean),
@@ -319,6 +403,8 @@ CASES = {
     "framing": (case_framing, check_framing),
     "marker": (case_marker, check_marker),
     "unmerged": (case_unmerged, check_unmerged),
+    "pace": (case_pace, check_pace),
+    "boundary": (case_boundary, check_boundary),
 }
 
 
