@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=rescue",
+      "+test=rescue +then=retry_pace",
       "+test=framing",
       "+test=flush",
       "+test=registers",
@@ -80,7 +80,7 @@
       "+test=tap",
       "+test=bist_traffic",
       "+test=marker",
-      "+test=unmerged",
+      "+test=unmerged +then=retry_boundary",
       "+test=modes"
     ]
   },

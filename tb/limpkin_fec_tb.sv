@@ -1338,13 +1338,104 @@ module limpkin_fec_tb;
     check_counters("after the modes and clean streams");
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cases=%s", cases_folder));
-    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
-    reset_all();
-    case (test_name)
+  // Least retry checks of a frame stopped by its deadline at full rate, by GF_MULTIPLIERS, as in
+  // the specification's Checks per frame table; the requirement (24 at 8, scaled) is the floor
+  int pace_multipliers [0:2] = '{4, 8, 16};
+  int pace_checks [0:2]      = '{15, 31, 53};
+
+  function automatic int least_checks(input int multipliers);
+    int figure;
+
+    figure = -1;
+    foreach (pace_multipliers[index])
+      if (pace_multipliers[index] == multipliers)
+        figure = pace_checks[index];
+    if (figure >= 0 && figure < 3 * multipliers)
+      figure = 3 * multipliers;
+    return figure;
+  endfunction
+
+  // Core and register resets between two runs in one simulation. The source stops first, since
+  // loading a longer case would otherwise let it go on offering beats from where it stopped.
+  task automatic restart_block();
+    source.enable = 0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    core_cycles(8);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+    core_cycles(16);
+  endtask
+
+  // Retry at full rate with the store's only low margins near its end: in frames 0 to 2 they
+  // touch only codeword 3, which passed, and in frames 3 and 4 (tlast on beat 900) they lie in
+  // the fill. Every frame before the last is stopped by its deadline with checks left.
+  task automatic run_retry_pace();
+    logic [31:0] config_data;
+    logic [31:0] checks_base;
+    logic [31:0] deadline_base;
+    logic [31:0] checks_at [0:15];
+    logic [31:0] deadline_at [0:15];
+    int          multipliers;
+    int          required;
+    int          checks;
+    int          least;
+
+    load_case("pace");
+    watchdog_cycles = core_cycle + 120000 + longint'(case_frames) * 8192 * 2 + OUTPUT_IDLE_LIMIT;
+    if (case_frames < 2 || case_frames > 16) begin
+      fail($sformatf("the pace case has %0d frames, the run is laid out for 2 to 16", case_frames));
+      return;
+    end
+    register_read(CONFIG, config_data);
+    multipliers = config_data[4:0];
+    required    = least_checks(multipliers);
+    if (required < 0) begin
+      fail($sformatf("no retry check figure for GF_MULTIPLIERS %0d", multipliers));
+      return;
+    end
+    register_read(counter_address(RETRY_CHECKS), checks_base);
+    register_read(counter_address(RETRY_DEADLINE), deadline_base);
+
+    fork
+      play_case(BEAT_CYCLES, 0);
+      for (int frame = 0; frame < case_frames; frame++) begin
+        wait_output_frame(frame);
+        register_read(counter_address(RETRY_CHECKS), checks_at[frame]);
+        register_read(counter_address(RETRY_DEADLINE), deadline_at[frame]);
+      end
+    join
+    check_counters("after the stream");
+
+    // Frames with a deadline
+    least = -1;
+    for (int frame = 0; frame < case_frames - 1; frame++) begin
+      checks = checks_at[frame] - (frame == 0 ? checks_base : checks_at[frame - 1]);
+      $display("frame %0d: %0d retry checks before its deadline", frame, checks);
+      if (least < 0 || checks < least)
+        least = checks;
+      if (checks < required)
+        fail($sformatf("frame %0d made %0d retry checks before its deadline, the least at %0d multipliers is %0d",
+                       frame, checks, multipliers, required));
+      if (deadline_at[frame] - (frame == 0 ? deadline_base : deadline_at[frame - 1]) !== 32'd1)
+        fail($sformatf("frame %0d was not counted in RETRY_DEADLINE, though its retry had checks left",
+                       frame));
+    end
+    $display("FIGURE retry_checks_min %0d", least);
+  endtask
+
+  // A valid entry whose mask has bits 4:0 set, from a point in the first steps of a block
+  task automatic run_retry_boundary();
+    load_case("boundary");
+    watchdog_cycles = core_cycle + 120000 + longint'(case_frames) * 8192 * 2 + OUTPUT_IDLE_LIMIT;
+    play_case(BEAT_CYCLES, 0);
+    check_counters("after the stream");
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload":     run_workload();
       "stalls":       run_stalls();
       "rescue":       run_case("rescue", 8, 0);
@@ -1357,8 +1448,28 @@ module limpkin_fec_tb;
       "tap":          run_tap();
       "bist_traffic": run_bist_traffic();
       "modes":        run_modes();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "retry_pace":     run_retry_pace();
+      "retry_boundary": run_retry_boundary();
+      default:        fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +then=NAME runs a second test after a core and register reset
+  initial begin
+    string then_name;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_folder));
+    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+    reset_all();
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      test_name = then_name;
+      $display("run %s after a reset", test_name);
+      restart_block();
+      run_test(test_name);
+    end
     finish();
   end
 
