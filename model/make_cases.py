@@ -220,9 +220,12 @@ def case_unmerged():
 
 # Retry pace: frames 0 to 2 carry one weak decision of each margin 0 to 6
 # at bit 3 of these codeword 3 bytes, and frames 3 and 4 end at this beat.
+# The last frame has margins 0 to 5 there and margin 6 at bit 3 of the
+# codeword 0 bytes below.
 PACE_WEAK_BYTES = [963 + 8 * m for m in range(7)]
 PACE_SHORT_FRAMES = (3, 4)
 PACE_SHORT_BEATS = 901
+PACE_LAST_BYTES = [40 + 64 * j for j in range(12)]
 
 
 def case_pace():
@@ -233,7 +236,9 @@ def case_pace():
     Its bytes 963 to 1011 hold the only decisions below margin 7, one of each
     margin 0 to 6. Frames 3 and 4 end with tlast on beat 900; the fill fails
     all four codewords and gives the only low margins, in blocks 112 to 127.
-    Frame 5 is clean.
+    In frame 5, which has no deadline, only codeword 0 fails. Its twelve
+    decisions of margin 6 give its only checks, and codeword 3 holds margins
+    0 to 5 at the end of the store.
     """
     rng = np.random.default_rng(1404)
     errors = {}
@@ -241,10 +246,15 @@ def case_pace():
         errors[f] = {}
         for c in range(3):
             errors[f].update(codeword_bytes(c, rng, 20))
+    errors[5] = codeword_bytes(0, rng, 20, avoid=set(PACE_LAST_BYTES))
     stream = Stream(6, seed=1404, byte_errors=errors)
     for f in range(3):
         for margin, byte in enumerate(PACE_WEAK_BYTES):
             stream.steer([codeblock_step(f, byte, 3)], "sent", margin)
+    for margin, byte in enumerate(PACE_WEAK_BYTES[:6]):
+        stream.steer([codeblock_step(5, byte, 3)], "sent", margin)
+    for byte in PACE_LAST_BYTES:
+        stream.steer([codeblock_step(5, byte, 3)], "sent", 6)
     words = tx.beat_words(stream.step_bytes())
     beats = []
     for number in range(6):
@@ -380,7 +390,11 @@ def check_pace(result, frames):
             assert frame.failed == [0, 1, 2, 3] and frame.framing_error
             assert low and all(address >= 224 for address, _ in low)
         else:
-            assert not frame.failed and decoded_correctly(result, frames, [number])
+            assert frame.failed == [0]
+            assert sorted((e >> 13) & 7 for _, e in low) == list(range(6)) + [6] * 12
+            assert all(touched_codewords(e) == ({3} if (e >> 13) & 7 < 6 else {0})
+                       for _, e in low)
+            assert len(frame.checks) == 12
         assert not frame.rescued
         if number < 5:
             assert checks > 150, (number, checks)

@@ -1338,21 +1338,21 @@ module limpkin_fec_tb;
     check_counters("after the modes and clean streams");
   endtask
 
-  // Least retry checks of a frame stopped by its deadline at full rate, by GF_MULTIPLIERS, as in
-  // the specification's Checks per frame table; the requirement (24 at 8, scaled) is the floor
+  // The specification's Checks per frame table by GF_MULTIPLIERS: solve and search cycles, and the
+  // least checks of a frame stopped by its deadline, never under the requirement's 3 a multiplier
   int pace_multipliers [0:2] = '{4, 8, 16};
+  int pace_solve [0:2]       = '{385, 221, 139};
+  int pace_search [0:2]      = '{255, 128, 64};
   int pace_checks [0:2]      = '{15, 31, 53};
 
-  function automatic int least_checks(input int multipliers);
-    int figure;
+  // Slack on the last frame's retry time, for the FLUSH crossing and the egress start
+  localparam int PACE_SLACK = 128;
 
-    figure = -1;
+  function automatic int pace_row(input int multipliers);
     foreach (pace_multipliers[index])
       if (pace_multipliers[index] == multipliers)
-        figure = pace_checks[index];
-    if (figure >= 0 && figure < 3 * multipliers)
-      figure = 3 * multipliers;
-    return figure;
+        return index;
+    return -1;
   endfunction
 
   // Core and register resets between two runs in one simulation. The source stops first, since
@@ -1371,36 +1371,62 @@ module limpkin_fec_tb;
 
   // Retry at full rate with the store's only low margins near its end: in frames 0 to 2 they
   // touch only codeword 3, which passed, and in frames 3 and 4 (tlast on beat 900) they lie in
-  // the fill. Every frame before the last is stopped by its deadline with checks left.
+  // the fill. Every frame before the last is stopped by its deadline with checks left. The last
+  // frame has no deadline and few checks, and its retry must end as soon as checks at the solver's
+  // pace allow.
   task automatic run_retry_pace();
     logic [31:0] config_data;
     logic [31:0] checks_base;
     logic [31:0] deadline_base;
     logic [31:0] checks_at [0:15];
     logic [31:0] deadline_at [0:15];
+    int          last_beat [0:15];
+    int          frames_seen;
+    int          row;
     int          multipliers;
     int          required;
     int          checks;
     int          least;
+    longint      flush_cycle;
+    longint      latency;
+    longint      retry_cycles;
+    longint      retry_allowed;
 
     load_case("pace");
     watchdog_cycles = core_cycle + 120000 + longint'(case_frames) * 8192 * 2 + OUTPUT_IDLE_LIMIT;
-    if (case_frames < 2 || case_frames > 16) begin
-      fail($sformatf("the pace case has %0d frames, the run is laid out for 2 to 16", case_frames));
+    if (case_frames < 4 || case_frames > 16) begin
+      fail($sformatf("the pace case has %0d frames, the run is laid out for 4 to 16", case_frames));
+      return;
+    end
+    frames_seen = 0;
+    for (int beat = 0; beat < source.length && frames_seen < 16; beat++)
+      if (source.beats[beat][64])
+        last_beat[frames_seen++] = beat;
+    if (frames_seen != case_frames) begin
+      fail($sformatf("the pace case has %0d input frames and %0d output frames", frames_seen, case_frames));
       return;
     end
     register_read(CONFIG, config_data);
     multipliers = config_data[4:0];
-    required    = least_checks(multipliers);
-    if (required < 0) begin
-      fail($sformatf("no retry check figure for GF_MULTIPLIERS %0d", multipliers));
+    row         = pace_row(multipliers);
+    if (row < 0) begin
+      fail($sformatf("no retry check figures for GF_MULTIPLIERS %0d", multipliers));
       return;
     end
+    required = pace_checks[row] > 3 * multipliers ? pace_checks[row] : 3 * multipliers;
     register_read(counter_address(RETRY_CHECKS), checks_base);
     register_read(counter_address(RETRY_DEADLINE), deadline_base);
 
+    sink.restart();
+    stream_start(BEAT_CYCLES, 0);
     fork
-      play_case(BEAT_CYCLES, 0);
+      begin
+        wait_input_done(longint'(source.length) * 24 + 200000);
+        register_write(COMMAND, FLUSH);
+        flush_cycle = core_cycle;
+        wait_output_done(OUTPUT_IDLE_LIMIT);
+        core_cycles(1000);
+      end
       for (int frame = 0; frame < case_frames; frame++) begin
         wait_output_frame(frame);
         register_read(counter_address(RETRY_CHECKS), checks_at[frame]);
@@ -1408,6 +1434,8 @@ module limpkin_fec_tb;
       end
     join
     check_counters("after the stream");
+    if (sink.frames_started < case_frames)
+      return;
 
     // Frames with a deadline
     least = -1;
@@ -1424,6 +1452,22 @@ module limpkin_fec_tb;
                        frame));
     end
     $display("FIGURE retry_checks_min %0d", least);
+
+    // Frames 0 to 2 are whole, so the output of frames 0 and 1 starts at a fixed latency after
+    // the last beat of frames 1 and 2. The last frame is complete that much after the FLUSH.
+    latency = 0;
+    for (int frame = 1; frame <= 2; frame++)
+      if (sink.frame_start[frame - 1] - source.take_cycle[last_beat[frame]] > latency)
+        latency = sink.frame_start[frame - 1] - source.take_cycle[last_beat[frame]];
+    checks        = checks_at[case_frames - 1] - checks_at[case_frames - 2];
+    retry_cycles  = sink.frame_start[case_frames - 1] - (flush_cycle + latency);
+    retry_allowed = 4 * pace_solve[row] + 2 * pace_search[row] + 36 + checks * pace_solve[row]
+                    + PACE_SLACK;
+    $display("last frame: %0d retry checks in %0d cycles from its completion to its output, %0d allowed",
+             checks, retry_cycles, retry_allowed);
+    if (retry_cycles > retry_allowed)
+      fail($sformatf("the last frame's retry of %0d checks took %0d cycles, at %0d multipliers at most %0d",
+                     checks, retry_cycles, multipliers, retry_allowed));
   endtask
 
   // A valid entry whose mask has bits 4:0 set, from a point in the first steps of a block
