@@ -1470,7 +1470,8 @@ module limpkin_fec_tb;
                      checks, retry_cycles, multipliers, retry_allowed));
   endtask
 
-  // A valid entry whose mask has bits 4:0 set, from a point in the first steps of a block
+  // Survivor traces of blocks 18 and 19 that part at their boundary, under a point in the first
+  // steps of block 19, whose competitor then leaves the decoded bits within five steps of it
   task automatic run_retry_boundary();
     load_case("boundary");
     watchdog_cycles = core_cycle + 120000 + longint'(case_frames) * 8192 * 2 + OUTPUT_IDLE_LIMIT;
