@@ -269,9 +269,8 @@ def case_boundary():
     """Noise at 1.2 dB in blocks 18 and 19 of one frame.
 
     The survivor traced in block 19 and the one traced in block 18 part at
-    their boundary, so the competitor of the second point of block 19 (entry
-    39, step 1217, margin 1) differs from the decoded bits within five steps
-    of the point: its mask has bit 1 set.
+    their boundary, so the competitor of the second point of block 19 (step
+    1217, margin 1) leaves the decoded bits within five steps of the point.
     """
     stream = Stream(1, seed=1189)
     tx.add_burst(stream.symbols, stream.code_bits, frame_step(0, 18 * viterbi.BLOCK),
@@ -400,11 +399,24 @@ def check_pace(result, frames):
             assert checks > 150, (number, checks)
 
 
+def traces_part(frame, block):
+    """Whether a block's own trace, continued five steps back, leaves the decoded bits."""
+    steps = np.concatenate([frame.step_bytes,
+                            np.full(model.FLUSH_STEPS, tx.NEUTRAL_BYTE, dtype=np.uint8)])
+    decisions, _, tail_zero = viterbi.run_trellis(steps)
+    first = block * viterbi.BLOCK
+    state = viterbi.trace_block(decisions, block, tail_zero[block + 1])[0]
+    state = ((state & 31) << 1) | int(decisions[first, state])
+    return any((state >> (5 - i)) & 1 != frame.decoded_bits[first - 1 - i] for i in range(5))
+
+
 def check_boundary(result, frames):
     frame = result.frames[0]
     assert decoded_correctly(result, frames, [0]) and not frame.failed
-    entry = frame.entries[39]
-    assert (entry >> 46) & 1 and entry & 0x1FFF == 1217 and (entry >> 16) & 0x1F
+    assert traces_part(frame, 19) and not traces_part(frame, 18)
+    first = 19 * viterbi.BLOCK
+    points = viterbi.least_reliable_points(frame.path_margins[first:first + viterbi.BLOCK], first)
+    assert points[1] == (1217, 1)
 
 
 WORKLOAD_SEED = 443
