@@ -1345,6 +1345,10 @@ module limpkin_fec_tb;
   int pace_search [0:2]      = '{255, 128, 64};
   int pace_checks [0:2]      = '{15, 31, 53};
 
+  // Cycles to find the first entry and to update its syndromes, after the first decodes
+  localparam int PACE_FIRST_ENTRY  = 45;
+  localparam int PACE_FIRST_UPDATE = 36;
+
   // Slack on the last frame's retry time, for the FLUSH crossing and the egress start
   localparam int PACE_SLACK = 128;
 
@@ -1461,8 +1465,8 @@ module limpkin_fec_tb;
         latency = sink.frame_start[frame - 1] - source.take_cycle[last_beat[frame]];
     checks        = checks_at[case_frames - 1] - checks_at[case_frames - 2];
     retry_cycles  = sink.frame_start[case_frames - 1] - (flush_cycle + latency);
-    retry_allowed = 4 * pace_solve[row] + 2 * pace_search[row] + 36 + checks * pace_solve[row]
-                    + PACE_SLACK;
+    retry_allowed = 4 * pace_solve[row] + 2 * pace_search[row] + PACE_FIRST_ENTRY + PACE_FIRST_UPDATE
+                    + checks * pace_solve[row] + PACE_SLACK;
     $display("last frame: %0d retry checks in %0d cycles from its completion to its output, %0d allowed",
              checks, retry_cycles, retry_allowed);
     if (retry_cycles > retry_allowed)
