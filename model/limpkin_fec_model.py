@@ -121,6 +121,7 @@ def decode_frames(frames, counters):
     decisions, margins, tail_zero = viterbi.run_trellis(steps)
     blocks = len(frames) * BLOCKS_PER_FRAME
     states = viterbi.survivor_states(decisions, tail_zero, blocks)
+    decoded = viterbi.decoded_states(states)
     path_margins = margins[np.arange(len(states)), states]
 
     for number, frame in enumerate(frames):
@@ -135,7 +136,11 @@ def decode_frames(frames, counters):
                 path_margins[start:start + viterbi.BLOCK], first_step)
             for rank, (step, margin) in enumerate(points):
                 merged, mask = viterbi.competitor_trace(
-                    decisions, states, frame_start + step, frame_start)
+                    decisions, states, decoded, frame_start + step, frame_start)
+
+                # A point whose own state leaves the decoded bits logs no entry
+                if mask & viterbi.OWN_STATE_BITS:
+                    continue
                 if not merged:
                     counters["TRACES_DROPPED"] += 1
                 entries[2 * block + rank] = viterbi.alternative_entry(step, margin, mask, merged)

@@ -270,7 +270,8 @@ def case_boundary():
 
     The survivor traced in block 19 and the one traced in block 18 part at
     their boundary, so the competitor of the second point of block 19 (step
-    1217, margin 1) leaves the decoded bits within five steps of the point.
+    1217, margin 1) leaves the decoded bits within five steps of the point,
+    and the point logs no entry.
     """
     stream = Stream(1, seed=1189)
     tx.add_burst(stream.symbols, stream.code_bits, frame_step(0, 18 * viterbi.BLOCK),
@@ -416,7 +417,7 @@ def check_boundary(result, frames):
     assert traces_part(frame, 19) and not traces_part(frame, 18)
     first = 19 * viterbi.BLOCK
     points = viterbi.least_reliable_points(frame.path_margins[first:first + viterbi.BLOCK], first)
-    assert points[1] == (1217, 1)
+    assert points[1] == (1217, 1) and frame.entries[39] == 0
 
 
 WORKLOAD_SEED = 443

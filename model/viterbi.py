@@ -146,11 +146,26 @@ def least_reliable_points(path_margins, first_step):
     return [(-negative_step, margin) for margin, negative_step in candidates[:2]]
 
 
-def competitor_trace(decisions, states, t, frame_start):
-    """Walk the losing path of the point at stream step t back to the survivor.
+def decoded_states(states):
+    """The six newest decoded bits after each step, read as a state.
+
+    In the first five steps of a block the low bits come from the block
+    before, so they differ from the block's own trace where the two traces
+    part at the boundary.
+    """
+    bits = np.asarray(states) >> 5
+    decoded = np.zeros_like(bits)
+    for i in range(6):
+        decoded[i:] |= bits[:len(bits) - i] << (5 - i)
+    return decoded
+
+
+def competitor_trace(decisions, states, decoded, t, frame_start):
+    """Walk the losing path of the point at stream step t back to the decoded bits.
 
     states holds the survivor's state after each stream step, as the decode
-    tracer left it. Returns (merged, difference mask).
+    tracer left it, and decoded the same from the decoded bits. Returns
+    (merged, difference mask).
     """
     s = int(states[t])
     c = ((s & 31) << 1) | (1 - int(decisions[t, s]))
@@ -160,15 +175,19 @@ def competitor_trace(decisions, states, t, frame_start):
     while True:
         if j < frame_start:
             return True, mask
-        if c == states[j]:
+        if c == decoded[j]:
             return True, mask
         if reads == TRACE_LIMIT:
             return False, mask
-        if (c >> 5) != (int(states[j]) >> 5):
+        if (c >> 5) != (int(decoded[j]) >> 5):
             mask |= 1 << (t - 1 - j)
         c = ((c & 31) << 1) | int(decisions[j, c])
         j -= 1
         reads += 1
+
+
+# Mask bits 0 to 4 are steps k - 1 to k - 5, bits of the point's own state
+OWN_STATE_BITS = 0x1F
 
 
 def alternative_entry(step, margin, mask, merged):
