@@ -230,6 +230,67 @@ def case_unmerged():
     return stream.beats(), stream.control, stream.frames
 
 
+# Retry pace: frames 0 to 2 carry one weak decision of each margin 0 to 6
+# at bit 3 of these codeword 3 bytes, and frames 3 and 4 end at this beat.
+# The last frame has margins 0 to 5 there and margin 6 at bit 3 of the
+# codeword 0 bytes below.
+PACE_WEAK_BYTES = [963 + 8 * m for m in range(7)]
+PACE_SHORT_FRAMES = (3, 4)
+PACE_SHORT_BEATS = 901
+PACE_LAST_BYTES = [40 + 64 * j for j in range(12)]
+
+
+def case_pace():
+    """Retry at full rate where the store's low margins lie near its end.
+
+    In frames 0 to 2, codewords 0 to 2 each have 20 byte errors under clean
+    symbols, so they fail and no check rescues them, and codeword 3 passes.
+    Its bytes 963 to 1011 hold the only decisions below margin 7, one of each
+    margin 0 to 6. Frames 3 and 4 end with tlast on beat 900; the fill fails
+    all four codewords and gives the only low margins, in blocks 112 to 127.
+    In frame 5, which has no deadline, only codeword 0 fails. Its twelve
+    decisions of margin 6 give its only checks, and codeword 3 holds margins
+    0 to 5 at the end of the store.
+    """
+    rng = np.random.default_rng(1404)
+    errors = {}
+    for f in range(3):
+        errors[f] = {}
+        for c in range(3):
+            errors[f].update(codeword_bytes(c, rng, 20))
+    errors[5] = codeword_bytes(0, rng, 20, avoid=set(PACE_LAST_BYTES))
+    stream = Stream(6, seed=1404, byte_errors=errors)
+    for f in range(3):
+        for margin, byte in enumerate(PACE_WEAK_BYTES):
+            stream.steer([codeblock_step(f, byte, 3)], "sent", margin)
+    for margin, byte in enumerate(PACE_WEAK_BYTES[:6]):
+        stream.steer([codeblock_step(5, byte, 3)], "sent", margin)
+    for byte in PACE_LAST_BYTES:
+        stream.steer([codeblock_step(5, byte, 3)], "sent", 6)
+    words = tx.beat_words(stream.step_bytes())
+    beats = []
+    for number in range(6):
+        frame = words[number * model.FRAME_BEATS:(number + 1) * model.FRAME_BEATS]
+        if number in PACE_SHORT_FRAMES:
+            frame = frame[:PACE_SHORT_BEATS]
+        beats.extend((1 if i == len(frame) - 1 else 0, word) for i, word in enumerate(frame))
+    return beats, stream.control, stream.frames
+
+
+def case_boundary():
+    """Noise at 1.2 dB in blocks 18 and 19 of one frame.
+
+    The survivor traced in block 19 and the one traced in block 18 part at
+    their boundary, so the competitor of the second point of block 19 (step
+    1217, margin 1) leaves the decoded bits within five steps of the point,
+    and the point logs no entry.
+    """
+    stream = Stream(1, seed=1189)
+    tx.add_burst(stream.symbols, stream.code_bits, frame_step(0, 18 * viterbi.BLOCK),
+                 2 * viterbi.BLOCK, 1.2, stream.rng)
+    return stream.beats(), stream.control, stream.frames
+
+
 # Checks on what each case must show
 def decoded_correctly(result, frames, numbers):
     for number in numbers:
@@ -343,6 +404,56 @@ def check_unmerged(result, frames):
     assert not any(f.failed for f in result.frames)
 
 
+def touched_codewords(entry):
+    return {index % tx.DEPTH for index in model.entry_flips(entry)}
+
+
+def check_pace(result, frames):
+    for number, frame in enumerate(result.frames):
+        low = [(address, e) for address, e in enumerate(frame.entries)
+               if (e >> 46) & 1 and (e >> 13) & 7 < 7]
+        checks = sum(len(touched_codewords(e) & set(frame.failed))
+                     for e in frame.entries if (e >> 46) & 1)
+        if number < 3:
+            assert frame.failed == [0, 1, 2] and not frame.framing_error
+            assert sorted((e >> 13) & 7 for _, e in low) == list(range(7))
+            assert all(address >= 240 and touched_codewords(e) == {3} for address, e in low)
+            assert not decoded_correctly(result, frames, [number])
+            assert frame.codeblock[3:tx.TRANSFER_FRAME_BYTES:tx.DEPTH] == frames[number][3::tx.DEPTH]
+        elif number in PACE_SHORT_FRAMES:
+            assert frame.failed == [0, 1, 2, 3] and frame.framing_error
+            assert low and all(address >= 224 for address, _ in low)
+        else:
+            assert frame.failed == [0]
+            assert sorted((e >> 13) & 7 for _, e in low) == list(range(6)) + [6] * 12
+            assert all(touched_codewords(e) == ({3} if (e >> 13) & 7 < 6 else {0})
+                       for _, e in low)
+            assert len(frame.checks) == 12
+        assert not frame.rescued
+        if number < 5:
+            assert checks > 150, (number, checks)
+
+
+def traces_part(frame, block):
+    """Whether a block's own trace, continued five steps back, leaves the decoded bits."""
+    steps = np.concatenate([frame.step_bytes,
+                            np.full(model.FLUSH_STEPS, tx.NEUTRAL_BYTE, dtype=np.uint8)])
+    decisions, _, tail_zero = viterbi.run_trellis(steps)
+    first = block * viterbi.BLOCK
+    state = viterbi.trace_block(decisions, block, tail_zero[block + 1])[0]
+    state = ((state & 31) << 1) | int(decisions[first, state])
+    return any((state >> (5 - i)) & 1 != frame.decoded_bits[first - 1 - i] for i in range(5))
+
+
+def check_boundary(result, frames):
+    frame = result.frames[0]
+    assert decoded_correctly(result, frames, [0]) and not frame.failed
+    assert traces_part(frame, 19) and not traces_part(frame, 18)
+    first = 19 * viterbi.BLOCK
+    points = viterbi.least_reliable_points(frame.path_margins[first:first + viterbi.BLOCK], first)
+    assert points[1] == (1217, 1) and frame.entries[39] == 0
+
+
 WORKLOAD_SEED = 443
 CASES = {
     "clean": (case_clean, check_clean),
@@ -354,6 +465,8 @@ CASES = {
     "marker": (case_marker, check_marker),
     "unmerged": (case_unmerged, check_unmerged),
     "slip": (case_slip, check_slip),
+    "pace": (case_pace, check_pace),
+    "boundary": (case_boundary, check_boundary),
 }
 
 # Expectations written from the specification where the model departs from it

@@ -1616,13 +1616,153 @@ module limpkin_fec_tb;
     sink.restart();
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cases=%s", cases_folder));
-    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
-    reset_all();
-    case (test_name)
+  // The specification's Checks per frame table by GF_MULTIPLIERS: solve and search cycles, and the
+  // least checks of a frame stopped by its deadline, never under the requirement's 3 a multiplier
+  int pace_multipliers [0:2] = '{4, 8, 16};
+  int pace_solve [0:2]       = '{385, 221, 139};
+  int pace_search [0:2]      = '{255, 128, 64};
+  int pace_checks [0:2]      = '{15, 31, 53};
+
+  // Cycles to find the first entry and to update its syndromes, after the first decodes
+  localparam int PACE_FIRST_ENTRY  = 45;
+  localparam int PACE_FIRST_UPDATE = 36;
+
+  // Slack on the last frame's retry time, for the FLUSH crossing and the egress start
+  localparam int PACE_SLACK = 128;
+
+  function automatic int pace_row(input int multipliers);
+    foreach (pace_multipliers[index])
+      if (pace_multipliers[index] == multipliers)
+        return index;
+    return -1;
+  endfunction
+
+  // Core and register resets between two runs in one simulation. The source stops first, since
+  // loading a longer case would otherwise let it go on offering beats from where it stopped.
+  task automatic restart_block();
+    source.enable = 0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    core_cycles(8);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+    core_cycles(16);
+  endtask
+
+  // Retry at full rate with the store's only low margins near its end: in frames 0 to 2 they
+  // touch only codeword 3, which passed, and in frames 3 and 4 (tlast on beat 900) they lie in
+  // the fill. Every frame before the last is stopped by its deadline with checks left. The last
+  // frame has no deadline and few checks, and its retry must end as soon as checks at the solver's
+  // pace allow.
+  task automatic run_retry_pace();
+    logic [31:0] config_data;
+    logic [31:0] checks_base;
+    logic [31:0] deadline_base;
+    logic [31:0] checks_at [0:15];
+    logic [31:0] deadline_at [0:15];
+    int          last_beat [0:15];
+    int          frames_seen;
+    int          row;
+    int          multipliers;
+    int          required;
+    int          checks;
+    int          least;
+    longint      flush_cycle;
+    longint      latency;
+    longint      retry_cycles;
+    longint      retry_allowed;
+
+    load_case("pace");
+    watchdog_cycles = core_cycle + 120000 + longint'(case_frames) * 8192 * 2 + OUTPUT_IDLE_LIMIT;
+    if (case_frames < 4 || case_frames > 16) begin
+      fail($sformatf("the pace case has %0d frames, the run is laid out for 4 to 16", case_frames));
+      return;
+    end
+    frames_seen = 0;
+    for (int beat = 0; beat < source.length && frames_seen < 16; beat++)
+      if (source.beats[beat][64])
+        last_beat[frames_seen++] = beat;
+    if (frames_seen != case_frames) begin
+      fail($sformatf("the pace case has %0d input frames and %0d output frames", frames_seen, case_frames));
+      return;
+    end
+    register_read(CONFIG, config_data);
+    multipliers = config_data[4:0];
+    row         = pace_row(multipliers);
+    if (row < 0) begin
+      fail($sformatf("no retry check figures for GF_MULTIPLIERS %0d", multipliers));
+      return;
+    end
+    required = pace_checks[row] > 3 * multipliers ? pace_checks[row] : 3 * multipliers;
+    register_read(counter_address(RETRY_CHECKS), checks_base);
+    register_read(counter_address(RETRY_DEADLINE), deadline_base);
+
+    sink.restart();
+    stream_start(BEAT_CYCLES, 0);
+    fork
+      begin
+        wait_input_done(longint'(source.length) * 24 + 200000);
+        register_write(COMMAND, FLUSH);
+        flush_cycle = core_cycle;
+        wait_output_done(OUTPUT_IDLE_LIMIT);
+        core_cycles(1000);
+      end
+      for (int frame = 0; frame < case_frames; frame++) begin
+        wait_output_frame(frame);
+        register_read(counter_address(RETRY_CHECKS), checks_at[frame]);
+        register_read(counter_address(RETRY_DEADLINE), deadline_at[frame]);
+      end
+    join
+    check_counters("after the stream");
+    if (sink.frames_started < case_frames)
+      return;
+
+    // Frames with a deadline
+    least = -1;
+    for (int frame = 0; frame < case_frames - 1; frame++) begin
+      checks = checks_at[frame] - (frame == 0 ? checks_base : checks_at[frame - 1]);
+      $display("frame %0d: %0d retry checks before its deadline", frame, checks);
+      if (least < 0 || checks < least)
+        least = checks;
+      if (checks < required)
+        fail($sformatf("frame %0d made %0d retry checks before its deadline, the least at %0d multipliers is %0d",
+                       frame, checks, multipliers, required));
+      if (deadline_at[frame] - (frame == 0 ? deadline_base : deadline_at[frame - 1]) !== 32'd1)
+        fail($sformatf("frame %0d was not counted in RETRY_DEADLINE, though its retry had checks left",
+                       frame));
+    end
+    $display("FIGURE retry_checks_min %0d", least);
+
+    // Frames 0 to 2 are whole, so the output of frames 0 and 1 starts at a fixed latency after
+    // the last beat of frames 1 and 2. The last frame is complete that much after the FLUSH.
+    latency = 0;
+    for (int frame = 1; frame <= 2; frame++)
+      if (sink.frame_start[frame - 1] - source.take_cycle[last_beat[frame]] > latency)
+        latency = sink.frame_start[frame - 1] - source.take_cycle[last_beat[frame]];
+    checks        = checks_at[case_frames - 1] - checks_at[case_frames - 2];
+    retry_cycles  = sink.frame_start[case_frames - 1] - (flush_cycle + latency);
+    retry_allowed = 4 * pace_solve[row] + 2 * pace_search[row] + PACE_FIRST_ENTRY + PACE_FIRST_UPDATE
+                    + checks * pace_solve[row] + PACE_SLACK;
+    $display("last frame: %0d retry checks in %0d cycles from its completion to its output, %0d allowed",
+             checks, retry_cycles, retry_allowed);
+    if (retry_cycles > retry_allowed)
+      fail($sformatf("the last frame's retry of %0d checks took %0d cycles, at %0d multipliers at most %0d",
+                     checks, retry_cycles, multipliers, retry_allowed));
+  endtask
+
+  // Survivor traces of blocks 18 and 19 that part at their boundary, under a point in the first
+  // steps of block 19, whose competitor then leaves the decoded bits within five steps of it
+  task automatic run_retry_boundary();
+    load_case("boundary");
+    watchdog_cycles = core_cycle + 120000 + longint'(case_frames) * 8192 * 2 + OUTPUT_IDLE_LIMIT;
+    play_case(BEAT_CYCLES, 0);
+    check_counters("after the stream");
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload":     run_workload();
       "stalls":       run_stalls();
       "rescue":       run_case("rescue", 8, 0);
@@ -1635,8 +1775,28 @@ module limpkin_fec_tb;
       "tap":          run_tap();
       "bist_traffic": run_bist_traffic();
       "modes":        run_modes();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "retry_pace":     run_retry_pace();
+      "retry_boundary": run_retry_boundary();
+      default:        fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +then=NAME runs a second test after a core and register reset
+  initial begin
+    string then_name;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_folder));
+    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+    reset_all();
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      test_name = then_name;
+      $display("run %s after a reset", test_name);
+      restart_block();
+      run_test(test_name);
+    end
     finish();
   end
 
