@@ -158,7 +158,7 @@ while {[llength $nets]} {
         set widest [expr {max($widest, [llength $loads])}]
         foreach load $loads {
             set inst [$load getInst]
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
                 lappend next [[$inst findITerm Y] getNet]
             } elseif {[[$load getMTerm] getName] eq "SE"} {
                 incr reached

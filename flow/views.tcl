@@ -110,7 +110,7 @@ proc next_link {net} {
             set pin [[$load getMTerm] getName]
             if {($pin eq "SI" && [is_scan_flop $inst]) || ($pin eq "D" && [string match DLL* [[$inst getMaster] getName]])} {
                 lappend found [list cell $inst]
-            } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm Y] getNet]
             }
         }
