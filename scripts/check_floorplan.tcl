@@ -255,7 +255,7 @@ proc scan_targets {net} {
                 lappend targets [list lockup $inst $inverted]
             } elseif {[regexp {^(BUF|HB)} $master]} {
                 lappend nets [list [[$inst findITerm Y] getNet] $inverted]
-            } elseif {[regexp {^INV} $master]} {
+            } elseif {[regexp {^(INV|CKINV)} $master]} {
                 lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
             }
         }
