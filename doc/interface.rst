@@ -168,7 +168,8 @@ Framing:
   ``s_axis_tready`` is low, and the next beat starts a new frame.
 * No ``tlast`` on beat 1023 ends the frame after beat 1023. Later beats are
   discarded up to and including the next one with ``tlast``, and the beat
-  after that starts a new frame.
+  after that starts a new frame. The trellis starts that frame from equal
+  path metrics, so the discarded beats do not affect it.
 
 Either case sets FRAME_ERROR in that frame's four status bytes and counts
 one framing error. Only that frame is damaged.

@@ -100,7 +100,10 @@ s)``, both modulo 128. With ``diff`` the 7-bit difference
 diff > 0 (the path from p1 costs strictly less) and 0 otherwise, ties
 included. The new metric is the chosen candidate. The margin is
 ``min(|diff|, 7)``, 3 bits. All metrics are zero after reset and after a
-trellis restart.
+trellis restart. They are also cleared after the last step of a frame that
+had no ``tlast`` on beat 1023, because the beats that the ingress discards
+after it leave the encoder state at the start of the next frame unknown.
+The first step of that frame then decides on its branch metrics alone.
 
 Metric bound: a branch metric is at most 8, so the spread of the
 surviving metrics is at most 8 x (K - 1) = 48, and two candidates for

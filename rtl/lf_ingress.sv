@@ -26,6 +26,7 @@ module lf_ingress (
   output logic                  step_dummy,
   output logic [1:0]            step_modes,
   output logic                  step_frame_error,
+  output logic                  step_clear_metrics,
   output logic                  event_frame_in,
   output logic                  event_framing_error,
   output logic                  event_frame_abandoned,
@@ -215,7 +216,9 @@ module lf_ingress (
   end
 
   // The branch registers are kept in four copies, one for each quarter of the
-  // ACS array, to keep their fan-out off the ACS recursion.
+  // ACS array, to keep their fan-out off the ACS recursion. A frame that lost
+  // its tlast clears the metrics after its last step, because the beats
+  // discarded after it leave the encoder state at the next frame unknown.
   always_ff @(posedge clock) begin
     if (load_step) begin
       step_branch            <= {4{branch}};
@@ -223,6 +226,7 @@ module lf_ingress (
       step_dummy             <= source_dummy;
       step_modes             <= symbols_modes;
       step_frame_error       <= symbols_error;
+      step_clear_metrics     <= source_beat & beat_error[beat_head] & (step_in_frame == 13'd8191);
       modes                  <= symbols_modes;
     end
   end

@@ -62,6 +62,8 @@ module lf_trellis (
   logic                  step_dummy;
   logic [1:0]            step_modes;
   logic                  step_frame_error;
+  logic                  step_clear_metrics;
+  logic                  metric_clear;
 
   // Schedule
   logic                  first_step;
@@ -139,6 +141,7 @@ module lf_trellis (
     .step_dummy             (step_dummy),
     .step_modes             (step_modes),
     .step_frame_error       (step_frame_error),
+    .step_clear_metrics     (step_clear_metrics),
     .event_frame_in         (event_frame_in),
     .event_framing_error    (event_framing_error),
     .event_frame_abandoned  (event_frame_abandoned),
@@ -177,9 +180,13 @@ module lf_trellis (
   );
 
   // Add-compare-select
+  // The metric clear selects zero for the registers as a restart does, so
+  // the recursion itself gains no logic.
+  assign metric_clear = trellis_clear | step_clear_metrics;
+
   lf_acs_array u_acs (
     .clock             (trellis_clock),
-    .clear             (trellis_clear),
+    .clear             (metric_clear),
     .branch            (step_branch),
     .branch_difference (step_branch_difference),
     .decision          (decision),
