@@ -421,7 +421,13 @@ Of the frames lost to a BIST start, the Reed-Solomon path counts those
 that are complete in its buffers and whose last beat has not been taken,
 the frame cut short at the output included. A frame whose last beat is
 already waiting in the output register is sent and not counted. The
-trellis counts the frames that are not yet complete.
+trellis counts the frames that are not yet complete, from the first beat
+taken at the input, including one taken in the last cycle before
+``s_axis_tready`` falls. A frame passes from the trellis's count to
+the Reed-Solomon path's on the edge that logs its last entry. The trellis
+drops an end of fill (``fb_done`` or ``alt_done``) that falls in that same
+cycle, so the frame stays in its count and no frame is missed or counted
+twice.
 
 Status bytes
 ------------

@@ -349,6 +349,9 @@ module lf_frame_store (
   assert property (@(posedge clock) disable iff (reset !== 1'b0) !(fb_drop && fb_done));
   assert property (@(posedge clock) disable iff (reset !== 1'b0) !(alt_drop && alt_done));
 
+  // The trellis counts a frame until its last entry, so its buffer is full by then
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) alt_done |-> full_buffers > full_stores);
+
   // A frame is accepted before the next one is filled, so its syndromes are current
   assert property (@(posedge clock) disable iff (reset !== 1'b0)
                    frame_accept |-> full_buffers == 2'd1);

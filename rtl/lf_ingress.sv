@@ -17,7 +17,6 @@ module lf_ingress (
   input  logic                  flush_request,
   output logic                  flush_busy,
   input  logic                  stall,
-  input  logic                  frame_handed,
   input  logic                  frame_logged,
   output logic                  trellis_enable,
   output logic                  trellis_clear,
@@ -75,7 +74,6 @@ module lf_ingress (
   logic [1:0]       modes;
   logic [8:0]       dummy_count;
   logic [1:0]       frames_open;
-  logic [1:0]       frames_unhanded;
   logic             source_fill;
   logic             source_dummy;
   logic             source_beat;
@@ -94,7 +92,7 @@ module lf_ingress (
   // Abandonment
   logic             port_reset_delayed;
   logic             abandon_second;
-  logic [1:0]       frames_unhanded_now;
+  logic [1:0]       frames_open_now;
 
   // Input framing
   assign accept        = s_axis_tvalid & s_axis_tready;
@@ -232,15 +230,13 @@ module lf_ingress (
   end
 
   // Frames in flight
-  // Open until the last entry is logged; unhanded until fb_done.
+  // Open until the last entry is logged, the edge on which the frame store
+  // starts to count the frame as complete.
   always_ff @(posedge clock) begin
-    if (reset) begin
-      frames_open     <= '0;
-      frames_unhanded <= '0;
-    end else begin
-      frames_open     <= frames_open + {1'b0, push & incoming_start} - {1'b0, frame_logged};
-      frames_unhanded <= frames_unhanded + {1'b0, push & incoming_start} - {1'b0, frame_handed};
-    end
+    if (reset)
+      frames_open <= '0;
+    else
+      frames_open <= frames_open + {1'b0, push & incoming_start} - {1'b0, frame_logged};
   end
 
   // Flush
@@ -322,21 +318,23 @@ module lf_ingress (
 
   // Frames lost to a datapath reset
   // port_reset leads reset by one cycle, so we count the trellis's frames in
-  // that cycle and, for a second frame, in the next.
+  // that cycle and, for a second frame, in the next. Ready is still high in
+  // that cycle, so a first beat taken then counts as well. The trellis drops
+  // an end of fill in that cycle, so a frame it would complete stays ours.
   always_ff @(posedge clock)
     port_reset_delayed <= port_reset;
 
-  assign abandon             = port_reset & ~port_reset_delayed;
-  assign frames_unhanded_now = frames_unhanded + {1'b0, push & incoming_start};
+  assign abandon         = port_reset & ~port_reset_delayed;
+  assign frames_open_now = frames_open + {1'b0, push & incoming_start} + {1'b0, keep & (beat_index == 10'd0)};
 
   always_ff @(posedge clock) begin
     if (reset)
       abandon_second <= 1'b0;
     else
-      abandon_second <= abandon & (frames_unhanded_now == 2'd2);
+      abandon_second <= abandon & (frames_open_now == 2'd2);
   end
 
-  assign event_frame_abandoned = (abandon & (frames_unhanded_now != 2'd0)) | abandon_second;
+  assign event_frame_abandoned = (abandon & (frames_open_now != 2'd0)) | abandon_second;
 
   // Checks
   assert property (@(posedge clock) disable iff (reset !== 1'b0) consume |-> step_valid)

@@ -132,7 +132,6 @@ module lf_trellis (
     .flush_request          (flush_request),
     .flush_busy             (flush_busy),
     .stall                  (stall),
-    .frame_handed           (fb_done),
     .frame_logged           (alt_done),
     .trellis_enable         (trellis_enable),
     .trellis_clear          (trellis_clear),
@@ -332,10 +331,12 @@ module lf_trellis (
   );
 
   // Pulses on advancing edges only
+  // A drop wins over the end of a fill in the same cycle, so a frame is
+  // either counted here or complete in the frame store, never both.
   assign fb_write            = packer_write & advance;
-  assign fb_done             = packer_done & advance;
+  assign fb_done             = packer_done & advance & ~abandon;
   assign alt_write           = logger_write & advance;
-  assign alt_done            = logger_done & advance;
+  assign alt_done            = logger_done & advance & ~abandon;
   assign event_marker_error  = packer_marker_error & advance;
   assign event_trace_dropped = tracer_dropped & advance;
 
