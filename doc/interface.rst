@@ -171,7 +171,9 @@ Framing:
 * No ``tlast`` on beat 1023 ends the frame after beat 1023. Later beats are
   discarded up to and including the next one with ``tlast``, and the beat
   after that starts a new frame. A FLUSH also ends the discard, so the
-  first beat taken after the flush starts a frame.
+  first beat taken after the flush starts a frame. Either way the trellis
+  starts that frame from equal path metrics, so the discarded beats do not
+  affect it.
 * A FLUSH in mid-frame ends the frame after the last beat taken, and the
   rest is filled as after an early ``tlast``.
 

@@ -100,7 +100,10 @@ s)``, both modulo 128. With ``diff`` the 7-bit difference
 diff > 0 (the path from p1 costs strictly less) and 0 otherwise, ties
 included. The new metric is the chosen candidate. The margin is
 ``min(|diff|, 7)``, 3 bits. All metrics are zero after reset and after a
-trellis restart.
+trellis restart. They are also cleared after the last step of a frame that
+had no ``tlast`` on beat 1023, because the beats that the ingress discards
+after it leave the encoder state at the start of the next frame unknown.
+The first step of that frame then decides on its branch metrics alone.
 
 Metric bound: a branch metric is at most 8, so the spread of the
 surviving metrics is at most 8 x (K - 1) = 48, and two candidates for
@@ -418,7 +421,13 @@ Of the frames lost to a BIST start, the Reed-Solomon path counts those
 that are complete in its buffers and whose last beat has not been taken,
 the frame cut short at the output included. A frame whose last beat is
 already waiting in the output register is sent and not counted. The
-trellis counts the frames that are not yet complete.
+trellis counts the frames that are not yet complete, from the first beat
+taken at the input, including one taken in the last cycle before
+``s_axis_tready`` falls. A frame passes from the trellis's count to
+the Reed-Solomon path's on the edge that logs its last entry. The trellis
+drops an end of fill (``fb_done`` or ``alt_done``) that falls in that same
+cycle, so the frame stays in its count and no frame is missed or counted
+twice.
 
 Status bytes
 ------------

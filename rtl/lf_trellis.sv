@@ -62,6 +62,8 @@ module lf_trellis (
   logic                  step_dummy;
   logic [1:0]            step_modes;
   logic                  step_frame_error;
+  logic                  step_clear_metrics;
+  logic                  metric_clear;
 
   // Schedule
   logic                  first_step;
@@ -130,7 +132,6 @@ module lf_trellis (
     .flush_request          (flush_request),
     .flush_busy             (flush_busy),
     .stall                  (stall),
-    .frame_handed           (fb_done),
     .frame_logged           (alt_done),
     .trellis_enable         (trellis_enable),
     .trellis_clear          (trellis_clear),
@@ -139,6 +140,7 @@ module lf_trellis (
     .step_dummy             (step_dummy),
     .step_modes             (step_modes),
     .step_frame_error       (step_frame_error),
+    .step_clear_metrics     (step_clear_metrics),
     .event_frame_in         (event_frame_in),
     .event_framing_error    (event_framing_error),
     .event_frame_abandoned  (event_frame_abandoned),
@@ -177,9 +179,13 @@ module lf_trellis (
   );
 
   // Add-compare-select
+  // The metric clear selects zero for the registers as a restart does, so
+  // the recursion itself gains no logic.
+  assign metric_clear = trellis_clear | step_clear_metrics;
+
   lf_acs_array u_acs (
     .clock             (trellis_clock),
-    .clear             (trellis_clear),
+    .clear             (metric_clear),
     .branch            (step_branch),
     .branch_difference (step_branch_difference),
     .decision          (decision),
@@ -325,10 +331,12 @@ module lf_trellis (
   );
 
   // Pulses on advancing edges only
+  // A drop wins over the end of a fill in the same cycle, so a frame is
+  // either counted here or complete in the frame store, never both.
   assign fb_write            = packer_write & advance;
-  assign fb_done             = packer_done & advance;
+  assign fb_done             = packer_done & advance & ~abandon;
   assign alt_write           = logger_write & advance;
-  assign alt_done            = logger_done & advance;
+  assign alt_done            = logger_done & advance & ~abandon;
   assign event_marker_error  = packer_marker_error & advance;
   assign event_trace_dropped = tracer_dropped & advance;
 
