@@ -1,9 +1,9 @@
 // Competitor tracer: for each least reliable point of block n - 3 it walks
 // the losing path back from the point, one column a cycle, until it meets
-// the survivor or has read 30 columns, and records where the two paths'
-// decoded bits differ. The two traces have fixed windows in the block
-// period (reads in slots 1 to 30 and 32 to 61), so both finish before the
-// older of their two banks is overwritten.
+// the survivor or has read 30 columns, and records where the losing path
+// differs from the decoded bits. The two traces have fixed windows in the
+// block period (reads in slots 1 to 30 and 32 to 61), so both finish before
+// the older of their two banks is overwritten.
 module lf_competitor_tracer (
   input  logic                  clock,
   input  logic                  clear,
@@ -47,6 +47,7 @@ module lf_competitor_tracer (
   logic        lookup_next;
   logic [6:0]  lookup_step_next;
   logic [5:0][6:0] lookup_step;
+  logic [68:0] decoded_bits;
   logic [5:0][68:0] lookup_bits;
   logic [5:0]  lookup_state;
   logic [5:0]  survivor_state;
@@ -68,6 +69,7 @@ module lf_competitor_tracer (
   logic        meets;
   logic        merged_final;
   logic [29:0] mask_final;
+  logic        kept;
 
   function automatic logic [2:0] bank_behind(input logic [2:0] bank, input logic [2:0] distance);
     logic [3:0] value;
@@ -125,9 +127,13 @@ module lf_competitor_tracer (
     end
   end
 
+  // The survivor is the decoded bits, so the low bits of the state after
+  // column 0 come from the block before and not from this block's trace.
+  assign decoded_bits = {survivor_bits[68:5], previous_bits[68:64]};
+
   always_comb begin
     for (int index = 0; index < 6; index++) begin
-      lookup_bits[index]  = lookup_step[index][6] ? previous_bits : survivor_bits;
+      lookup_bits[index]  = lookup_step[index][6] ? previous_bits : decoded_bits;
       lookup_state[index] = lookup_bits[index][{1'b0, lookup_step[index][5:0]} + 7'(index)];
     end
   end
@@ -196,14 +202,20 @@ module lf_competitor_tracer (
     end
   end
 
+  // Steps k - 1 to k - 5 are the point's own state bits, which differ from
+  // the decoded bits only where this block's trace and the one before
+  // disagree at their boundary. Such a point is not logged, since its flips
+  // could reach two bytes of one codeword.
+  assign kept = point_found[walk_trace] & (mask[4:0] == 5'd0);
+
   always_ff @(posedge clock) begin
     if (clear) begin
       result_found        <= '0;
       event_trace_dropped <= 1'b0;
     end else begin
-      event_trace_dropped <= walk_final & point_found[walk_trace] & ~merged_final;
+      event_trace_dropped <= walk_final & kept & ~merged_final;
       if (walk_final)
-        result_found[walk_trace] <= point_found[walk_trace];
+        result_found[walk_trace] <= kept;
     end
   end
 
