@@ -1,11 +1,14 @@
 // List-Viterbi retry of the codewords that the first decodes could not
-// correct. A first pass over the alternative store counts, for each
-// codeword, the valid entries that touch it and notes which margins occur;
-// the scan then reads the entries in rising margin order, one pass per
-// margin present. An entry that touches open codewords is expanded into one
-// check per codeword, whose syndromes are updated for the entry's flips
-// before the check goes to the decoder. Retry ends when no open codeword has
-// entries left and no check is in flight, or at the deadline.
+// correct. A first pass over the alternative store, while the first decodes
+// run, counts the valid entries that touch each codeword and marks, for each
+// margin and each group of 32 addresses, the codewords that its entries
+// touch. The scan then reads the entries in rising margin order but only in
+// groups marked for an open codeword, so the next check is found within 80
+// cycles whatever the store holds. An entry that touches open codewords is
+// expanded into one check per codeword, whose syndromes are updated for the
+// entry's flips before the check goes to the decoder. Retry ends when no
+// open codeword has entries left and no check is in flight, or at the
+// deadline.
 module lf_retry (
   input  logic                  clock,
   input  logic                  reset,
@@ -66,7 +69,9 @@ module lf_retry (
   // Scan pointer and read pipeline
   logic [2:0]  scan_margin;
   logic [7:0]  scan_address;
+  logic [2:0]  scan_group;
   logic        scan_end;
+  logic        seeking;
   logic        issue;
   logic        rewind;
   read_tag_t   tag_issue;
@@ -91,8 +96,12 @@ module lf_retry (
   logic                  decoded_valid;
   logic [2:0]            decoded_margin;
 
-  // Counts from the first pass
-  logic [7:0]      margins_present;
+  // Counts and group marks from the first pass
+  logic [7:0][7:0][3:0] touched;
+  logic [7:0]      live_groups;
+  logic [7:0]      ahead_groups;
+  logic [2:0]      ahead_group;
+  logic            ahead_found;
   logic [3:0][8:0] remaining;
   logic [3:0]      open_now;
   logic            nothing_left;
@@ -111,10 +120,6 @@ module lf_retry (
   logic            expansion_start;
   logic            work_idle;
   logic            finish;
-  logic [2:0]      first_margin;
-  logic            first_margin_found;
-  logic [2:0]      following_margin;
-  logic            following_margin_found;
 
   // Syndrome update
   logic [31:0][7:0] stage;
@@ -149,20 +154,21 @@ module lf_retry (
     end
   end
 
-  // Margin order
+  // Seek: the first group of the scan's margin, from scan_group on, that
+  // holds an entry of that margin touching an open codeword
+  assign scan_group = scan_address[7:5];
+
   always_comb begin
-    first_margin           = '0;
-    first_margin_found     = 1'b0;
-    following_margin       = '0;
-    following_margin_found = 1'b0;
-    for (int m = 7; m >= 0; m--) begin
-      if (margins_present[m]) begin
-        first_margin       = 3'(m);
-        first_margin_found = 1'b1;
-        if (3'(m) > scan_margin) begin
-          following_margin       = 3'(m);
-          following_margin_found = 1'b1;
-        end
+    for (int g = 0; g < 8; g++) begin
+      live_groups[g] = (touched[scan_margin][g] & open_codewords) != 4'd0;
+    end
+    ahead_groups = live_groups & (8'hFF << scan_group);
+    ahead_group  = '0;
+    ahead_found  = 1'b0;
+    for (int g = 7; g >= 0; g--) begin
+      if (ahead_groups[g]) begin
+        ahead_group = 3'(g);
+        ahead_found = 1'b1;
       end
     end
   end
@@ -173,7 +179,7 @@ module lf_retry (
     if (phase == RETRY_PRESCAN) begin
       issue = !scan_end;
     end else if (phase == RETRY_SCAN) begin
-      issue = !scan_end && expansion_free && !rewind && !finish;
+      issue = !scan_end && !seeking && expansion_free && !rewind && !finish;
     end
   end
 
@@ -262,6 +268,7 @@ module lf_retry (
       first_seen           <= 1'b0;
       released             <= 1'b0;
       scan_end             <= 1'b1;
+      seeking              <= 1'b0;
     end else begin
       retry_abort          <= 1'b0;
       retry_finished       <= 1'b0;
@@ -275,6 +282,7 @@ module lf_retry (
         first_seen   <= 1'b0;
         scan_margin  <= '0;
         scan_address <= '0;
+        seeking      <= 1'b0;
         if (retry_armed) begin
           phase    <= RETRY_PRESCAN;
           scan_end <= 1'b0;
@@ -306,9 +314,10 @@ module lf_retry (
                 alt_release    <= !released;
               end else begin
                 phase        <= RETRY_SCAN;
-                scan_margin  <= first_margin;
+                scan_margin  <= '0;
                 scan_address <= '0;
-                scan_end     <= !first_margin_found;
+                scan_end     <= 1'b0;
+                seeking      <= 1'b1;
               end
             end
           end
@@ -326,12 +335,29 @@ module lf_retry (
               scan_margin  <= tag_decoded.margin;
               scan_address <= tag_decoded.address;
               scan_end     <= 1'b0;
-            end else if (issue) begin
-              if (scan_address != 8'd255) begin
-                scan_address <= scan_address + 8'd1;
-              end else if (following_margin_found) begin
-                scan_margin  <= following_margin;
+              seeking      <= 1'b0;
+            end else if (seeking) begin
+              // One margin a cycle, so a seek takes at most eight cycles
+              if (ahead_found) begin
+                scan_address <= {ahead_group, 5'd0};
+                seeking      <= 1'b0;
+              end else if (scan_margin != 3'd7) begin
+                scan_margin  <= scan_margin + 3'd1;
                 scan_address <= '0;
+              end else begin
+                scan_end <= 1'b1;
+                seeking  <= 1'b0;
+              end
+            end else if (issue) begin
+              if (scan_address[4:0] != 5'd31) begin
+                scan_address <= scan_address + 8'd1;
+              end else if (scan_address != 8'd255) begin
+                scan_address <= scan_address + 8'd1;
+                seeking      <= 1'b1;
+              end else if (scan_margin != 3'd7) begin
+                scan_margin  <= scan_margin + 3'd1;
+                scan_address <= '0;
+                seeking      <= 1'b1;
               end else begin
                 scan_end <= 1'b1;
               end
@@ -345,15 +371,14 @@ module lf_retry (
     end
   end
 
-  // Entry counts
+  // Entry counts and group marks
   always_ff @(posedge clock) begin
     if (reset || frame_start) begin
-      margins_present <= '0;
-      remaining       <= '0;
+      touched   <= '0;
+      remaining <= '0;
     end else if (tag_decoded.valid && tag_decoded.prescan) begin
-      if (decoded_valid && decoded_touch != 4'd0) begin
-        margins_present[decoded_margin] <= 1'b1;
-      end
+      touched[decoded_margin][tag_decoded.address[7:5]] <= touched[decoded_margin][tag_decoded.address[7:5]]
+                                                           | decoded_touch;
       for (int c = 0; c < 4; c++) begin
         remaining[c] <= remaining[c] + 9'(decoded_valid && decoded_touch[c]);
       end
@@ -487,7 +512,7 @@ module lf_retry (
   assert property (@(posedge clock) disable iff (reset !== 1'b0)
                    tag_entry.valid |-> entry_flags[17:2] == '0 && !(entry_flags[0] && entry_flags[1]));
 
-  // The entry decode leaves out mask bits 4:0, which a merged trace never sets
+  // The entry decode leaves out mask bits 4:0, which a valid entry never sets
   assert property (@(posedge clock) disable iff (reset !== 1'b0)
                    tag_read.valid && alt_read_data[46] |-> alt_read_data[20:16] == '0);
 
@@ -495,9 +520,9 @@ module lf_retry (
   assert property (@(posedge clock) disable iff (reset !== 1'b0)
                    alt_read |-> !released || phase == RETRY_PRESCAN);
 
-  // A finished scan has consumed every entry it counted
+  // A finished scan has consumed every entry of an open codeword
   assert property (@(posedge clock) disable iff (reset !== 1'b0)
                    phase == RETRY_SCAN && scan_end && pipeline_empty && expansion_free
-                   |-> remaining == '0);
+                   |-> nothing_left);
 
 endmodule
