@@ -1,14 +1,11 @@
 // List-Viterbi retry of the codewords that the first decodes could not
-// correct. A first pass over the alternative store, while the first decodes
-// run, counts the valid entries that touch each codeword and marks, for each
-// margin and each group of 32 addresses, the codewords that its entries
-// touch. The scan then reads the entries in rising margin order but only in
-// groups marked for an open codeword, so the next check is found within 80
-// cycles whatever the store holds. An entry that touches open codewords is
-// expanded into one check per codeword, whose syndromes are updated for the
-// entry's flips before the check goes to the decoder. Retry ends when no
-// open codeword has entries left and no check is in flight, or at the
-// deadline.
+// correct. While the first decodes run, a first pass over the alternative
+// store counts the valid entries that touch each codeword and marks, for
+// each margin and group of 32 addresses, the codewords they touch. The scan
+// then reads entries in rising margin order, only in groups marked for an
+// open codeword, and expands each into one check per open codeword, whose
+// syndromes are updated for the entry's flips. Retry ends when no open
+// codeword has entries left and no check is in flight, or at the deadline.
 module lf_retry (
   input  logic                  clock,
   input  logic                  reset,
