@@ -166,10 +166,20 @@ as a merge. Since points start at step 38 and a trace reads at most 30
 columns, no trace reaches the previous frame, and the mask needs no
 clipping at the frame start.
 
-The difference mask has 30 bits: bit i is 1 when the competitor's decoded
-bit at step k - 1 - i differs from the survivor's. The survivor's states for the block
-and for the block before it are kept by the decode tracer for this
-comparison.
+The difference mask has 30 bits: bit i is 1 when the competitor's bit at
+step k - 1 - i differs from the decoded bit, so the mask is exactly what a
+check flips. The survivor that the walk compares with is the decoded bits
+of the block and of the block before it, which the decode tracer keeps.
+The state after column 0 therefore takes its five low bits from the block
+before's decoded bits, and not from the block's own trace.
+
+Steps k - 1 to k - 5 are bits of the point's own state, which the
+competitor shares. They differ from the decoded bits only for a point in
+the first five steps of a block whose trace disagrees with the block
+before's at the boundary. Such a point logs no entry and counts no dropped
+trace, since its flips could reach two bytes of one codeword. Every other
+point's mask bits 0 to 4 are zero, so a valid entry flips only steps
+k - 6 to k - 30.
 
 Alternative entries
 -------------------
@@ -195,9 +205,9 @@ address 2 x (block in frame) + (0 for the first point, 1 for the second):
    * - 63:48
      - zero
 
-An address that gets no point is written with all zeros, so every frame
-writes all 256 entries. A dropped entry keeps k, the margin and the mask
-bits of the 30 steps that were read.
+An address that gets no point, or whose point logs no entry, is written
+with all zeros, so every frame writes all 256 entries. A dropped entry
+keeps k, the margin and the mask bits of the 30 steps that were read.
 
 Block schedule
 --------------
@@ -316,26 +326,37 @@ Retry
 =====
 
 When the first decodes of a frame are done, the retry controller works on
-the codewords that failed, while RETRY is set. It reads the frame's
-alternative store in rising margin order (all valid entries of margin 0 in
-address order, then margin 1, and so on to 7). An entry touches codeword c
-when its difference mask, mapped to frame bits, flips a bit of a codeblock
-byte of c. For each failed codeword that an entry touches, one check is
-made: the syndromes of the codeword are updated with the entry's flips
-(converted to the conventional basis when DUAL_BASIS is set) and the
-codeword is decoded again. A check that succeeds rescues the codeword: the
-bytes that differ from the stored ones (flipped by the entry, corrected by
-the decoder, or both) are written back, and only those. Every other check
-of that codeword still in the solver or the Chien search is then
-discarded, so a codeword is written back at most once. When an entry
-touches several failed codewords, their checks are issued in codeword
-order.
+the codewords that failed, while RETRY is set. It takes the valid entries
+of the frame's alternative store that touch a failed codeword in rising
+margin order (those of margin 0 in address order, then margin 1, and so on
+to 7). An entry touches codeword c when its difference mask, mapped to
+frame bits, flips a bit of a codeblock byte of c. For each failed codeword
+that an entry touches, one check is made: the syndromes of the codeword
+are updated with the entry's flips (converted to the conventional basis
+when DUAL_BASIS is set) and the codeword is decoded again. A check that
+succeeds rescues the codeword: the bytes that differ from the stored ones
+(flipped by the entry, corrected by the decoder, or both) are written
+back, and only those. Every other check of that codeword still in the
+solver or the Chien search is then discarded, so a codeword is written
+back at most once. When an entry touches several failed codewords, their
+checks are issued in codeword order.
 
 Retry stops when every codeword has passed or been rescued, when the store
 is exhausted, or at the deadline: the moment the next frame is complete in
 its frame buffer and alternative store. A frame stopped at the deadline
 with checks left to make is counted. The frame buffer then goes to egress,
 and the alternative store is released.
+
+While the first decodes run, a first pass over the store counts the
+entries that touch each codeword and marks, for each margin and each group
+of 32 addresses, the codewords that the group's entries of that margin
+touch (256 marks). The scan then reads only groups marked for a codeword
+that is still open. At the end of a group it seeks the next such group,
+one margin a cycle, so the seek takes at most 8 cycles. From the moment an
+entry's last check starts its syndrome update, the next entry that needs a
+check is found within 76 cycles: the rest of its group (31 reads), the seek
+(8) and the next group (32 reads), with 5 cycles of read pipeline. The
+first entry is found within 45 cycles of the first decodes' end.
 
 Checks per frame
 ----------------
@@ -353,12 +374,16 @@ solve.
 A frame has 8,192 cycles from the moment it is complete to its deadline.
 When every codeword of every frame fails, the four first decodes take
 4 Ts + Tc cycles, where Ts is the solve and Tc the search. The first
-check's syndrome update takes 36 cycles, after which a check enters the
-solver every Ts cycles and completes Tc cycles after its solve. So
-floor((8192 - 4 Ts - 2 Tc - 36) / Ts) checks complete before the deadline.
-No entry flips two bytes of one codeword, since a competitor differs from
-the survivor only at steps k - 30 to k - 6, which lie within 24 bits, and
-bits in two bytes of one codeword are at least 25 bits apart.
+check's entry is found within 45 cycles and its syndrome update takes 36,
+after which a check enters the solver every Ts cycles and completes Tc
+cycles after its solve. The solver never waits for the scan, because the
+next entry is found within 76 cycles and its update takes 36, and the
+112 cycles are less than Ts at every multiplier count. So at least
+floor((8192 - 4 Ts - 2 Tc - 36 - 45) / Ts) checks complete before the
+deadline, whatever the store holds, as long as it has entries left for
+them. No valid entry flips two bytes of one codeword, since it flips only
+steps k - 30 to k - 6, which lie within 24 bits, and bits in two bytes of
+one codeword are at least 25 bits apart.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +391,7 @@ bits in two bytes of one codeword are at least 25 bits apart.
    * - GF_MULTIPLIERS
      - solve, cycles
      - Chien search, cycles
-     - checks per frame
+     - checks per frame, at least
    * - 4
      - 385
      - 255
@@ -380,11 +405,11 @@ bits in two bytes of one codeword are at least 25 bits apart.
      - 64
      - 53
 
-The checks per frame were also counted in simulation of the Reed-Solomon
-path alone, with a frame every 8,192 cycles, all four codewords of every
-frame failing and 200 valid entries a frame, and came out as in the
-table. The goal of 24 checks a frame is met at 8 and 16 multipliers and
-missed at 4.
+The goal of 24 checks a frame is met at 8 and 16 multipliers and missed
+at 4. In simulation of the whole block at full input rate, with three
+codewords of every frame beyond repair and the low margins only on entries
+of the fourth, which passed, every frame with a deadline made 53 or 54
+checks at 16 multipliers and 15 or 16 at 4.
 
 The rules for retry leave some points open, and the implementation reads
 them as follows.
@@ -403,10 +428,9 @@ A check completes when its Chien search ends. Checks still in syndrome
 update, in the solver or in the search at the deadline are dropped and
 not counted, as are those discarded after a rescue. A frame counts toward
 RETRY_DEADLINE when such a check was in flight or a failed codeword still
-had entries that touch it. The retry controller counts the entries that
-touch each codeword in a first pass over the store, while the first
-decodes run, so this is known without reading the rest of the store. The
-same counts end retry as soon as no failed codeword has entries left.
+had entries that touch it. The counts of the first pass tell this without
+reading the rest of the store, and end retry as soon as no failed codeword
+has entries left.
 
 CW_CORRECTED, CW_RESCUED and BYTES_CORRECTED count when a write-back
 ends, and CW_FAILED and FRAMES_OUT when the frame's last beat is taken. A
@@ -960,6 +984,9 @@ tree, a basis conversion or a select.
    * - retry scan
      - step offset and mask alignment as the entry is captured, flip
        patterns in the next stage
+   * - retry seek
+     - one margin's 32 group marks, masked by the open codewords, and a
+       find-first of 8 into the scan address
 
 Macro read data are registered by the unit that reads them, and macro
 write data always come from a register, so the test-mode bypass of a
