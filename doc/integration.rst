@@ -378,7 +378,7 @@ that equivalence still holds. A bit goes back to 0 the other way. For
 example, a manufacturer field of 0x2A5 moves the nets of pairs 0, 2, 5, 7
 and 9. The change reroutes the bit's whole net, which can reach M7 with
 V1 to V6 where the net is long, and can move a neighbouring wire on the
-same layers. On revision 2's layout the nets of seven of the 15 bits
+same layers. On metal revision 2 of release 1.3's layout (run 35) the nets of seven of the 15 bits
 (version bits 0 to 2, manufacturer bits 2, 7, 8 and 9) reach M7, and
 moving version bit 0 also moves the wire of manufacturer bit 7's net.
 Every base layer stays as it is (``make id-bit-trials`` changes each bit
@@ -452,9 +452,10 @@ pairs ``u_tap.g_version[i]`` whose bits change, as above, and sets
 ``ID_VERSION`` to match. The register port reads the same four nets as
 REVISION, CONFIG bits 11:8, so pair i sets IDCODE bit 28 + i and CONFIG
 bit 8 + i together, and a revision can't change one field without the
-other. No other cell or net is touched. Release 1.4 is revision 2: the
-net of pair 1 leaves from ``u_high``, and those of pairs 0, 2 and 3 from
-``u_low``. The next two revisions would read as follows, with the
+other. No other cell or net is touched. Release 1.4 is laid out with
+version 2 (``ID_VERSION`` in the RTL): the net of pair 1 leaves from
+``u_high``, and those of pairs 0, 2 and 3 from ``u_low``. The next two
+metal revisions of its layout would read as follows, with the
 manufacturer field still 0.
 
 .. list-table::

@@ -1384,18 +1384,18 @@ and only the bit's net, on M1, V1, M2, V2 and M3. A route that had to
 move another net's wire off the new pin would change that wire too, which
 is still metal.
 
-Release 1.4 is such a metal revision of release 1.3's layout, described
-in the integration notes (Metal revisions) and made by the change list
-``eco/revision_2.tsv``. The flow builds release 1.3's layout again from
-its own sources, checks that its GDS is the one signed off, and applies
-the list to a copy of its routed database with ``flow/metal_eco.tcl``:
-each line moves one cell pin, and the stage refuses a line whose pin is
-not on the old net it names, or that moves the output of a cell that is
-neither a spare nor an IDCODE tie cell. It then checks that no cell was
-added, moved, resized or removed, destroys the wires of the nets that
-changed, and routes them again, first globally and then in detail. The
-same list on release 1.3's placed database gives the placed netlist that
-the scan capture check compares with.
+A metal revision made this way, revision 2 of release 1.3's layout, is
+kept in ``eco/revision_2.tsv`` and ``flow/metal_eco.tcl``, which run at
+commit d41b1cc: the flow there builds release 1.3's layout again from its
+own sources, checks that its GDS is the one signed off, and applies the
+list to a copy of its routed database. Each line moves one cell pin, and
+the stage refuses a line whose pin is not on the old net it names, or
+that moves the output of a cell that is neither a spare nor an IDCODE tie
+cell. It then checks that no cell was added, moved, resized or removed,
+destroys the wires of the nets that changed, and routes them again.
+Release 1.4 carries that revision's RTL change (REVISION in CONFIG,
+``ID_VERSION`` 2) with RTL repairs that change base layers, so it is laid
+out anew from its own RTL.
 
 Peak power
 ----------
