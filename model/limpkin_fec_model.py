@@ -52,6 +52,7 @@ class Frame:
     step_bytes: np.ndarray
     control: int
     framing_error: bool = False
+    lost_tlast: bool = False
     marker_error: bool = False
     decoded_bits: np.ndarray = None
     path_margins: np.ndarray = None
@@ -89,12 +90,12 @@ def frames_from_beats(beats, control, counters):
     current = []
     discarding = False
 
-    def close(framing_error):
+    def close(framing_error, lost_tlast=False):
         step_bytes = np.full(tx.FRAME_BITS, tx.NEUTRAL_BYTE, dtype=np.uint8)
         for index, word in enumerate(current):
             for lane in range(8):
                 step_bytes[8 * index + lane] = (word >> (8 * lane)) & 0xFF
-        frames.append(Frame(step_bytes, control, framing_error))
+        frames.append(Frame(step_bytes, control, framing_error, lost_tlast))
         counters["FRAMES_IN"] += 1
         if framing_error:
             counters["FRAMING_ERRORS"] += 1
@@ -108,7 +109,7 @@ def frames_from_beats(beats, control, counters):
             close(len(current) < FRAME_BEATS)
             current = []
         elif len(current) == FRAME_BEATS:
-            close(True)
+            close(True, lost_tlast=True)
             current = []
             discarding = True
     return frames
@@ -118,7 +119,11 @@ def frames_from_beats(beats, control, counters):
 def decode_frames(frames, counters):
     steps = np.concatenate([f.step_bytes for f in frames]
                            + [np.full(FLUSH_STEPS, tx.NEUTRAL_BYTE, dtype=np.uint8)])
-    decisions, margins, tail_zero = viterbi.run_trellis(steps)
+    # The beats dropped after a frame that lost its tlast leave the encoder
+    # state at the next frame unknown, so the metrics are cleared after it.
+    clear_after = [(number + 1) * tx.FRAME_BITS - 1
+                   for number, frame in enumerate(frames) if frame.lost_tlast]
+    decisions, margins, tail_zero = viterbi.run_trellis(steps, clear_after=clear_after)
     blocks = len(frames) * BLOCKS_PER_FRAME
     states = viterbi.survivor_states(decisions, tail_zero, blocks)
     decoded = viterbi.decoded_states(states)

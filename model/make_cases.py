@@ -368,23 +368,9 @@ def check_framing(result, frames):
 def check_slip(result, frames):
     assert decoded_correctly(result, frames, [0, 2])
     assert [f.framing_error for f in result.frames] == [False, True, False]
+    assert not any(f.marker_error for f in result.frames)
     assert not result.frames[0].failed and not result.frames[2].failed
-    assert [f.marker_error for f in result.frames] == [False, False, True]
-
-
-def slip_as_specified(result, fixed, frames):
-    """Frame 2 as sent, with status 0.
-
-    The model runs the trellis on from frame 1's last kept step, so it decodes
-    frame 2's marker wrong. The specification damages only frame 1.
-    """
     assert result.frames[2].written == [0] * tx.DEPTH
-    data = frames[2] + [0] * tx.DEPTH
-    first = 2 * len(data) // 8
-    for m in range(len(data) // 8):
-        word = sum(data[8 * m + i] << (8 * i) for i in range(8))
-        result.output[first + m] = (0, 1 if m == len(data) // 8 - 1 else 0, word)
-    fixed["MARKER_ERRORS"] = 0
 
 
 def check_marker(result, frames):
@@ -469,11 +455,6 @@ CASES = {
     "boundary": (case_boundary, check_boundary),
 }
 
-# Expectations written from the specification where the model departs from it
-AS_SPECIFIED = {
-    "slip": slip_as_specified,
-}
-
 # Counters that rest on how a damaged frame decodes, which the specification leaves open
 LOOSE_COUNTERS = {
     "slip": ["CW_CORRECTED", "CW_RESCUED", "CW_FAILED", "BYTES_CORRECTED", "RETRY_CHECKS",
@@ -532,8 +513,6 @@ def main():
         beats, control, frames = build()
         result, fixed = run_case(beats, control)
         check(result, frames)
-        if name in AS_SPECIFIED:
-            AS_SPECIFIED[name](result, fixed, frames)
         for counter in LOOSE_COUNTERS.get(name, []):
             fixed[counter] = None
         write_case(os.path.join(args.out, name), beats, control, result, fixed)

@@ -79,14 +79,17 @@ def acs_step(metrics, bm0, bm1, width):
     return metrics, decision, margin
 
 
-def run_trellis(step_bytes, table=SPECIFIED_TABLE, width=7):
+def run_trellis(step_bytes, table=SPECIFIED_TABLE, width=7, clear_after=()):
     """Run one stream from a trellis restart.
 
-    Returns decisions and margins, each (steps, 64), and tail[0] after each
-    complete block, the survivor state at the end of the block before it.
+    The metrics are cleared after each step in clear_after, whose own
+    decisions still come from the metrics before it. Returns decisions and
+    margins, each (steps, 64), and tail[0] after each complete block, the
+    survivor state at the end of the block before it.
     """
     step_bytes = np.asarray(step_bytes, dtype=np.int64)
     steps = len(step_bytes)
+    clear_after = set(clear_after)
     decisions = np.zeros((steps, STATES), dtype=np.uint8)
     margins = np.zeros((steps, STATES), dtype=np.uint8)
     tail_zero = []
@@ -95,6 +98,8 @@ def run_trellis(step_bytes, table=SPECIFIED_TABLE, width=7):
     for t in range(steps):
         byte = step_bytes[t]
         metrics, decision, margin = acs_step(metrics, table[0, byte], table[1, byte], width)
+        if t in clear_after:
+            metrics = np.zeros_like(metrics)
         decision = decision[0]
         decisions[t] = decision
         margins[t] = margin[0]
