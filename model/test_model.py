@@ -112,6 +112,27 @@ class Decoder(unittest.TestCase):
         self.assertEqual(lanes[0, :2048].tolist(), exact.tolist())
 
 
+class Framing(unittest.TestCase):
+    def test_metrics_cleared_after_lost_tlast(self):
+        stream = make_cases.Stream(2, seed=18)
+        stream.add_noise(2.3)
+        beats = stream.beats()
+        first, second = beats[:model.FRAME_BEATS], beats[model.FRAME_BEATS:]
+
+        # Four beats repeated after beat 490, so frame 0 has no tlast on beat 1023
+        slipped = first[:491] + first[487:491] + first[491:]
+        after = model.run(slipped + second)
+        alone = model.run(second)
+        frame, reference = after.frames[1], alone.frames[0]
+        self.assertEqual([f.framing_error for f in after.frames], [True, False])
+        self.assertEqual([f.marker_error for f in after.frames], [False, False])
+        self.assertTrue(make_cases.decoded_correctly(after, stream.frames, [1]))
+        self.assertEqual(frame.decoded_bits.tolist(), reference.decoded_bits.tolist())
+        self.assertEqual(frame.path_margins.tolist(), reference.path_margins.tolist())
+        self.assertEqual(frame.entries, reference.entries)
+        self.assertEqual(after.output[len(alone.output):], alone.output)
+
+
 class Registers(unittest.TestCase):
     def test_release_values(self):
         self.assertEqual(model.config_value(), 0x210)
