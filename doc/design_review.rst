@@ -775,3 +775,114 @@ as not run.
        its mask change list.
      - ``make id-bit-trials``, run 35 (every bit alone); ``make
        id-bit-trial`` (version bit 1) in ``make signoff``
+
+Verification round
+==================
+
+This round read release 1.4's RTL against the requirements, the interface
+document, the specification and the AMBA AXI4 and AXI4-Stream rules, and
+drove each case below at the ports. All seven were faults of the RTL. Each
+mend changes base layers, so release 1.4 is laid out anew from the mended
+RTL (run 37), and every bench run named below fails on the RTL of d41b1cc
+and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - An AXI4-Lite write whose W transfer is taken one cycle before its AW
+       transfer (or the other way round). Both readies were high when idle
+       and a write was taken only with both valids in one cycle, so the
+       first transfer was lost, CONTROL kept its value and ``bvalid``
+       never rose.
+     - high
+     - The address and data are taken on their own handshakes. The half
+       taken first waits in a register with its ready low, and the
+       response follows in the cycle after the second.
+     - Bench run ``test=registers``: CONTROL written with W one and three
+       cycles ahead of AW, AW one and three cycles ahead of W, and both
+       together, each payload changed after its own transfer.
+   * - V2
+     - A frame cut by BIST whose waiting beat is taken only after OFFLINE
+       has fallen. The closing beat was loaded only while OFFLINE was
+       high, so the cut frame ran on into the next stream's first frame
+       under one ``tlast``.
+     - high
+     - A frame still open while the drain is idle gets its closing beat
+       as soon as the output register is free, during BIST or after it,
+       and no frame starts before that beat. A core reset clears the
+       frame as before, with no closing beat.
+     - Bench run ``test=bist_traffic``: ``tready`` held low until 200 and
+       3,200 cycles after OFFLINE falls, with every packet's length
+       checked through the run.
+   * - V3
+     - ``core_rst_n`` falling two ``tck`` periods before the Capture-DR of
+       a BIST_STATUS read after a failing run. The core cleared DONE and
+       the results on one edge, while the TAP still saw its synchronized
+       DONE, so the read gave DONE and FAIL with every result field 0.
+     - high
+     - A core reset clears DONE alone. The results change only at a BIST
+       start and in the run after it, while DONE is low, so the TAP's
+       qualifier holds; the crossing entry's reason says so.
+     - Bench run ``test=tap``: bit 0 of word 0x21 stuck at 1 in the three
+       frame buffers, and ``core_rst_n`` falling at seven times from 18
+       ns before to 42 ns after the read's first ``tck`` edge.
+   * - V4
+     - Full-rate frames whose codewords 0 to 2 fail beyond rescue while
+       the store's only entries of margins 0 to 6 touch codeword 3, which
+       passed. The scan made one pass of 256 cycles for each margin
+       present, whatever codewords its entries touched, and the solver
+       waited: 40 to 45 checks a frame at 16 multipliers against the
+       specification's 53.
+     - high
+     - A first pass marks, for each margin and group of 32 addresses,
+       the codewords that the group's entries touch. The scan seeks only
+       groups marked for an open codeword, so a check is ready whenever
+       the solver is free, and the specification's table is a bound for
+       every store content.
+     - Bench run ``test=retry_pace`` after ``test=rescue``: the least
+       checks of a frame with a deadline against the table at the
+       build's multiplier count, and the last frame's end against the
+       solver's pace (``FIGURE retry_checks_min``).
+   * - V5
+     - Three frames from one encoder with four extra beats in the second.
+       The trellis ran on from the discarded frame's beat 1023 into the
+       third frame, whose marker then decoded wrong, with FRAME_ERROR in
+       its status bytes.
+     - medium
+     - After a frame that ran past beat 1023 without ``tlast``, the
+       trellis starts the next frame from equal path metrics. The
+       reference model does the same.
+     - Bench run ``test=framing``: the ``slip`` case, with the first and
+       third frames checked byte for byte and MARKER_ERRORS 0.
+   * - V6
+     - Noise at 1.2 dB in two adjacent blocks, where the survivors traced
+       in each block part at their boundary. A valid entry's mask set
+       bits 4:0, which the retry does not apply, and the retry's
+       assertion fired.
+     - medium
+     - The competitor's mask is taken against the decoded bits, and a
+       point whose own state leaves them logs no entry, so every valid
+       entry flips only steps k - 30 to k - 6 and at most one byte of
+       each codeword.
+     - Bench run ``test=retry_boundary`` after ``test=unmerged``: the
+       ``boundary`` case, whose d41b1cc decode fires the assertion.
+   * - V7
+     - A BIST start whose port reset begins between a frame's last byte
+       reaching its frame buffer and its last entry reaching its
+       alternative store. Neither the ingress nor the frame store counted
+       the frame, so FRAMES_ABANDONED missed it, and a start on either
+       hand-over cycle fired the frame store's assertions.
+     - medium
+     - The ingress counts a frame until its last entry is logged, the
+       edge on which the frame store takes it over, and the drop masks
+       both hand-overs, for a BIST start and a core reset alike.
+     - Bench run ``test=bist_traffic``: BIST starts at 120 to 200 cycles
+       after a flushed frame's last beat, and core resets at both
+       hand-overs.
