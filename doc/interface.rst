@@ -443,7 +443,7 @@ Resets
      - what it does
    * - ``core_rst_n``
      - clears the datapath, the counters, DONE of BIST_STATUS and all
-       frames in flight; ``s_axis_tready`` and ``m_axis_tvalid`` are low
+       frames in flight, and stops a BIST run; ``s_axis_tready`` and ``m_axis_tvalid`` are low
        from the third core edge after assertion until the fourth edge
        after release. Registers keep their values.
    * - ``lite_rst_n``
@@ -498,6 +498,9 @@ Requests that meet
        resumes after BIST as after a core reset
    * - BIST start while BIST runs
      - ignored
+   * - BIST start during a core reset, or a core reset while BIST runs
+     - no run, or the run stops. BIST_STATUS reads zero, and the next
+       BIST_START runs as usual
    * - FLUSH and a BIST start together, or a FLUSH while BIST runs
      - BIST wins. A FLUSH whose write is taken from the BIST start up to
        and including the edge on which OFFLINE falls is dropped

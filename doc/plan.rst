@@ -549,9 +549,15 @@ The start of BIST goes from ``tck`` to ``core_clk`` as a request level
 through a two-flop synchronizer, with an acknowledge back through another,
 and the TAP drops the request once the acknowledge arrives. We use a level
 rather than a toggle because ``trst_n`` clears the request bit, and a
-cleared toggle would look like a new start. The core takes the value it
-sees when its own reset ends as the reference, and acts only on a rising
-request after that.
+cleared toggle would look like a new start. The acknowledge is the
+synchronized request one core cycle later. It has no reset, so it follows
+the request also while the core is in reset, and the TAP always sees it. A
+run starts on the core edge where the synchronized request is high and the
+acknowledge still low, unless the core is in reset. A start whose request
+reaches the core during a core reset is therefore acknowledged and
+dropped, and a core reset stops a run that has started. In both cases the
+TAP drops its request as usual, BIST_STATUS reads zero, and the next start
+runs.
 
 The BIST results go to the TAP without a synchronizer. They change only at
 a start and during the run that follows, while the done flag is low, and a

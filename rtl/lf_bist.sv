@@ -55,8 +55,9 @@ module lf_bist (
   logic [3:0] lowest_fail;
 
   // Start request
-  // The request is not reset with the core, so the value seen at the end of
-  // a core reset becomes the reference and only a later rise starts a run.
+  // The acknowledge has no reset and follows the request through a core
+  // reset, so a request that arrives in reset is acknowledged without a run
+  // and the TAP is never left waiting.
   lf_sync u_request_sync (
     .clock    (clock),
     .reset    (1'b0),
