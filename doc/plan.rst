@@ -339,27 +339,41 @@ are updated with the entry's flips (converted to the conventional basis
 when DUAL_BASIS is set) and the codeword is decoded again. A check that
 succeeds rescues the codeword: the bytes that differ from the stored ones
 (flipped by the entry, corrected by the decoder, or both) are written
-back, and only those. Every other check of that codeword still in the
-solver or the Chien search is then discarded, so a codeword is written
-back at most once. When an entry touches several failed codewords, their
-checks are issued in codeword order.
+back, and only those. Every other check of that codeword is then
+discarded, wherever it is: in syndrome update, updated and waiting for the
+solver, in the solver (which stops and is free at once), or held for the
+Chien search. A check of a codeword that is already rescued is never
+written back, so a codeword is written back at most once. When an entry
+touches several failed codewords, their checks are issued in codeword
+order.
 
 Retry stops when every codeword has passed or been rescued, when the store
 is exhausted, or at the deadline: the moment the next frame is complete in
 its frame buffer and alternative store. A frame stopped at the deadline
-with checks left to make is counted. The frame buffer then goes to egress,
-and the alternative store is released.
+with checks left to make is counted. The alternative store is released at
+once. A write-back that has started is finished first, and the frame
+buffer goes to egress after it, so a rescue just before the deadline
+holds the hand-over for up to 70 cycles (17 bytes: 2 cycles to merge the
+flip with the corrections, then a read, a modify, a write and a step for
+each byte).
 
-While the first decodes run, a first pass over the store counts the
-entries that touch each codeword and marks, for each margin and each group
-of 32 addresses, the codewords that the group's entries of that margin
-touch (256 marks). The scan then reads only groups marked for a codeword
-that is still open. At the end of a group it seeks the next such group,
-one margin a cycle, so the seek takes at most 8 cycles. From the moment an
-entry's last check starts its syndrome update, the next entry that needs a
-check is found within 76 cycles: the rest of its group (31 reads), the seek
-(8) and the next group (32 reads), with 5 cycles of read pipeline. The
-first entry is found within 45 cycles of the first decodes' end.
+From the moment the decoder takes a frame, a first pass over the store
+counts the entries that touch each codeword and marks, for each margin and
+each group of 32 addresses, the codewords that the group's entries of that
+margin touch (256 marks). It reads all 256 entries and ends 261 cycles
+after the frame is taken. The first decodes may end sooner (209 cycles at
+16 multipliers when one codeword has nonzero syndromes), so retry starts
+on the cycle after the later of the two. The scan then reads only groups marked
+for a codeword that is still open. At the end of a group it seeks the next
+such group, one margin a cycle, so the seek takes at most 8 cycles. The
+first entry is found within 45 cycles of the start: a seek (8), a group
+(32 reads) and 5 cycles of read pipeline. From the moment an entry's last
+check starts its syndrome update, the next entry that needs a check is
+found within 76 cycles: the rest of its group (31 reads), the seek (8) and
+the next group (32 reads), with the read pipeline. The marks are taken at
+each seek, so a rescue during the search can leave the group just sought
+with nothing to check. One more seek and group then make it 116 cycles.
+Rescues come at least Ts apart (below), so one search meets at most one.
 
 Checks per frame
 ----------------
