@@ -388,19 +388,42 @@ the same lanes, and one cycle loads the syndromes. The Chien search takes
 ceil(255 / (M / 4)) cycles from the second locator buffer, beside the next
 solve.
 
-A frame has 8,192 cycles from the moment it is complete to its deadline.
-When every codeword of every frame fails, the four first decodes take
-4 Ts + Tc cycles, where Ts is the solve and Tc the search. The first
-check's entry is found within 45 cycles and its syndrome update takes 36,
-after which a check enters the solver every Ts cycles and completes Tc
-cycles after its solve. The solver never waits for the scan, because the
-next entry is found within 76 cycles and its update takes 36, and the
-112 cycles are less than Ts at every multiplier count. So at least
-floor((8192 - 4 Ts - 2 Tc - 36 - 45) / Ts) checks complete before the
-deadline, whatever the store holds, as long as it has entries left for
-them. No valid entry flips two bytes of one codeword, since it flips only
-steps k - 30 to k - 6, which lie within 24 bits, and bits in two bytes of
-one codeword are at least 25 bits apart.
+A frame has 8,192 cycles from the moment it is complete, which is the
+previous frame's deadline, to its own deadline. The decoder takes it 8
+cycles after that moment, once the previous frame's status bytes are
+written. When every codeword fails, the four first decodes end within
+4 Ts + Tc + 11 cycles, where Ts is the solve and Tc the search, and the
+first pass has ended by then. Retry starts on the next cycle, the first
+check's entry is found within 45 cycles and its syndrome update takes 36.
+After that a check enters the solver every Ts cycles and completes Tc + 5
+cycles after its solve. The solver does not wait for the scan while no
+check is discarded. The search for the next entry starts when the check
+before it starts its update, at least 36 cycles before the solver takes
+that check, so the next check is ready in time whenever the search takes
+no more than Ts cycles, and it takes at most 116. With no rescue and no
+write-back, at least N0 = floor((8192 - 4 Ts - 2 Tc - 106) / Ts) checks
+complete before the deadline, whatever the store holds, as long as it has
+entries left for them.
+
+Three things take cycles from this:
+
+* A rescue discards the check in the solver when that check is of the same
+  codeword. This costs the solve so far (Tc + 5 cycles) and the wait for
+  the next check, which may need a search (116) and its update (41 with
+  the hand-over to the solver), so at most Tc + 162 cycles. At most three
+  rescues leave a codeword open.
+* A rescue just before the previous frame's deadline holds the hand-over
+  for up to 70 cycles.
+* When the last first decode corrects 16 bytes, their write-back (65
+  cycles) comes before retry starts. Only three codewords have then
+  failed, so at most two rescues follow.
+
+A rescue's own write-back does not slow the solver, since Tc + 75 is no
+more than Ts. The worst case is three rescues and a held hand-over, and
+at least N1 = floor((8192 - 4 Ts - 2 Tc - 176 - 3 (Tc + 162)) / Ts) checks
+complete. No valid entry flips two bytes of one codeword, since it flips
+only steps k - 30 to k - 6, which lie within 24 bits, and bits in two
+bytes of one codeword are at least 25 bits apart.
 
 .. list-table::
    :header-rows: 1
@@ -408,25 +431,32 @@ one codeword are at least 25 bits apart.
    * - GF_MULTIPLIERS
      - solve, cycles
      - Chien search, cycles
-     - checks per frame, at least
+     - checks per frame, no rescue (N0)
+     - checks per frame, worst case (N1)
    * - 4
      - 385
      - 255
      - 15
+     - 12
    * - 8
      - 221
      - 128
      - 31
+     - 27
    * - 16
      - 139
      - 64
      - 53
+     - 47
 
-The goal of 24 checks a frame is met at 8 and 16 multipliers and missed
-at 4. In simulation of the whole block at full input rate, with three
-codewords of every frame beyond repair and the low margins only on entries
-of the fourth, which passed, every frame with a deadline made 53 or 54
-checks at 16 multipliers and 15 or 16 at 4.
+The goal of 24 checks a frame is met at 8 and 16 multipliers, also in the
+worst case, and missed at 4. In simulation of the whole block at full
+input rate, with three codewords of every frame beyond repair and the low
+margins only on entries of the fourth, which passed, every frame with a
+deadline made 53 or 54 checks at 16 multipliers and 15 or 16 at 4. In the
+workload run at 16 multipliers, a frame with one rescue before its
+deadline made 52, as did a frame whose last first decode wrote back its
+corrections.
 
 The rules for retry leave some points open, and the implementation reads
 them as follows.
@@ -1083,7 +1113,8 @@ The multiplier count is the main lever on area. Synthesis of the whole
 block gave 43,645 cells at 4 multipliers, 45,531 at 8 and 49,530 at 16
 (before the single-flip simplification, which removes 780, 715 and 935
 cells). The block uses 16, which brings the count nearest the planned
-50,000 instances and gives 53 checks per frame against the goal of 24.
+50,000 instances and gives at least 53 checks per frame without rescues,
+and 47 in the worst case, against the goal of 24.
 
 Repair margins
 --------------
