@@ -363,17 +363,18 @@ each group of 32 addresses, the codewords that the group's entries of that
 margin touch (256 marks). It reads all 256 entries and ends 261 cycles
 after the frame is taken. The first decodes may end sooner (209 cycles at
 16 multipliers when one codeword has nonzero syndromes), so retry starts
-on the cycle after the later of the two. The scan then reads only groups marked
-for a codeword that is still open. At the end of a group it seeks the next
-such group, one margin a cycle, so the seek takes at most 8 cycles. The
-first entry is found within 45 cycles of the start: a seek (8), a group
-(32 reads) and 5 cycles of read pipeline. From the moment an entry's last
-check starts its syndrome update, the next entry that needs a check is
-found within 76 cycles: the rest of its group (31 reads), the seek (8) and
-the next group (32 reads), with the read pipeline. The marks are taken at
-each seek, so a rescue during the search can leave the group just sought
-with nothing to check. One more seek and group then make it 116 cycles.
-Rescues come at least Ts apart (below), so one search meets at most one.
+on the cycle after the later of the two. The scan then reads only groups
+marked for a codeword that is still open. At the end of a group it seeks
+the next such group, one margin a cycle, so the seek takes at most 8
+cycles. The first entry is found within 45 cycles of the start: a seek
+(8), a group (32 reads) and 5 cycles of read pipeline. From the moment an
+entry's last check starts its syndrome update, the next entry that needs a
+check is found within 76 cycles: the rest of its group (31 reads), the
+seek (8) and the next group (32 reads), with the read pipeline. The marks
+are taken at each seek, so a rescue during the search can leave the group
+just sought with nothing to check. One more seek and group then make it
+116 cycles. Rescues come at least Ts apart (below), so one search meets at
+most one.
 
 Checks per frame
 ----------------
@@ -389,9 +390,9 @@ ceil(255 / (M / 4)) cycles from the second locator buffer, beside the next
 solve.
 
 A frame has 8,192 cycles from the moment it is complete, which is the
-previous frame's deadline, to its own deadline. The decoder takes it 8
-cycles after that moment, once the previous frame's status bytes are
-written. When every codeword fails, the four first decodes end within
+previous frame's deadline, to its own deadline. The decoder takes it at
+most 8 cycles later, once the previous frame's status bytes are written.
+When every codeword fails, the four first decodes end within
 4 Ts + Tc + 11 cycles, where Ts is the solve and Tc the search, and the
 first pass has ended by then. Retry starts on the next cycle, the first
 check's entry is found within 45 cycles and its syndrome update takes 36.
