@@ -339,27 +339,42 @@ are updated with the entry's flips (converted to the conventional basis
 when DUAL_BASIS is set) and the codeword is decoded again. A check that
 succeeds rescues the codeword: the bytes that differ from the stored ones
 (flipped by the entry, corrected by the decoder, or both) are written
-back, and only those. Every other check of that codeword still in the
-solver or the Chien search is then discarded, so a codeword is written
-back at most once. When an entry touches several failed codewords, their
-checks are issued in codeword order.
+back, and only those. Every other check of that codeword is then
+discarded, wherever it is: in syndrome update, updated and waiting for the
+solver, in the solver (which stops and is free at once), or held for the
+Chien search. A check of a codeword that is already rescued is never
+written back, so a codeword is written back at most once. When an entry
+touches several failed codewords, their checks are issued in codeword
+order.
 
 Retry stops when every codeword has passed or been rescued, when the store
 is exhausted, or at the deadline: the moment the next frame is complete in
 its frame buffer and alternative store. A frame stopped at the deadline
-with checks left to make is counted. The frame buffer then goes to egress,
-and the alternative store is released.
+with checks left to make is counted. The alternative store is released at
+once. A write-back that has started is finished first, and the frame
+buffer goes to egress after it, so a rescue just before the deadline
+holds the hand-over for up to 70 cycles (17 bytes: 2 cycles to merge the
+flip with the corrections, then a read, a modify, a write and a step for
+each byte).
 
-While the first decodes run, a first pass over the store counts the
-entries that touch each codeword and marks, for each margin and each group
-of 32 addresses, the codewords that the group's entries of that margin
-touch (256 marks). The scan then reads only groups marked for a codeword
-that is still open. At the end of a group it seeks the next such group,
-one margin a cycle, so the seek takes at most 8 cycles. From the moment an
+From the moment the decoder takes a frame, a first pass over the store
+counts the entries that touch each codeword and marks, for each margin and
+each group of 32 addresses, the codewords that the group's entries of that
+margin touch (256 marks). It reads all 256 entries and ends 261 cycles
+after the frame is taken. The first decodes may end sooner (209 cycles at
+16 multipliers when one codeword has nonzero syndromes), so retry starts
+on the cycle after the later of the two. The scan then reads only groups
+marked for a codeword that is still open. At the end of a group it seeks
+the next such group, one margin a cycle, so the seek takes at most 8
+cycles. The first entry is found within 45 cycles of the start: a seek
+(8), a group (32 reads) and 5 cycles of read pipeline. From the moment an
 entry's last check starts its syndrome update, the next entry that needs a
-check is found within 76 cycles: the rest of its group (31 reads), the seek
-(8) and the next group (32 reads), with 5 cycles of read pipeline. The
-first entry is found within 45 cycles of the first decodes' end.
+check is found within 76 cycles: the rest of its group (31 reads), the
+seek (8) and the next group (32 reads), with the read pipeline. The marks
+are taken at each seek, so a rescue during the search can leave the group
+just sought with nothing to check. One more seek and group then make it
+116 cycles. Rescues come at least Ts apart (below), so one search meets at
+most one.
 
 Checks per frame
 ----------------
@@ -374,19 +389,42 @@ the same lanes, and one cycle loads the syndromes. The Chien search takes
 ceil(255 / (M / 4)) cycles from the second locator buffer, beside the next
 solve.
 
-A frame has 8,192 cycles from the moment it is complete to its deadline.
-When every codeword of every frame fails, the four first decodes take
-4 Ts + Tc cycles, where Ts is the solve and Tc the search. The first
-check's entry is found within 45 cycles and its syndrome update takes 36,
-after which a check enters the solver every Ts cycles and completes Tc
-cycles after its solve. The solver never waits for the scan, because the
-next entry is found within 76 cycles and its update takes 36, and the
-112 cycles are less than Ts at every multiplier count. So at least
-floor((8192 - 4 Ts - 2 Tc - 36 - 45) / Ts) checks complete before the
-deadline, whatever the store holds, as long as it has entries left for
-them. No valid entry flips two bytes of one codeword, since it flips only
-steps k - 30 to k - 6, which lie within 24 bits, and bits in two bytes of
-one codeword are at least 25 bits apart.
+A frame has 8,192 cycles from the moment it is complete, which is the
+previous frame's deadline, to its own deadline. The decoder takes it at
+most 8 cycles later, once the previous frame's status bytes are written.
+When every codeword fails, the four first decodes end within
+4 Ts + Tc + 11 cycles, where Ts is the solve and Tc the search, and the
+first pass has ended by then. Retry starts on the next cycle, the first
+check's entry is found within 45 cycles and its syndrome update takes 36.
+After that a check enters the solver every Ts cycles and completes Tc + 5
+cycles after its solve. The solver does not wait for the scan while no
+check is discarded. The search for the next entry starts when the check
+before it starts its update, at least 36 cycles before the solver takes
+that check, so the next check is ready in time whenever the search takes
+no more than Ts cycles, and it takes at most 116. With no rescue and no
+write-back, at least N0 = floor((8192 - 4 Ts - 2 Tc - 106) / Ts) checks
+complete before the deadline, whatever the store holds, as long as it has
+entries left for them.
+
+Three things take cycles from this:
+
+* A rescue discards the check in the solver when that check is of the same
+  codeword. This costs the solve so far (Tc + 5 cycles) and the wait for
+  the next check, which may need a search (116) and its update (41 with
+  the hand-over to the solver), so at most Tc + 162 cycles. At most three
+  rescues leave a codeword open.
+* A rescue just before the previous frame's deadline holds the hand-over
+  for up to 70 cycles.
+* When the last first decode corrects 16 bytes, their write-back (65
+  cycles) comes before retry starts. Only three codewords have then
+  failed, so at most two rescues follow.
+
+A rescue's own write-back does not slow the solver, since Tc + 75 is no
+more than Ts. The worst case is three rescues and a held hand-over, and
+at least N1 = floor((8192 - 4 Ts - 2 Tc - 176 - 3 (Tc + 162)) / Ts) checks
+complete. No valid entry flips two bytes of one codeword, since it flips
+only steps k - 30 to k - 6, which lie within 24 bits, and bits in two
+bytes of one codeword are at least 25 bits apart.
 
 .. list-table::
    :header-rows: 1
@@ -394,25 +432,32 @@ one codeword are at least 25 bits apart.
    * - GF_MULTIPLIERS
      - solve, cycles
      - Chien search, cycles
-     - checks per frame, at least
+     - checks per frame, no rescue (N0)
+     - checks per frame, worst case (N1)
    * - 4
      - 385
      - 255
      - 15
+     - 12
    * - 8
      - 221
      - 128
      - 31
+     - 27
    * - 16
      - 139
      - 64
      - 53
+     - 47
 
-The goal of 24 checks a frame is met at 8 and 16 multipliers and missed
-at 4. In simulation of the whole block at full input rate, with three
-codewords of every frame beyond repair and the low margins only on entries
-of the fourth, which passed, every frame with a deadline made 53 or 54
-checks at 16 multipliers and 15 or 16 at 4.
+The goal of 24 checks a frame is met at 8 and 16 multipliers, also in the
+worst case, and missed at 4. In simulation of the whole block at full
+input rate, with three codewords of every frame beyond repair and the low
+margins only on entries of the fourth, which passed, every frame with a
+deadline made 53 or 54 checks at 16 multipliers and 15 or 16 at 4. In the
+workload run at 16 multipliers, a frame with one rescue before its
+deadline made 52, as did a frame whose last first decode wrote back its
+corrections.
 
 The rules for retry leave some points open, and the implementation reads
 them as follows.
@@ -549,9 +594,15 @@ The start of BIST goes from ``tck`` to ``core_clk`` as a request level
 through a two-flop synchronizer, with an acknowledge back through another,
 and the TAP drops the request once the acknowledge arrives. We use a level
 rather than a toggle because ``trst_n`` clears the request bit, and a
-cleared toggle would look like a new start. The core takes the value it
-sees when its own reset ends as the reference, and acts only on a rising
-request after that.
+cleared toggle would look like a new start. The acknowledge is the
+synchronized request one core cycle later. It has no reset, so it follows
+the request also while the core is in reset, and the TAP always sees it. A
+run starts on the core edge where the synchronized request is high and the
+acknowledge still low, unless the core is in reset. A start whose request
+reaches the core during a core reset is therefore acknowledged and
+dropped, and a core reset stops a run that has started. In both cases the
+TAP drops its request as usual, BIST_STATUS reads zero, and the next start
+runs.
 
 The BIST results go to the TAP without a synchronizer. They change only at
 a start and during the run that follows, while the done flag is low, and a
@@ -1063,7 +1114,8 @@ The multiplier count is the main lever on area. Synthesis of the whole
 block gave 43,645 cells at 4 multipliers, 45,531 at 8 and 49,530 at 16
 (before the single-flip simplification, which removes 780, 715 and 935
 cells). The block uses 16, which brings the count nearest the planned
-50,000 instances and gives 53 checks per frame against the goal of 24.
+50,000 instances and gives at least 53 checks per frame without rescues,
+and 47 in the worst case, against the goal of 24.
 
 Repair margins
 --------------
