@@ -148,14 +148,14 @@ reason = "The results change only at a BIST start and during its run, while done
 name = "scan_inputs_swapped"
 build = "tclsh tests/faults/swap_scan_inputs.tcl"
 command = "make check-scan NETLIST=build/limpkin_fec/9_final.v CHECKS_DIR=build/checks_fault"
-says = "SCAN FAIL chain 7: pattern out after 584 shifts"
+says = "SCAN FAIL chain 7: pattern out after 600 shifts"
 needs = ["build/limpkin_fec/9_final.v", "build/limpkin_fec/scan_chains.tsv"]
 
 [[fault]]
 name = "lockup_latch_missing"
 build = "tclsh tests/faults/drop_lockup_latch.tcl"
 command = "make check-scan NETLIST=build/limpkin_fec/9_final.v CHECKS_DIR=build/checks_fault"
-says = "chain 9 passes from core_clk to lite_clk without a lockup latch"
+says = "chain 10 passes from core_clk to lite_clk without a lockup latch"
 needs = ["build/limpkin_fec/9_final.v", "build/limpkin_fec/scan_chains.tsv"]
 
 [[fault]]
