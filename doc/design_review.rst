@@ -886,3 +886,92 @@ and passes on the mended RTL.
      - Bench run ``test=bist_traffic``: BIST starts at 120 to 200 cycles
        after a flushed frame's last beat, and core resets at both
        hand-overs.
+
+Retry revision round
+====================
+
+The new scan changes the retry controller, so the revised specification
+(Least reliable points, Competitor tracer, Retry, Checks per frame,
+Resets, Memory BIST) was read again by a reader who had only the
+requirements and the specification. Each finding was then held to the
+RTL in simulation. None was a fault of the RTL, and each was a sentence
+of the specification that was wrong or missing, now corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - A check of codeword 0 in syndrome update, or updated and waiting
+       for the solver, when an earlier check rescues codeword 0. The
+       specification discarded only checks in the solver or the Chien
+       search, so the later check could decode again, count a second
+       rescue or write over the first.
+     - medium
+     - The RTL discards the codeword's checks at every stage and writes
+       back no check of a codeword already rescued (a monitor on the
+       rescues of the workload run). The specification now says so.
+     - Bench runs ``test=workload`` and ``test=rescue`` (each rescue
+       counted once and every output byte compared).
+   * - A2
+     - A rescue two cycles before the deadline at 16 multipliers, with
+       17 bytes to write back. The specification sent the frame buffer
+       to egress at the deadline.
+     - medium
+     - The RTL finishes a write-back already started and then hands the
+       buffer to egress, up to 70 cycles late (a scratch run with the
+       deadline forced three cycles after a rescue). The specification
+       says so and counts those cycles.
+     - Not covered by a bench run; a case with a rescue within 70 cycles
+       of a deadline is still to be written.
+   * - A3
+     - One codeword with nonzero syndromes: the first decodes end at
+       209 cycles and the first pass over the store at 261. The
+       specification did not say which retry waits for.
+     - low
+     - Retry starts on the cycle after the later of the two (seen in
+       simulation at 263), and the specification says so.
+     - Bench run ``test=retry_pace`` (its last frame has one failed
+       codeword and checks the retry's end against the solver's pace).
+   * - A4
+     - A rescue during the search for the next entry, which leaves the
+       group just sought with nothing to check. The search then takes 116
+       cycles, not 76.
+     - low
+     - The search starts at least 36 cycles before the solver takes the
+       check ahead of it, so 116 is within Ts at every multiplier count.
+       The specification gives 116 and the condition.
+     - Derivation only.
+   * - A5
+     - At 4 multipliers with every codeword failing, three rescues, each
+       with its codeword's next check in the solver. If a discard did not
+       free the solver, 15 solver slots would give 12 checks.
+     - low
+     - The RTL stops the solve at once (seen in simulation, 260 cycles
+       into a 385-cycle solve). The specification now gives two bounds:
+       N0 with no rescue (15, 31 and 53 at 4, 8 and 16 multipliers) and
+       N1 in the worst case of three rescues and a held hand-over (12,
+       27 and 47), since each rescue costs up to Tc + 162 cycles.
+     - Bench run ``test=retry_pace`` (N0 at 16 multipliers). N1 is
+       derived and was not driven in simulation, and at 16 multipliers it
+       is one below the requirement's 48 (open, see the README).
+   * - A6
+     - A BIST start raised while ``core_rst_n`` is low, or a core reset
+       that lands inside the start's handshake. The specification said
+       that the core takes the request level at the end of its reset as
+       its reference, which would leave the request high and the TAP
+       hung.
+     - medium
+     - The acknowledge is the synchronized request itself, a level
+       without reset, so the TAP always sees it and drops its request. A
+       start that meets a core reset is acknowledged and does not run,
+       and BIST_STATUS then reads 0 (a sweep of the reset over 16 ns
+       around the request's edge, and with ``tck`` stopped). The
+       specification and the interface say that such a start must be
+       repeated.
+     - Not covered by a bench run.
