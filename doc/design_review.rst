@@ -916,8 +916,10 @@ of the specification that was wrong or missing, now corrected.
      - The RTL discards the codeword's checks at every stage and writes
        back no check of a codeword already rescued (a monitor on the
        rescues of the workload run). The specification now says so.
-     - Bench runs ``test=workload`` and ``test=rescue`` (each rescue
-       counted once and every output byte compared).
+     - Bench runs ``test=workload`` and ``test=rescue`` compare
+       CW_RESCUED and every output byte with the model. That their
+       rescues meet checks in every stage was read from a scratch
+       monitor, not from the bench.
    * - A2
      - A rescue two cycles before the deadline at 16 multipliers, with
        17 bytes to write back. The specification sent the frame buffer
