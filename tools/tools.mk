@@ -165,6 +165,7 @@ $(BUILD)/eq/pass: $(BUILD)/6_detail_place.v $(BUILD)/synth.v
 EQ_RELEASE_NETLIST ?= $(BUILD)/9_final.v
 EQ_RELEASE_CONSTANTS ?= scan_en: 0$(comma) test_mode: 0
 EQ_RELEASE = $(BUILD)/eq_release
+EQ_RELEASE_RTL ?= .
 .PHONY: eq-release-bad
 
 # $(call eq_reference,DIR,RTL_FOLDER) writes DIR/in/ref.v from the RTL named
@@ -179,20 +180,24 @@ eq-release:
 	$(call need_files,$(EQ_RELEASE_NETLIST))
 	@rm -rf $(EQ_RELEASE)
 	@mkdir -p $(EQ_RELEASE)/in
-	$(call eq_reference,$(EQ_RELEASE),.)
+	$(call eq_reference,$(EQ_RELEASE),$(EQ_RELEASE_RTL))
 	cp -r $(BUILD)/stages $(EQ_RELEASE)/in/stages
 	tclsh tools/strip_scan_out.tcl $(DESIGN) $(EQ_RELEASE_NETLIST) $(EQ_RELEASE)/in/netlist.v
 	$(call eq_job,$(EQ_RELEASE),netlist.v,$(EQ_RELEASE_CONSTANTS))
 
-# With test_mode free the bypass differs from the macro read. The checker
-# must refuse and name the points that differ.
+# Against the RTL of d41b1cc, before the mends of the verification round,
+# the checker must refuse and name the points that differ.
+EQ_BAD_COMMIT := d41b1cc
 eq-release-bad:
-	@if $(MAKE) --no-print-directory eq-release EQ_RELEASE=$(BUILD)/eq_release_bad EQ_RELEASE_CONSTANTS='scan_en: 0' \
+	@rm -rf $(BUILD)/eq_release_bad_rtl
+	@mkdir -p $(BUILD)/eq_release_bad_rtl
+	git archive $(EQ_BAD_COMMIT) rtl design.json | tar -x -C $(BUILD)/eq_release_bad_rtl
+	@if $(MAKE) --no-print-directory eq-release EQ_RELEASE=$(BUILD)/eq_release_bad EQ_RELEASE_RTL=$(BUILD)/eq_release_bad_rtl \
 	    EQ_BUDGET_S=300 > $(REPORTS)/eq_release_bad_make.log 2>&1; then \
-	    echo "FAIL eq-release passed with test_mode free"; exit 1; \
+	    echo "FAIL eq-release passed against the RTL of $(EQ_BAD_COMMIT)"; exit 1; \
 	fi
 	@grep -m1 -E "Verdict: NOT.EQUIVALENT|diagnosis: points that differ" $(REPORTS)/eq_release_bad.log
-	@echo "eq-release-bad: the difference in test_mode was found"
+	@echo "eq-release-bad: the RTL of $(EQ_BAD_COMMIT) was found to differ"
 
 # Netlist checks: simulation and layout queries
 # Benches run in four states from X. Netlists run on the kit's cell models,
