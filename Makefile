@@ -1033,7 +1033,7 @@ check-atpg-grader:
 PLANTED_BUG_CELL ?= AO32x1_ASAP7_75t_R
 GRADER_BAD_ATPG = $(CHECKS_DIR)/bad/atpg_planted_bug
 GRADER_LAUNCH_ATPG = $(CHECKS_DIR)/bad/atpg_skipped_launch
-GRADER_LAUNCH_FAILURE := ^GRADER FAIL [0-9]+ disagreements \(0 stuck-at, [1-9][0-9]* transition\)$$
+GRADER_LAUNCH_FAILURE := ^GRADER FAIL [0-9]+ disagreements \(0 stuck-at, [1-9][0-9]* transition\)(, [0-9]+ runs without a verdict)?$$
 check-atpg-grader-bad:
 	@rm -rf $(GRADER_BAD_ATPG) $(GRADER_LAUNCH_ATPG)
 	$(MAKE) --no-print-directory atpg ATPG_DIR=$(GRADER_BAD_ATPG) ATPG_OPTIONS='--plant-bug $(PLANTED_BUG_CELL) $(QUICK_ATPG_OPTIONS)'
