@@ -35,3 +35,4 @@ run,stage,rtl_commit,flow_commit,setup_wns_func_ps,setup_wns_capture_ps,setup_tn
 34,metal revision 2 on release 1.3's layout (make signoff's steps in a clean clone; sign-off with --record),efbd440,d1b75b1 (build) and c04b4a5 (record),36.0,36.0,0.0,not read,not read,0,0,18688,50619,58043,eq-release (release 1.4's RTL) and eq-revision (release 1.3's RTL with the changed points cut) equivalent; sign-off equiv leaves 6 registers undecided,25.9,15.6,36.0,14.1,1.76,"OPEN (29 passed, equiv open as a tool row); frozen 0 cells changed, 21 nets rerouted; base GDS as run 33; patterns, grader (335), netlist checks with and without delays, handoff-check and manifest, atpg-repeat and every bad input passed"
 35,metal revision 2 on release 1.3's layout (make signoff in one go in a clean clone; --release beside),efbd440,de50c85,36.0,36.0,0.0,not read,not read,0,0,18688,50619,58043,eq-release (release 1.4's RTL) and eq-revision equivalent; sign-off equiv leaves 6 registers undecided (7 with release 1.3's choices and 32 with a synthesis of only the easiest rewrites; none with release 1.3's own synthesis),25.9,15.6,36.0,14.1,1.76,"OPEN in make signoff (30 passed, record included, equiv open as a tool row) and FAIL with --release (equiv alone); make signoff exit 0 in 10,921 s; layout as run 34 byte for byte; grader 335 confirmed; handoff-check 26 steps; 28 views and 4 test views equal in their second builds; id-bit-trials all 15 bits routed with no cell moved"
 36,metal revision 2 on release 1.3's layout on a new machine (make signoff in one go in a clean clone; --release beside),efbd440,4b77a45,36.0,36.0,0.0,not read,not read,0,0,18688,50619,58043,eq-release (release 1.4's RTL) and eq-revision equivalent; sign-off equiv tried again leaves the same 6 registers undecided,25.9,15.6,36.0,14.1,1.76,"OPEN in make signoff (30 passed, record included, equiv open as a tool row) and FAIL with --release (equiv alone); make signoff exit 0 in 12,327 s; layout and all 32 views as run 35 byte for byte; grader 335 confirmed; handoff-check 26 steps; atpg-repeat equal; bench with the merged lite read tasks passed with the same figures and survivors"
+37,"release 1.4 laid out anew from the mended RTL (make layout, then the steps of make signoff side by side)",91dfdec,91dfdec,29.5,29.5,0.0,not read,not read,0,0,18872,52034,60041,eq-release (release 1.4's RTL) equivalent; sign-off equiv and rtl passed,20.3,15.4,29.5,12.7,1.76,"PASS (29 passed, record written); patterns, grader (335), netlist checks with and without delays, SRAM margin, handoff-check and the IDCODE bit trial passed; two bad inputs failed in signoff-bad and were changed (eq-release-bad, grader skipped launch)"
